@@ -55,7 +55,7 @@
     "data": [
       "tests/cases/*.vec"
     ],
-    "seconds": 40,
+    "seconds": 2,
     "plusargs": [
       "+test=smoke",
       "+test=workload",
@@ -66,9 +66,9 @@
       "+test=reset70",
       "+test=lag_limits",
       "+test=burst_reset",
-      "+test=align",
       "+test=gain_range",
-      "+test=near_field"
+      "+test=near_field",
+      "+test=out_shift"
     ]
   },
   "spec": "doc/specification.rst",

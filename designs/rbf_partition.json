@@ -54,9 +54,9 @@
       "+test=reset70",
       "+test=lag_limits",
       "+test=burst_reset",
-      "+test=align",
       "+test=gain_range",
-      "+test=near_field"
+      "+test=near_field",
+      "+test=out_shift"
     ],
     "instance": "dut.u_part0"
   },

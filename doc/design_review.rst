@@ -7,12 +7,13 @@ Gomphrena-RBF Design Review
 
 The plan of Gomphrena-RBF was reviewed against the requirements before
 design work, by working concrete cases through it and recomputing its
-budgets. Findings DR-1 to DR-13 come from that review, and R2-1 to R2-3 from
-a second set of cases worked through the plan later. All cases held for the
-plan as it then stood. The table below gives each failing case, its
-severity, the fix now in the specification or the reason for none, and the
-test or run that covers it. Bench runs are those of Specification, section
-18, and their results are kept in the run records.
+budgets. Findings DR-1 to DR-13 come from that review, R2-1 to R2-3 from a
+second set of cases worked through the plan later, and R3-1 from a third
+set of cases. All cases held for the plan as it then stood. The table below
+gives each failing case, its severity, the fix now in the specification or
+the reason for none, and the test or run that covers it. Bench runs are
+those of Specification, section 18, and their results are kept in the run
+records.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +197,17 @@ test or run that covers it. Bench runs are those of Specification, section
        effect (Specification, 3.2).
      - Bench runs ``reset_core`` (a write during the reset held off, then
        taking effect) and ``reset70``.
+   * - R3-1
+     - A point target at one fifth of full scale on all 64 channels, in
+       phase after rotation, gives S_I near 37,000. Every pixel of it with
+       G = 255 was clamped, because the output saturates for \|S_I\| above
+       32,895, 2.5 bits below the full-scale coherent sum, and neither the
+       output nor any status bit showed it.
+     - serious
+     - The host sets ``OUT_SHIFT``, a right shift k of 0 to 3 that the
+       sequencer takes at the start of each pair and that the scaler applies
+       to every output of that pair, in its existing rounding stage. A
+       clamped output sets the sticky ``STATUS.SATURATE``. At k = 3 the
+       full-scale sum is not clamped (Specification, sections 9 and 10, and
+       Interface, sections 7 and 10).
+     - The saturation and window runs of the top-level testbench.

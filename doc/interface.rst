@@ -122,7 +122,9 @@ high for one cycle for each output sample, and ``out_i``, ``out_q``,
 ``out_gain`` and ``out_line`` are valid in that cycle only. Their values
 while ``out_valid`` is low are free. The cycle of each output is fixed by
 Specification, section 12. Within a pair the outputs alternate between line
-0 and line 1, pixel by pixel.
+0 and line 1, pixel by pixel. The scale of ``out_i`` and ``out_q`` is set for
+each pair by ``OUT_SHIFT`` (section 7), and a clamped output sets
+``STATUS.SATURATE``.
 
 6 AXI4-Lite slave
 =================
@@ -169,9 +171,11 @@ Address  Name            Access    Reset value   Contents
                                                  modulo 2^16. Core reset, enabling
 0x01C    ``PAIR_COUNT``  RO        0x00000000    [15:0] pairs started since enabling, modulo
                                                  2^16. Core reset, enabling
+0x020    ``OUT_SHIFT``   RW        0x00000000    [1:0] ``SHIFT``, the output shift k of each
+                                                 pair (Specification, section 9). Cfg reset
 =======  ==============  ========  ============  ============================================
 
-The fields of ``STATUS`` are given below. The four sticky bits are held in
+The fields of ``STATUS`` are given below. The five sticky bits are held in
 the core domain, are cleared by a core reset and survive a cfg reset. A
 write of 1 clears a sticky bit, and a write of 0 leaves it.
 
@@ -182,12 +186,15 @@ Bit    Name            Access  Set by
 1      ``BURST``       W1C     a burst of other than four beats on any stream
 2      ``CLAMP``       W1C     a lag clamped to its limit in any partition
 3      ``ALIGN``       W1C     a partition's beat 0 not in the same cycle as ``u_part0``'s
+4      ``SATURATE``    W1C     an output whose rounded I or Q lay outside -32768 to 32767
 8      ``RUNNING``     RO      1 while the sequencer is enabled (Specification, 11.2)
 9      ``CORE_RESET``  RO      1 while ``core_in_reset`` is set
 =====  ==============  ======  ============================================================
 
 ``PIXELS``, ``TX_PERIOD`` and ``PHASE_STEP`` are latched by the sequencer at
-enabling, and writes while it runs take effect at the next enabling. The
+enabling, and writes while it runs take effect at the next enabling.
+``OUT_SHIFT`` is taken at the start of every pair instead, and a write takes
+effect from the next pair that starts after it (section 10). The
 lowest useful ``TX_PERIOD`` is derived in Specification, section 11.3.
 ``PIXELS`` = 0 gives pairs without output.
 
@@ -304,12 +311,13 @@ a, r, A and R as in Specification, section 3.
 |                        | access offered in cycle R or later is taken at edge R+3 or later,  |
 |                        | and the cycle is free.                                             |
 +------------------------+--------------------------------------------------------------------+
-| Registers              | ``CTRL``, ``PIXELS``, ``TX_PERIOD`` and ``PHASE_STEP`` read their  |
-|                        | reset values after the reset.                                      |
+| Registers              | ``CTRL``, ``PIXELS``, ``TX_PERIOD``, ``PHASE_STEP`` and            |
+|                        | ``OUT_SHIFT`` read their reset values after the reset.             |
 +------------------------+--------------------------------------------------------------------+
 | ``desc_*``, ``out_*``  | Unchanged until the sequencer stops at the first frame decision    |
 |                        | that sees ``ENABLE`` at 0 (section 11). Then ``desc_ready`` is     |
-|                        | low, and pixels already read are still output.                     |
+|                        | low, and pixels already read are still output with the shift of    |
+|                        | their pair.                                                        |
 +------------------------+--------------------------------------------------------------------+
 | ``smpN_*``             | Unaffected.                                                        |
 +------------------------+--------------------------------------------------------------------+
@@ -350,7 +358,18 @@ in section 11.
 +------------------------------------------+------------------------------------------------------+
 | W1C and a new event at one core edge     | The sticky bit stays set.                            |
 +------------------------------------------+------------------------------------------------------+
-| W1C and an event near the write          | Window 6.                                            |
+| W1C and an event near the write          | Window 6, for bits 0 to 3.                           |
++------------------------------------------+------------------------------------------------------+
+| W1C of ``SATURATE`` and a clamped output | An output clamped in cycle o, the cycle in which its |
+|                                          | ``out_valid`` is high, sets the bit at edge o+1. A   |
+|                                          | W1C handshake at edge e clears it at edge e+1. The   |
+|                                          | bit therefore stays set if o >= e, and a clamped     |
+|                                          | output with o <= e-1 is cleared. There is no free    |
+|                                          | window.                                              |
++------------------------------------------+------------------------------------------------------+
+| ``STATUS`` read after a clamped output   | A read whose handshake is at edge o+2 or later       |
+|                                          | returns ``SATURATE`` = 1, and one at o+1 or earlier  |
+|                                          | the bit before.                                      |
 +------------------------------------------+------------------------------------------------------+
 | Read after a W1C                         | A read whose handshake is two or more ``cfg_clk``    |
 |                                          | cycles after the W1C handshake returns the cleared   |
@@ -362,7 +381,19 @@ in section 11.
 +------------------------------------------+------------------------------------------------------+
 | ``ENABLE`` low between two decisions     | No effect if no frame decision sees it 0.            |
 +------------------------------------------+------------------------------------------------------+
-| Setting written while running            | Stored, and used from the next enabling.             |
+| ``PIXELS``, ``TX_PERIOD`` or             | Stored, and used from the next enabling.             |
+| ``PHASE_STEP`` written while running     |                                                      |
++------------------------------------------+------------------------------------------------------+
+| ``OUT_SHIFT`` write and a pair start     | The pair whose start frame has beat 0 at ``smp0`` in |
+|                                          | cycle c takes ``SHIFT`` at edge c+5, at which        |
+|                                          | ``PAIR_COUNT`` increments, from its value in cycle   |
+|                                          | c+4. A write whose handshake is at edge c+4 or       |
+|                                          | earlier is used by this pair, and one at edge c+5 or |
+|                                          | later from the next pair that runs. Every output of  |
+|                                          | the pair uses its shift, also one that leaves after  |
+|                                          | the next pair has started. A skipped pair takes      |
+|                                          | none. A cfg reset counts as a write of 0 at the cfg  |
+|                                          | domain's first reset edge. There is no free window.  |
 +------------------------------------------+------------------------------------------------------+
 | Last descriptor of a set and its start   | Window 3.                                            |
 | frame                                    |                                                      |
@@ -443,4 +474,5 @@ occurs at the top's ports: the end of the burst for ``BURST``, beat 0 of the
 start frame at ``smp0`` for ``UNDERRUN``, beat 0 of the disagreeing burst
 for ``ALIGN``, and beat 0 of the pixel frame at ``smp0`` for ``CLAMP``. The
 sticky bit is set within 32 cycles of the cause, before or after it, and a
-W1C takes effect within 4 cycles of its handshake.
+W1C takes effect within 4 cycles of its handshake. ``SATURATE`` has no
+window, as its rule in section 10 is exact.

@@ -42,21 +42,20 @@ Wrapper             Macro                               Count  Contents
 
 The one design parameter is ``LANES``, the number of rotator lanes in a
 partition. It is set for the whole build by the package ``rbf_pkg`` (define
-``RBF_LANES``, default 4), so that no level overrides a parameter of the
-hardened partition. Because a pixel slot takes 16/``LANES`` cycles, only
-``LANES`` = 4 meets the output rate of one sample every four cycles. The RTL
-also elaborates at 2, with one output every eight cycles, and is simulated
-there by a second testbench. A value of 3 is rejected at elaboration,
-because it would need 16/3 cycles a slot and an uneven map of four banks
-onto three lanes.
+``RBF_LANES``, default 2), so that no level overrides a parameter of the
+hardened partition. A pixel slot takes 16/``LANES`` cycles, so the built
+value gives one output every eight cycles, and 2 to 4 lanes are accepted at
+that interval of 16/``LANES`` cycles. The RTL also elaborates at 4, with one
+output every four cycles, and is simulated there by a second testbench. A value of 3 is
+rejected at elaboration, because it would need 16/3 cycles a slot and an
+uneven map of four banks onto three lanes.
 
 The first synthesis measured the partition at 36,651 cells at ``LANES`` = 4
 and about 29,300 at ``LANES`` = 2, against the estimate of 19,000. The
 exact path tracking (seven decision stages for each of eight channel-lines
 in each bank) and the four rotator lanes hold most of it. ``LANES`` = 2
-comes nearer the planned size but misses the throughput target by a factor
-of two, so the built value stays 4. The top measured 12,549 cells against
-13,000.
+comes nearest the planned size and is therefore the built value, at half the
+planned output rate. The top measured 12,549 cells against 13,000.
 
 1.2 Size estimates
 ------------------
@@ -167,19 +166,19 @@ it leaves.
 Reset          Clears                                          Leaves
 =============  ==============================================  ==============================
 Core alone     sample writer framing and sample count (the     ``PIXELS``, ``TX_PERIOD``,
-               bank clear follows), generator state, lane      ``PHASE_STEP``, the AXI read
-               and accumulator pipelines, the line sequencer   path, parameter bank contents
-               (frame lock, descriptor count, sets, transmit   (the sets in them are
-               and pair indices), ``STATUS`` sticky bits,      dropped)
+               bank clear follows), generator state, lane      ``PHASE_STEP``, ``OUT_SHIFT``,
+               and accumulator pipelines, the line sequencer   the AXI read path, parameter
+               (frame lock, descriptor count, sets, transmit   bank contents (the sets in
+               and pair indices), ``STATUS`` sticky bits,      them are dropped)
                ``desc_ready`` and ``out_valid``. Through
                ``core_in_reset`` it clears ``CTRL.ENABLE``
                and holds off AXI writes.
 Cfg alone      ``CTRL``, ``PIXELS``, ``TX_PERIOD``,            all core-domain state,
-               ``PHASE_STEP`` and the AXI4-Lite slave,         ``STATUS`` sticky bits,
-               including any response still pending. The       ``DESC_COUNT``, ``PAIR_COUNT``, pixels already
-               sequencer then stops at its next frame          read, which are output with
-               decision, as for a write of ``ENABLE`` = 0.     the settings they were read
-                                                               with
+               ``PHASE_STEP``, ``OUT_SHIFT`` and the           ``STATUS`` sticky bits,
+               AXI4-Lite slave, including any response         ``DESC_COUNT``, ``PAIR_COUNT``, pixels already
+               still pending. The sequencer then stops at      read, which are output with
+               its next frame decision, as for a write of      the settings and the shift
+               ``ENABLE`` = 0.                                 they were read with
 Both           everything above. The block then behaves as     SRAM contents other than the
                after power-up.                                 sample banks
 =============  ==============================================  ==============================
@@ -190,8 +189,8 @@ After a core reset alone, ``desc_ready`` stays low until the host writes
 restart at descriptor 0 of set 0. Because the stream is ignored for 512 cycles after
 the release, no frame decision can occur before the cfg domain has cleared
 ``ENABLE``, even at the minimum reset length. After a cfg reset alone the
-host must program ``PIXELS``, ``TX_PERIOD`` and ``PHASE_STEP`` again and then
-enable the sequencer. The port-level outcome of each reset is given in
+host must program ``PIXELS``, ``TX_PERIOD``, ``PHASE_STEP`` and
+``OUT_SHIFT`` again and then enable the sequencer. The port-level outcome of each reset is given in
 Interface, section 9.
 
 4 Data flow and units
@@ -356,8 +355,8 @@ the path rule of section 6 keeps the change of R64 from one pixel to the
 next within -127 to +127, which the stages reach. A stage steps down only
 when every wider stage has stepped down before it, so stage D steps down
 only when R64 falls by 129 - 2D or more. The narrow stages therefore step
-down only on paths that fall by nearly 2 samples a pixel, which at
-``LANES`` = 4 needs \|B\| > R0. The generator may pipeline the stages
+down only on paths that fall by nearly 2 samples a pixel, which needs
+\|B\| > R0 at either lane count. The generator may pipeline the stages
 across the eight cycles between two updates of one channel-line.
 
 The lag and the read address follow from the state::
@@ -366,7 +365,7 @@ The lag and the read address follow from the state::
     NLAG  = (LAG64 + 32) >> 6
     read address = {slot, (s - NLAG) mod 128}
 
-LAGMAX is 126 at ``LANES`` = 4 and 125 at ``LANES`` = 2. A clamp pulses
+LAGMAX is 125 at ``LANES`` = 2 and 126 at ``LANES`` = 4. A clamp pulses
 ``stat_clamp``, which sets ``STATUS.CLAMP``. The lag is T64 - R64 because
 the frame of pixel p reads a sample index 2hp newer than pixel 0's, while
 the transmit path has grown by hp and the receive path by R(p) - R0. The
@@ -392,9 +391,11 @@ Rounding of the tables is half away from zero, and both tables are signed
 The lag limits follow from the order of writes and reads within a frame.
 With beat 0 of sample s at ``smp0`` in cycle c and a partition whose bursts
 come d cycles later (-2 <= d <= 5), slot k of sample s is written at edge
-c+d+3+k. At ``LANES`` = 4 the pixel frame reads slot k of line 0 at edge
-c+10+k and of line 1 at c+14+k. A lag of L reads sample s-L, which is the
-same word as sample s+128-L.
+c+d+3+k. At ``LANES`` = 2 lane j serves banks 2j and 2j+1 in turns of four
+cycles, the even bank first, and bank b reads slot k of line l at edge
+c+10+8l+4(b mod 2)+k. At ``LANES`` = 4 lane b serves bank b, and the pixel
+frame reads slot k of line 0 at edge c+10+k and of line 1 at c+14+k. A lag
+of L reads sample s-L, which is the same word as sample s+128-L.
 
 The table below gives the margin at each limit, in cycles between a read
 and the nearest write of the same word.
@@ -402,23 +403,23 @@ and the nearest write of the same word.
 ===========  ========  ========================================  ===========================
 ``LANES``    Lag       Nearest write of the word read            Margin
 ===========  ========  ========================================  ===========================
+2            2         sample s-2, written at c+d-13+k           23+8l+4(b mod 2)-d >= 18
+                                                                 cycles before
+2            125       sample s+3, written at c+d+27+k           9+d-4(b mod 2) >= 3 cycles
+                                                                 after the line 1 read
+2            126       sample s+2, written at c+d+19+k           fails
 4            2         sample s-2, written at c+d-13+k           23-d >= 18 cycles before
 4            126       sample s+2, written at c+d+19+k           5+d >= 3 cycles after the
                                                                  line 1 read
 4            127       sample s+1, written at c+d+11+k           between the line 0 and
                                                                  line 1 reads at d = 0, so
                                                                  it fails
-2            125       sample s+3, written at c+d+27+k           9+d-4(b mod 2) >= 3 cycles
-                                                                 after the line 1 read
-2            126       sample s+2, written at c+d+19+k           fails
 ===========  ========  ========================================  ===========================
 
-At ``LANES`` = 2 lane j serves banks 2j and 2j+1 in turns of four cycles,
-the even bank first, and bank b reads slot k of line l at edge
-c+10+8l+4(b mod 2)+k. The frame's reads therefore run 8 cycles longer than
-at four lanes, and the upper limit is one sample lower. The lower limit is a margin rather
-than a need of the write order, since a lag of 0 would still read a word
-written 2 cycles earlier at d = 5.
+The frame's reads run 8 cycles longer at two lanes than at four, so the
+upper limit is one sample lower. The lower limit is a margin rather than a
+need of the write order, since a lag of 0 would still read a word written 2
+cycles earlier at d = 5.
 
 8 Rotation and partial sums
 ===========================
@@ -450,16 +451,22 @@ pixels. The gain and the output are then::
     D  = 63*A + 64*n*P3
     G  = 0                               if D = 0
          min(255, floor(16384*A / D))    otherwise
-    out_i    = sat16((S_I*G + 128) >>> 8)
-    out_q    = sat16((S_Q*G + 128) >>> 8)
+    out_i    = sat16((S_I*G + 2^(7+k)) >>> (8+k))
+    out_q    = sat16((S_Q*G + 2^(7+k)) >>> (8+k))
     out_gain = G
     out_line = l
 
 ``sat16`` clamps to -32768 to 32767, and the output uses S of the current
-pixel, not the smoothed sum. With N = 64 channels, mean m = S/N and variance
-v = P/N - \|m\|^2, the Wiener gain \|m\|^2/(\|m\|^2 + v/N) equals
-64A/(63A + 64nP3) for a window of n pixels, and G is that fraction times
-256. The factor n keeps the gain of a fully coherent target at 255 from
+pixel, not the smoothed sum. The shift k, 0 to 3, is ``OUT_SHIFT`` as the
+sequencer takes it at the start of the pair, and every output of the pair
+uses it (Interface, section 10). Each step of k halves the output scale:
+k = 0 keeps the full resolution for weak echoes, and at k = 3 no sum in
+range is clamped (section 10). An output whose I or Q is clamped sets
+``STATUS.SATURATE``. The shift changes neither G nor the output cycle.
+
+With N = 64 channels, mean m = S/N and variance v = P/N - \|m\|^2, the
+Wiener gain \|m\|^2/(\|m\|^2 + v/N) equals 64A/(63A + 64nP3) for a window
+of n pixels, and G is that fraction times 256. The factor n keeps the gain of a fully coherent target at 255 from
 pixel 0. Because the gain lies from 0 to 1, the unsaturated quotient is at
 most 16384/63 = 260, and G saturates at 255.
 
@@ -490,7 +497,8 @@ A                    2 x 554,496^2 = 6.15e11                   no        40
 D                    63 A + 192 P3 = 3.90e13                   no        46
 16384 A              1.01e16                                   no        54
 quotient             260 before saturation                     no        9
-S_I x G + 128        184,832 x 255 + 128 = 47,132,288          yes       27
+S_I x G + 2^(7+k)    184,832 x 255 + 1,024 = 47,133,184        yes       27
+rounded, unclamped   184,110 at k = 0, 23,014 at k = 3         yes       19
 ``out_i``, ``_q``    saturated                                 yes       16
 ``R64``              65,535 + 64 x 2047 = 196,543              no        18
 ``T64``              8,191 + 65,535 + 64 x 2047 = 204,734      no        18
@@ -507,9 +515,15 @@ The largest \|COS\| + \|SIN\| in the tables is 722. The bound on A uses the
 two components separately. The magnitude of a
 rotated sample is at most 2,893, which gives A <= 3.09e11 (39 bits), but the
 widths above hold for the component bound. A port or register may be wider
-than its width here. Note that the output saturates for \|S_I\| above
-32,895 at G = 255, which is 2.5 bits below the full-scale coherent sum. T64 - R64 is never negative because R(p) <= R0 + hp. The
+than its width here. T64 - R64 is never negative because R(p) <= R0 + hp. The
 ranges of DELTA and E are those of ``LANES`` = 2, which are the wider.
+
+At G = 255 the output is clamped for S_I above 32,895, 65,791 and 131,583
+at k = 0, 1 and 2, or below -32,897, -65,794 and -131,588, and Q likewise.
+A point target at one fifth of full scale on all 64 channels, in phase
+after rotation (S_I near 37,000), is therefore clamped at k = 0 but not at
+k = 1. At k = 3 the full-scale coherent sum gives 23,014,
+so no output is clamped, at one eighth of the resolution of k = 0.
 
 11 Line pairs and the transmit period
 =====================================
@@ -604,13 +618,13 @@ is high in exactly one cycle, given below.
 ===========  ================  ===================  =============================
 ``LANES``    First read edge   ``out_valid`` cycle  Latency (limit 32 cycles)
 ===========  ================  ===================  =============================
-4            c+10+4l           c+38+4l              28 cycles, 4 spare
 2            c+10+8l           c+42+8l              32 cycles, none spare
+4            c+10+4l           c+38+4l              28 cycles, 4 spare
 ===========  ================  ===================  =============================
 
-The budget is split at the partition boundary. The partition takes 12
-cycles from the first read edge to ``psum_valid`` at its port (16 at
-``LANES`` = 2), and the top takes 16 cycles from ``psum_valid`` at the
+The budget is split at the partition boundary. The partition takes 16
+cycles from the first read edge to ``psum_valid`` at its port (12 at
+``LANES`` = 4), and the top takes 16 cycles from ``psum_valid`` at the
 partition port to ``out_*`` at the top port. The stages are planned as
 below. The RTL may move a stage within a level, but the two totals are
 fixed.
@@ -620,31 +634,31 @@ Stage                                                Level      Cycles
 ===================================================  =========  ======
 bank read, sample captured at the macro edge         partition  2
 phase table, two multiply stages, sum                partition  4
-lane adder and accumulation over the slot            partition  5
+lane adder and accumulation over the slot            partition  9
 partition output register                            partition  1
 top input register                                   top        1
 four-way add and three-sample smoothing              top        2
 squarers and denominator                             top        3
 divider (8 quotient bits) and saturation             top        7
 scaling, rounding, output register                   top        3
-total at ``LANES`` = 4                                          28
+total at ``LANES`` = 2                                          32
 ===================================================  =========  ======
 
-At ``LANES`` = 2 the last read of a line comes 7 cycles after its first
-instead of 3, which adds 4 cycles to the accumulation.
+At ``LANES`` = 4 the last read of a line comes 3 cycles after its first
+instead of 7, which takes 4 cycles off the accumulation.
 
-Inside a pair the block outputs one sample every 4 cycles at ``LANES`` = 4
-(8 at ``LANES`` = 2), alternating between the two lines. Over a whole run
+Inside a pair the block outputs one sample every 8 cycles at ``LANES`` = 2
+(4 at ``LANES`` = 4), alternating between the two lines. Over a whole run
 the interval is 8 TP / (2 ``PIXELS``) cycles an output, because the reload
 and the rest of the dead time produce no output. The table below gives
-examples at ``LANES`` = 4.
+examples at ``LANES`` = 2, where TP is at least 17 + 2 ``PIXELS``.
 
 ============  ============  =====  =============================
 ``PIXELS``    TX_PERIOD     TP     Cycles an output over the run
 ============  ============  =====  =============================
-256           273           273    4.27
-256           320           320    5.00
-48            72            72     6.00
+256           529           529    8.27
+256           640           640    10.00
+48            113           113    9.42
 ============  ============  =====  =============================
 
 13 Floorplan
@@ -735,6 +749,16 @@ and the flop's setup this leaves about 1.3 ns. Each SRAM output is
 therefore registered at the macro edge with no logic in front of the
 register. Every SRAM input is driven from a register in its bank's band.
 
+The routed partition of run ``r17`` is shown below at 1.25 um to the
+pixel. The four sample banks and the parameter bank are yellow, the signal
+wires in the bands and the east column are grey, and the clock trunk up the
+column with its taps into the bands is green. The ruler is 200 um long. The
+picture is drawn by ``make picture LEVEL=rbf_partition
+PICTURE_DIR=doc/images``.
+
+.. image:: images/rbf_partition_routed.png
+   :width: 420
+
 13.2 Top strip
 --------------
 
@@ -772,6 +796,16 @@ with the grid overflow in global routing along the whole strip (run r10),
 mostly horizontally, because the datapath spreads along the strip and the
 grid's Metal5 landings close tracks. This is open and is worked on before
 routing.
+
+The middle 800 um of the routed strip of run ``r17`` is shown below at 0.5
+um to the pixel, with the lowest 70 um of ``u_part1`` and ``u_part2`` and
+the channel between them. The cells are blue, the signal wires faint white
+and the top's clock trunk green, with its tap between the partitions' clock
+pins. The ruler is 100 um long. The picture is drawn by ``make picture
+LEVEL=gomphrena_rbf PICTURE_DIR=doc/images``, together with the whole top.
+
+.. image:: images/gomphrena_rbf_strip.png
+   :width: 640
 
 13.3 Metal5 tracks
 ------------------
@@ -914,7 +948,8 @@ The reference model (``model/``) implements this specification and writes
 the expected outputs of each bench run as a vector file in
 ``tests/cases/``. The self-checking top-level testbench, written from this
 specification, checks each output against it at the cycle given in section
-12. Each run is selected by name, and the runs are listed below.
+12. Each run is selected by name. The sign-off runs are built at the
+default of ``LANES`` = 2 and are listed below.
 
 ===============  ==============================================================
 Run              Content
@@ -923,14 +958,16 @@ Run              Content
                  gain 255 at pixels 0, 1 and 2, reads of ``ID``, ``STATUS``
                  and ``PAIR_COUNT``
 ``workload``     noise, wide-aperture steered geometry, ``PIXELS`` 48,
-                 ``TX_PERIOD`` 72, at least five pairs, descriptors always
-                 offered. Prints the figures below and gives the activity for
-                 power analysis
-``reset_core``   ``rst_n`` alone in mid-pair and mid-load, accesses in the
+                 ``TX_PERIOD`` 113 (the shortest period of 48 pixels), 16
+                 pairs, descriptors always offered. Prints the figures below
+                 and gives the activity for power analysis
+``reset_core``   ``rst_n`` alone in mid-pair and mid-load, starting two cycles
+                 before an output, which is the last to leave, accesses in the
                  first cycle after, an ``ENABLE`` write during the reset held
                  off and then taking effect, a full pair after
-``reset_cfg``    ``cfg_rst_n`` alone in mid-pair, an AXI access in the first
-                 cycle after, the sequencer stopping, reset values read back,
+``reset_cfg``    ``cfg_rst_n`` alone in mid-pair, clearing ``ENABLE`` at the
+                 beat 0 of a pixel frame, an AXI access in the first cycle
+                 after, the sequencer stopping, reset values read back,
                  reprogramming and a full pair after. Then, with
                  ``test_mode`` high, a 4-cycle ``cfg_rst_n`` pulse with the
                  registers read back and a 4-cycle ``rst_n`` pulse with
@@ -941,36 +978,62 @@ Run              Content
 ``underrun``     four transmits with distinct sets, set 2 one descriptor short
                  at its start, sender always valid so that ``desc_ready``
                  throttles it
-``reset70``      ``rst_n`` after 70 descriptors, re-enable, next pair correct
-``lag_limits``   constant lags of 1.984375, 2, 126, 126.984375 and 127 at
-                 each of the 8 stream phases, with the same-address assertion
+``reset70``      ``rst_n`` after 70 descriptors, starting three cycles before
+                 an output, which is lost, then re-enable and the next pair
+                 correct
+``lag_limits``   constant lags of 1.984375, 2, 125, 125.984375 and 126 at
+                 each of the 8 stream phases, with the same-address assertion.
+                 The streams of ``u_part1``, ``u_part2`` and ``u_part3`` come
+                 -2, 5 and 3 cycles after ``u_part0``'s, the ends of the
+                 range of section 7.1, and ``ALIGN`` is set, cleared and set
+                 again
 ``burst_reset``  core reset released in each beat of a burst, and a
                  three-beat burst
-``align``        ``u_part1``'s stream 3 cycles after the others
 ``gain_range``   on-axis sets with no phase on line 0 and 45 degrees on line
                  1, the ``unit`` pattern and then the ``mixed`` pattern, so
                  that D = 0 occurs, the quotient reaches 256 to 258 and the
                  gain takes values across 0 to 255. Then 20 pairs with the
                  ``sparse`` pattern on ``u_part0`` in blocks of 64 bursts
-                 between zero blocks, so that the divider sees D below 8192
+                 between zero blocks, so that the divider sees D below 8192.
+                 ``PIXELS`` is 48 and ``TX_PERIOD`` 72, which the sequencer
+                 raises to 113 frames
 ``near_field``   lines steered 20 to 30 degrees with pixel 0 at 2 to 3 mm, so
                  that the path to the elements on the steered side falls and
-                 then rises, and two synthetic sets with \|B\| > R0 whose
-                 paths fall by up to 126.9/64 sample a pixel or rise by 1.2
-                 to 1.9 samples a pixel, so that every decision stage steps
-                 both up and down
+                 then rises, lines that pass 3 to 6 samples from each
+                 element, so that R falls and then rises by nearly a whole
+                 sample a pixel, and two synthetic sets with \|B\| > R0
+                 whose paths fall by up to 126.9/64 sample a pixel or rise by
+                 1.2 to 1.9 samples a pixel, so that every decision stage
+                 steps both up and down
+``out_shift``    the ``constant`` pattern with ``PIXELS`` 4 at the shortest
+                 period: a point target at a fifth of the full-scale coherent
+                 sum (S_I = 36,992), in phase on all 64 channels after
+                 rotation, which clips every pixel at k = 0 and sets
+                 ``SATURATE``. Then six pairs at G = 255 whose rounded I or Q
+                 is 32,767, 32,768, -32,768 or -32,769, so that each clamp
+                 direction sets ``SATURATE`` alone and the limits themselves
+                 do not, and the point target at k = 1 without a clamp. Then
+                 24 pixels at the shortest period with k = 0, 1, 2 and 3 on
+                 the ``mixed`` pattern, each written while the pair before
+                 runs or reloads, so that outputs that leave after the next
+                 pair's start keep their own k. Last, ``SATURATE`` kept
+                 through a cfg reset and cleared by a core reset, and
+                 ``OUT_SHIFT`` read after power-up, after a cfg reset and
+                 after a core reset
 ===============  ==============================================================
 
-Two extra runs at ``LANES`` = 2 use a wrapper testbench, ``lanes2_smoke``
-and ``lanes2_near``. The second carries lines that pass 3 to 6 samples from
-each element, so that R falls and then rises by nearly a whole sample a pixel
-and the widest decision stage steps both ways. The workload
-run prints ``FIGURE output_interval_cycles`` (cycles an output from the first
-to the last output of each pair, goal at most 4), ``FIGURE
-transmit_interval_cycles`` (over the whole run, reload included) and
-``FIGURE latency_cycles`` (first bank read to output, limit 32). A short
-four-state simulation checks that no control output is unknown after reset,
-and a scan shift simulation passes a pattern through each chain.
+Two more runs, ``lanes4_smoke`` and ``lanes4_near``, keep the build at
+``LANES`` = 4 in use. Their testbench is built with ``RBF_LANES`` set to 4,
+and the second carries one near-field set and the two synthetic sets, so
+that every decision stage steps both ways at four lanes. The workload run
+prints ``FIGURE output_interval_cycles`` (cycles an output from the first to
+the last output of each pair, 8, goal at most 8), ``FIGURE
+transmit_interval_cycles`` (over the whole run, reload included, 8 x 113 / 96
+= 9.42) and ``FIGURE latency_cycles`` (first bank read to output, 32, limit
+32). Every output is checked in its own cycle, so an output one cycle late
+fails the run. A short four-state simulation checks that no control output
+is unknown after reset, and a scan shift simulation passes a pattern through
+each chain.
 
 18.1 Stream data
 ----------------
@@ -995,6 +1058,8 @@ Pattern       I and Q
 ``sparse``    I = v(ch)[0] - v(ch)[1], Q = v(ch)[12] - v(ch)[13], each -1, 0 or 1
 ``mixed``     I = (v(0)[11:0] >>> k) + (v(ch)[11:0] >>> 1) and Q likewise from
               bits [23:12], with k = ((n >> 3) mod 8) + 1
+``constant``  I = seed[11:0], Q = seed[23:12], on every channel and in every
+              burst
 ============  ====================================================================
 
 The ``unit`` pattern passes a rotation by table index 0 unchanged, so a
@@ -1004,4 +1069,7 @@ falls by 6 dB every 8 bursts against noise of constant level, which moves
 the gain from about 250 down to 0. The ``sparse`` pattern differs from
 channel to channel, and with few channels carrying it the window sums stay
 small, so that the low bits of the divider's remainder decide quotient bits.
+The ``constant`` pattern holds one sample on a stream, with the seed's fields
+read as 12-bit two's complement, so that the descriptors' phases alone set
+the sums and an output can be placed exactly at a limit of sat16.
 

@@ -6,8 +6,8 @@ BENCH_DIR        := build/bench
 BENCH_JOBS       := 4
 BENCH_PERIOD     := 8.5106
 BENCH_RUNS       := smoke workload reset_core reset_cfg reset_min underrun \
-                    reset70 lag_limits burst_reset align gain_range near_field
-BENCH_LANES2     := lanes2_smoke lanes2_near
+                    reset70 lag_limits burst_reset gain_range near_field out_shift
+BENCH_LANES4     := lanes4_smoke lanes4_near
 
 BENCH_SRAM_DIR   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_SRAM       := $(BENCH_SRAM_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
@@ -23,7 +23,7 @@ BENCH_PLAYER     := tb/rbf_vector_player.sv
 BENCH_FLAGS      := --binary --timing -Wno-fatal -Wno-lint -Wno-style \
                     --timescale 1ns/1ps -DFUNCTIONAL -j $(BENCH_JOBS)
 
-.PHONY: bench bench-lanes2 bench-build bench-lanes2-build
+.PHONY: bench bench-lanes4 bench-build bench-lanes4-build
 
 # ----------------------------------------------------------------------------
 # Clock gate model
@@ -50,16 +50,16 @@ $(BENCH_GATE_MODEL):
 # ----------------------------------------------------------------------------
 bench-build: $(BENCH_GATE_MODEL)
 	verilator $(BENCH_FLAGS) --top-module gomphrena_rbf_tb \
-	  -Mdir $(BENCH_DIR)/obj_lanes4 -o Vgomphrena_rbf_tb \
+	  -Mdir $(BENCH_DIR)/obj -o Vgomphrena_rbf_tb \
 	  $(BENCH_SRAM) $(BENCH_GATE_MODEL) $(BENCH_RTL) $(BENCH_PLAYER) tb/gomphrena_rbf_tb.sv \
-	  > $(BENCH_DIR)/build_lanes4.log 2>&1 || { tail -20 $(BENCH_DIR)/build_lanes4.log; exit 1; }
+	  > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 
 # The design takes its lane count from rbf_pkg, set here by a define.
-bench-lanes2-build: $(BENCH_GATE_MODEL)
-	verilator $(BENCH_FLAGS) +define+RBF_LANES=2 --top-module gomphrena_rbf_lanes2_tb \
-	  -Mdir $(BENCH_DIR)/obj_lanes2 -o Vgomphrena_rbf_lanes2_tb \
-	  $(BENCH_SRAM) $(BENCH_GATE_MODEL) $(BENCH_RTL) $(BENCH_PLAYER) tb/gomphrena_rbf_lanes2_tb.sv \
-	  > $(BENCH_DIR)/build_lanes2.log 2>&1 || { tail -20 $(BENCH_DIR)/build_lanes2.log; exit 1; }
+bench-lanes4-build: $(BENCH_GATE_MODEL)
+	verilator $(BENCH_FLAGS) +define+RBF_LANES=4 --top-module gomphrena_rbf_lanes4_tb \
+	  -Mdir $(BENCH_DIR)/obj_lanes4 -o Vgomphrena_rbf_lanes4_tb \
+	  $(BENCH_SRAM) $(BENCH_GATE_MODEL) $(BENCH_RTL) $(BENCH_PLAYER) tb/gomphrena_rbf_lanes4_tb.sv \
+	  > $(BENCH_DIR)/build_lanes4.log 2>&1 || { tail -20 $(BENCH_DIR)/build_lanes4.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -84,7 +84,7 @@ define bench_run_all
 endef
 
 bench: bench-build
-	$(call bench_run_all,$(BENCH_DIR)/obj_lanes4/Vgomphrena_rbf_tb,$(BENCH_RUNS))
+	$(call bench_run_all,$(BENCH_DIR)/obj/Vgomphrena_rbf_tb,$(BENCH_RUNS))
 
-bench-lanes2: bench-lanes2-build
-	$(call bench_run_all,$(BENCH_DIR)/obj_lanes2/Vgomphrena_rbf_lanes2_tb,$(BENCH_LANES2))
+bench-lanes4: bench-lanes4-build
+	$(call bench_run_all,$(BENCH_DIR)/obj_lanes4/Vgomphrena_rbf_lanes4_tb,$(BENCH_LANES4))

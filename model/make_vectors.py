@@ -12,7 +12,6 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from rbf import report, runs, scenario, system  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-BUDGET_CYCLES = 400000
 
 
 def main():
@@ -45,16 +44,16 @@ def main():
             os.makedirs(arguments.out, exist_ok=True)
             with open(path, "w") as handle:
                 handle.write(text)
-        if not name.startswith("lanes2_"):
+        if name in runs.SIGNOFF:
             total += result.end
         print(report.summary(result))
         print()
 
     print("signoff runs  %d cycles in all (%.1f s at %dk cycles/s)"
           % (total, total / report.SLOW_RATE, report.SLOW_RATE // 1000))
-    if total > BUDGET_CYCLES:
+    if total > report.BUDGET_CYCLES:
         print("FAIL: the runs exceed the bench budget of %d cycles"
-              % BUDGET_CYCLES)
+              % report.BUDGET_CYCLES)
         return 1
     if stale:
         for path in stale:

@@ -155,5 +155,58 @@ class Gain(unittest.TestCase):
         self.assertEqual(datapath.scale(-200000, 255), -32768)
 
 
+# (S, G, k): rounded value before sat16, worked by hand
+WINDOW_VALUES = {
+    (1, 128, 0): 1, (-1, 128, 0): 0, (2, 128, 1): 1, (-2, 128, 1): 0,
+    (1, 128, 1): 0, (3, 128, 1): 1, (4, 128, 2): 1, (-4, 128, 2): 0,
+    (8, 128, 3): 1, (-8, 128, 3): 0, (-9, 128, 3): -1,
+    (65791, 255, 1): 32767, (65792, 255, 1): 32768,
+    (-65794, 255, 1): -32768, (-65795, 255, 1): -32769,
+    (131583, 255, 2): 32767, (131584, 255, 2): 32768,
+    (184832, 255, 3): 23014, (-184832, 255, 3): -23014,
+    (36992, 255, 0): 36848, (36992, 255, 1): 18424,
+}
+
+
+def window_problems(rounding):
+    problems = []
+    for (value, gain, shift), expected in WINDOW_VALUES.items():
+        found = rounding(value, gain, shift)
+        if found != expected:
+            problems.append("S %d G %d k %d gives %d, not %d" % (
+                value, gain, shift, found, expected))
+    return problems
+
+
+class Window(unittest.TestCase):
+    """out = sat16((S*G + 2^(7+k)) >>> (8+k)) for k = 0 to 3."""
+
+    def test_hand_values(self):
+        """rounding half up and the clamp edges at each k"""
+        self.assertEqual(window_problems(datapath.rounded), [])
+        for (value, gain, shift), expected in WINDOW_VALUES.items():
+            self.assertEqual(datapath.scale(value, gain, shift),
+                             max(-32768, min(32767, expected)))
+            self.assertEqual(datapath.saturates(value, gain, shift),
+                             not -32768 <= expected <= 32767)
+        note("%d hand values over k = 0 to 3" % len(WINDOW_VALUES))
+
+    def test_fixed_rounding_fails(self):
+        """the check fails when the rounding constant stays 128 at every k"""
+        problems = window_problems(
+            lambda value, gain, shift: (value * gain + 128) >> (8 + shift))
+        note("constant 128: %s" % problems[:1])
+        self.assertTrue(problems)
+
+    def test_point_target(self):
+        """a fifth of the full-scale coherent sum clips at k = 0, not at 1"""
+        full = 4 * 16 * 2888
+        total = 64 * datapath.rotate([579], [0], [0])[0][0]
+        self.assertEqual(total, 36992)
+        self.assertAlmostEqual(total / full, 0.2, places=2)
+        self.assertTrue(datapath.saturates(total, 255, 0))
+        self.assertFalse(datapath.saturates(total, 255, 1))
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=2)

@@ -228,18 +228,21 @@ class PathRule(unittest.TestCase):
     """R >= 2 samples and moves under 127/64 sample keep R64 = isqrt(S12)."""
 
     def test_steep(self):
-        """isqrt at every step of steep paths with |B| > R0 at LANES 4"""
-        for seed in range(8):
-            words = runs.steep_set(300 + seed, 48, seed % 2)
-            fields = [arith.unpack_descriptor(word) for word in words]
-            cases = [(r0, b) for r0, b, _, _ in fields]
-            self.assertTrue(any(abs(b) > r0 for r0, b in cases))
-            self.assertIsNone(generator.path_breach(
-                [case[0] for case in cases], [case[1] for case in cases],
-                4, 48))
-            mismatches, first = isqrt_mismatches(cases, 4, pixels=48)
-            self.assertEqual(mismatches, 0, first)
-        note("isqrt, LANES 4: 8 steep sets x 48 pixels, no mismatch")
+        """isqrt at every step of steep paths with |B| > R0, both lane
+        counts"""
+        for lanes in (4, 2):
+            for seed in range(8):
+                words = runs.steep_set(300 + seed, 48, seed % 2, lanes)
+                fields = [arith.unpack_descriptor(word) for word in words]
+                cases = [(r0, b) for r0, b, _, _ in fields]
+                self.assertTrue(any(abs(b) > r0 for r0, b in cases))
+                self.assertIsNone(generator.path_breach(
+                    [case[0] for case in cases], [case[1] for case in cases],
+                    lanes, 48))
+                mismatches, first = isqrt_mismatches(cases, lanes, pixels=48)
+                self.assertEqual(mismatches, 0, first)
+        note("isqrt, LANES 4 and 2: 8 steep sets x 48 pixels each, no "
+             "mismatch")
 
     def test_breach_refused(self):
         """a path that comes within 2 samples or moves 127/64 is refused"""
@@ -248,7 +251,7 @@ class PathRule(unittest.TestCase):
                          "R below 2 samples")
         steep = generator.path_breach([1000], [-4000], 4, 3)
         self.assertEqual(steep[2], "R moves by 127/64 sample or more")
-        words = runs.steep_set(146, 48, 0)
+        words = runs.steep_set(146, 48, 0, 4)
         system.set_track(tuple(words), 48, 4, 0)
         with self.assertRaises(ScenarioError):
             system.set_track(tuple(words), 60, 4, 0)

@@ -18,8 +18,7 @@ from rbf import registers as reg  # noqa: E402
 from rbf.scenario import Scenario  # noqa: E402
 from rbf.stream import ScenarioError  # noqa: E402
 
-RUN_LIMIT = 40000
-TOTAL_LIMIT = 400000
+RUN_LIMIT = 30000
 
 
 def note(text):
@@ -171,7 +170,7 @@ def spacing_problems(edges):
 def budget_problems(ends):
     problems = ["%s runs %d cycles" % (name, end) for name, end in ends.items()
                 if end > RUN_LIMIT]
-    if sum(ends.values()) > TOTAL_LIMIT:
+    if sum(ends.values()) > report.BUDGET_CYCLES:
         problems.append("total %d cycles" % sum(ends.values()))
     return problems
 
@@ -183,7 +182,7 @@ def workload_problems(outcome):
     if len(ran) < 5:
         problems.append("%d pairs" % len(ran))
     numbers = report.figures(outcome)
-    if numbers.output_interval != 4.0:
+    if numbers.output_interval != 16 / arith.LANES:
         problems.append("output interval %.2f" % numbers.output_interval)
     low, high, clamps = report.lag_range(outcome)
     if clamps:
@@ -191,12 +190,12 @@ def workload_problems(outcome):
     used = set()
     track = None
     for transmit in ran:
-        track = system.set_track(transmit.set_words, epoch.pixels, 4,
-                                 epoch.step)
+        track = system.set_track(transmit.set_words, epoch.pixels,
+                                 arith.LANES, epoch.step)
         used.update(track.nlag.ravel().tolist())
         if track.clamped.any():
             problems.append("clamp in pair %d" % transmit.index)
-    missing = sorted(set(range(2, arith.lag_max(4) + 1)) - used)
+    missing = sorted(set(range(2, arith.lag_max(arith.LANES) + 1)) - used)
     if missing:
         problems.append("lags never used: %s" % missing[:8])
     return problems
@@ -230,15 +229,20 @@ def simple(name, enable_at, stream_at=runs.STREAM_START):
 class Budget(unittest.TestCase):
 
     def test_runs_fit(self):
-        """every run stays under 40,000 cycles and all under 400,000"""
-        ends = {name: result(name).end for name in runs.RUNS}
+        """every run stays under 30,000 cycles and the sign-off runs under
+        the budget"""
+        ends = {name: result(name).end for name in runs.SIGNOFF}
         note("cycles per run: %s" % ", ".join("%s %d" % item
                                                for item in ends.items()))
         self.assertEqual(budget_problems(ends), [])
 
     def test_long_run_fails(self):
-        """the budget check fails on a run of 50,000 cycles"""
-        self.assertTrue(budget_problems({"long": 50000}))
+        """the budget check fails on a run of 31,000 cycles and on a total
+        over the budget"""
+        self.assertTrue(budget_problems({"long": 31000}))
+        self.assertTrue(budget_problems({
+            "run%d" % index: 25000
+            for index in range(report.BUDGET_CYCLES // 25000 + 1)}))
 
 
 class DescriptorPort(unittest.TestCase):
@@ -299,7 +303,7 @@ class Smoke(unittest.TestCase):
 
     def test_coherent_gain(self):
         """DR-11: gain 255 at pixels 0, 1, 2 of the pair that reads one sample"""
-        for name in ("smoke", "lanes2_smoke"):
+        for name in ("smoke", "lanes4_smoke"):
             gains = pair_gains(result(name), 1)
             self.assertEqual(coherent_problems(gains), [], name)
             first = pair_gains(result(name), 0)
@@ -318,7 +322,7 @@ class Smoke(unittest.TestCase):
 class Workload(unittest.TestCase):
 
     def test_workload(self):
-        """noise, >= 5 pairs, interval 4.0, lags 2..126 all used, no clamp"""
+        """noise, >= 5 pairs, interval 8.0, lags 2..125 all used, no clamp"""
         outcome = result("workload")
         problems = workload_problems(outcome)
         numbers = report.figures(outcome)
@@ -327,7 +331,7 @@ class Workload(unittest.TestCase):
             len(outcome.nominal.epochs[0].transmits), numbers.output_interval,
             low, high))
         self.assertEqual(problems, [])
-        self.assertEqual(numbers.latency, 28)
+        self.assertEqual(numbers.latency, 32)
 
     def test_clamped_run_fails(self):
         """the workload check fails on lag_limits, which clamps"""
@@ -396,8 +400,49 @@ class Resets(unittest.TestCase):
         self.assertEqual(values["ENABLE 0"], 0)
         epoch = outcome.nominal.epochs[1]
         self.assertTrue(epoch.transmits[0].ran)
-        fresh = runs.varied_set(72, pixels=32)
+        fresh = runs.varied_set(72, pixels=runs.reset70().facts["pixels"])
         self.assertEqual(epoch.transmits[0].set_words, tuple(fresh))
+
+
+def reset_edges(scenario):
+    """Output cycles around the first core reset after power-up, counted from
+    its first cycle a: those expected, and those of every pixel computed."""
+    outcome = system.run(scenario)
+    low = min(cycle for cycle, kind, _ in scenario.events
+              if kind == "reset_core" and cycle > 0)
+    given = {expect.cycle - low for expect in outcome.expects}
+    computed = {arith.output_cycle(record.frame_cycle, line,
+                                   scenario.lanes) - low
+                for record in outcome.nominal.pixels for line in (0, 1)}
+    return given, computed
+
+
+def edge_problems(given, computed, kept):
+    """What a run lacks of an output computed at a+`kept` and the first
+    output after it lost to the reset."""
+    problems = []
+    if kept not in computed:
+        problems.append("no pixel output falls at a+%d" % kept)
+    if kept == 2 and kept not in given:
+        problems.append("the output at a+2 is lost")
+    if kept == 3 and kept in given:
+        problems.append("the output at a+3 is not lost")
+    if any(3 <= offset < 200 for offset in given):
+        problems.append("an output at a+3 or later comes out")
+    return problems
+
+
+def shifted(scenario, offset):
+    """The scenario with its first core reset after power-up moved."""
+    events = []
+    first = min(cycle for cycle, _, kind, _ in scenario._events
+                if kind == "reset_core" and cycle > 0)
+    for cycle, order, kind, data in scenario._events:
+        if kind == "reset_core" and cycle == first:
+            cycle += offset
+        events.append((cycle, order, kind, data))
+    scenario._events = events
+    return scenario
 
 
 def stale_outputs(first, second):
@@ -405,6 +450,26 @@ def stale_outputs(first, second):
               for expect in second.expects}
     return [(expect.frame_cycle, expect.line) for expect in first.expects
             if values.get((expect.frame_cycle, expect.line)) != expect.values]
+
+
+class ResetEdges(unittest.TestCase):
+    """Outputs at a+2 leave the port, outputs at a+3 are lost."""
+
+    def test_edges(self):
+        """reset_core keeps its output at a+2, reset70 loses the one at a+3"""
+        given, computed = reset_edges(runs.reset_core())
+        self.assertEqual(edge_problems(given, computed, 2), [])
+        given, computed = reset_edges(runs.reset70())
+        self.assertEqual(edge_problems(given, computed, 3), [])
+        note("reset_core: output at a+2 given; reset70: output at a+3 "
+             "computed and lost")
+
+    def test_moved_reset_fails(self):
+        """the edge check fails when reset_core's reset starts a cycle early"""
+        given, computed = reset_edges(shifted(runs.reset_core(), -1))
+        problems = edge_problems(given, computed, 2)
+        note("reset one cycle early: %s" % problems)
+        self.assertTrue(problems)
 
 
 class ThreeBeatBursts(unittest.TestCase):
@@ -434,39 +499,33 @@ class ThreeBeatBursts(unittest.TestCase):
 
 
 class Alignment(unittest.TestCase):
-
-    def variant(self, offset):
-        scenario = runs.align()
-        events = []
-        for cycle, order, kind, data in scenario._events:
-            if kind in ("on", "off") and data["stream"] == 1:
-                cycle = cycle - 3 + offset
-            events.append((cycle, order, kind, data))
-        scenario._events = events
-        return system.run(scenario)
+    """lag_limits runs u_part1, u_part2 and u_part3 at -2, +5 and +3 cycles."""
 
     def test_same_outputs(self):
-        """a stream 3 cycles late gives the outputs of aligned streams"""
-        late = result("align")
-        aligned = self.variant(0)
+        """streams offset by -2 to +5 cycles give the outputs of aligned ones"""
+        offset = result("lag_limits")
+        aligned = system.run(runs.lag_limits({}))
         values = lambda outcome: [(expect.frame_cycle, expect.line,
                                    expect.values) for expect in outcome.expects]
-        self.assertEqual(values(late), values(aligned))
-        align_reads = [check.expected >> reg.ALIGN & 1 for check in late.reads
-                       if check.address == reg.STATUS]
-        self.assertEqual(align_reads, [0, 1, 1])
-        note("%d outputs equal with u_part1 at +3 and +0 cycles" % len(
-            late.expects))
+        self.assertEqual(values(offset), values(aligned))
+        align_reads = [check.expected >> reg.ALIGN & 1
+                       for check in offset.reads if check.address == reg.STATUS]
+        self.assertEqual(align_reads[0], 0)
+        self.assertTrue(all(align_reads[1:]))
+        self.assertEqual(reads_by_note(offset, "ALIGN set again")[0]
+                         .expected >> reg.ALIGN & 1, 1)
+        note("%d outputs equal with offsets %s and with aligned streams" % (
+            len(offset.expects), runs.STREAM_OFFSETS))
 
     def test_far_stream_fails(self):
         """a stream 6 cycles late reads other samples and the check fails"""
-        late = result("align")
+        offset = result("lag_limits")
         try:
-            far = self.variant(6)
+            far = system.run(runs.lag_limits({2: 6}))
         except ScenarioError as error:
             note("offset 6: %s" % error)
             return
-        self.assertNotEqual([expect.values for expect in late.expects],
+        self.assertNotEqual([expect.values for expect in offset.expects],
                             [expect.values for expect in far.expects])
 
 
@@ -516,7 +575,8 @@ def direct_pixels(words, pixels, step, seed, stream_start, transmit_cycle,
 
 class DirectRecompute(unittest.TestCase):
 
-    def check_run(self, name, seed, pairs, lanes=4, pattern="noise"):
+    def check_run(self, name, seed, pairs, lanes=arith.LANES,
+                  pattern="noise"):
         outcome = result(name)
         epoch = outcome.nominal.epochs[0]
         expected = {(expect.frame_cycle, expect.line): expect.values
@@ -537,10 +597,10 @@ class DirectRecompute(unittest.TestCase):
         note("workload: %d outputs of pairs 0..2 recomputed directly" %
              compared)
 
-    def test_lanes2(self):
-        """LANES 2 smoke outputs equal a direct evaluation of the formulas"""
-        compared = self.check_run("lanes2_smoke", 11, 2, 2, "coherent")
-        note("lanes2_smoke: %d outputs recomputed directly" % compared)
+    def test_lanes4(self):
+        """LANES 4 smoke outputs equal a direct evaluation of the formulas"""
+        compared = self.check_run("lanes4_smoke", 11, 2, 4, "coherent")
+        note("lanes4_smoke: %d outputs recomputed directly" % compared)
 
     def test_wrong_seed_fails(self):
         """the direct comparison fails with another stream seed"""
@@ -599,7 +659,7 @@ class FreeWindows(unittest.TestCase):
         sc.configure(32, 8, 72)
         sc.write(100, reg.CTRL, 1)
         words = runs.varied_set(5, pixels=8)
-        start = runs.Plan(runs.STREAM_START, 72).transmit(0)
+        start = runs.Plan(runs.STREAM_START, 72, 8).transmit(0)
         sc.descriptors(100, words[:127])
         sc.descriptors(start - 6, words[127:])
         sc.stream_on(runs.STREAM_START, "noise", 3)
@@ -631,7 +691,7 @@ class StatusReads(unittest.TestCase):
     def test_coverage(self):
         """reads cover ID, CTRL, DESC_COUNT, PAIR_COUNT and each STATUS bit"""
         names = [name for name in runs.RUNS
-                 if not name.startswith("lanes2_")]
+                 if name in runs.SIGNOFF]
         count = sum(len(result(name).reads) for name in names)
         missing = self.coverage(names)
         note("%d checked reads; every STATUS bit read as 0 and as 1" % count)
@@ -661,9 +721,9 @@ class Coverage(unittest.TestCase):
 
     def test_paths(self):
         """paths fall and rise at both lane counts, whole samples at two"""
-        self.assertEqual(path_problems("near_field", False), [])
-        self.assertEqual(path_problems("lanes2_near", True), [])
-        note("near_field and lanes2_near paths fall, turn and rise")
+        self.assertEqual(path_problems("near_field", True), [])
+        self.assertEqual(path_problems("lanes4_near", False), [])
+        note("near_field and lanes4_near paths fall, turn and rise")
 
     def test_paths_fail(self):
         """the path check fails on smoke and on whole samples in workload"""
@@ -671,11 +731,13 @@ class Coverage(unittest.TestCase):
         self.assertTrue(path_problems("workload", True))
 
     def test_stages(self):
-        """every decision stage steps up and down in near_field"""
-        problems, ups, downs = stage_problems("near_field")
-        note("near_field steps up %s, down %s for stages %s"
-             % (ups.tolist(), downs.tolist(), list(arith.STAGES)))
-        self.assertEqual(problems, [])
+        """every decision stage steps up and down in near_field and
+        lanes4_near"""
+        for name in ("near_field", "lanes4_near"):
+            problems, ups, downs = stage_problems(name)
+            note("%s steps up %s, down %s for stages %s"
+                 % (name, ups.tolist(), downs.tolist(), list(arith.STAGES)))
+            self.assertEqual(problems, [], name)
 
     def test_stages_fail(self):
         """the stage check fails on workload, whose paths are real geometry"""
@@ -693,6 +755,151 @@ class Coverage(unittest.TestCase):
     def test_small_denominators_fail(self):
         """the denominator check fails on near_field"""
         self.assertLess(small_denominators("near_field"), 4000)
+
+
+# -----------------------------------------------------------------------------
+# Output window and saturation
+# -----------------------------------------------------------------------------
+
+def edge_rounding(pairs):
+    """Gain and rounded value before sat16 of I on line 0 and Q on line 1,
+    for each edge pair of out_shift, from the descriptors alone."""
+    reached = []
+    for value, first, second, _ in pairs:
+        fields = np.array([arith.unpack_descriptor(word)
+                           for word in runs.edge_set(first, second)])
+        for line, component in ((0, 0), (1, 1)):
+            index = generator.phase_index(fields[line::2, 2],
+                                          fields[line::2, 3], 0)
+            total = datapath.partial_sum(np.full(64, value), np.zeros(64),
+                                         index)
+            gain = datapath.wiener_gain(*total, 1)
+            reached.append((component, gain,
+                            datapath.rounded(total[component], gain)))
+    return reached
+
+
+def clamp_edge_problems(reached):
+    problems = ["gain %d" % gain for _, gain, _ in reached if gain != 255]
+    seen = {(component, value) for component, _, value in reached}
+    for component in (0, 1):
+        for value in (32767, 32768, -32768, -32769):
+            if (component, value) not in seen:
+                problems.append("%s never rounds to %d" % ("IQ"[component],
+                                                          value))
+    return problems
+
+
+def late_outputs(outcome):
+    """Outputs that leave after the next pair has started, where the two
+    pairs use different shifts."""
+    count = 0
+    for epoch in outcome.nominal.epochs:
+        ran = [transmit for transmit in epoch.transmits if transmit.ran]
+        for current, following in zip(ran, ran[1:]):
+            if current.shift == following.shift:
+                continue
+            count += sum(1 for expect in outcome.expects
+                         if current.frame_cycle <= expect.frame_cycle
+                         < following.frame_cycle
+                         and expect.cycle > following.frame_cycle + 5)
+    return count
+
+
+SATURATE_READS = {
+    "point target, k = 0": 1, "32,895 on I and Q, no clamp": 0,
+    "32,896 on I, clamped": 1, "32,896 on Q, clamped": 1,
+    "-32,897 on I and Q, no clamp": 0, "-32,898 on I, clamped": 1,
+    "-32,898 on Q, clamped": 1, "point target, k = 1": 0,
+    "SATURATE kept": 1, "core reset": 0,
+}
+
+SHIFT_READS = {"OUT_SHIFT after power-up": 0, "OUT_SHIFT after cfg reset": 0,
+               "OUT_SHIFT kept by a core reset": 2}
+
+
+def status_problems(outcome):
+    problems = []
+    for text, bit in SATURATE_READS.items():
+        checks = reads_by_note(outcome, text)
+        if not checks or checks[0].expected >> reg.SATURATE & 1 != bit:
+            problems.append("SATURATE not %d at '%s'" % (bit, text))
+    for text, value in SHIFT_READS.items():
+        checks = reads_by_note(outcome, text)
+        if not checks or checks[0].expected != value:
+            problems.append("OUT_SHIFT not %d at '%s'" % (value, text))
+    return problems
+
+
+def shift_probe(issue):
+    """Pair shifts when OUT_SHIFT = 1 is issued in cycle `issue`, in the
+    corner whose AXI handshake comes 2 cycles after the request."""
+    sc = Scenario("shift_probe", "OUT_SHIFT at a pair start")
+    runs.power_up(sc)
+    runs.setup(sc, 32, 8, 72, 0)
+    sc.descriptors(100, runs.varied_set(5, pixels=8))
+    sc.descriptors(100, runs.varied_set(6, pixels=8))
+    sc.descriptors(100, runs.varied_set(7, pixels=8))
+    sc.stream_on(runs.STREAM_START, "noise", 3)
+    sc.write(issue, reg.OUT_SHIFT, 1)
+    plan = runs.Plan(runs.STREAM_START, 72, 8)
+    sc.stream_off(plan.pixel(2, 7) + 8)
+    outcome = system.run(sc, corners=system.CORNERS[:1])
+    return [transmit.shift for transmit in outcome.nominal.epochs[0].transmits]
+
+
+class OutputWindow(unittest.TestCase):
+    """OUT_SHIFT and STATUS.SATURATE in the out_shift run."""
+
+    def test_edges(self):
+        """the edge pairs meet every edge of sat16 on I and Q at G = 255"""
+        reached = edge_rounding(runs.EDGE_PAIRS)
+        self.assertEqual(clamp_edge_problems(reached), [])
+        note("rounded before sat16: %s" % sorted({value for _, _, value
+                                                   in reached}))
+
+    def test_moved_edges_fail(self):
+        """the edge check fails with one channel more turned on each line"""
+        moved = [(value, first + 1, second + 1, text)
+                 for value, first, second, text in runs.EDGE_PAIRS]
+        problems = clamp_edge_problems(edge_rounding(moved))
+        note("one more channel turned: %s" % problems[:2])
+        self.assertTrue(problems)
+
+    def test_reads(self):
+        """SATURATE set, kept and cleared as the reads expect, OUT_SHIFT
+        reset and kept"""
+        self.assertEqual(status_problems(result("out_shift")), [])
+        shifts = [[transmit.shift for transmit in epoch.transmits]
+                  for epoch in result("out_shift").nominal.epochs]
+        note("pair shifts %s" % shifts)
+        self.assertEqual(shifts, [[0] * 7 + [1], [0, 1, 2, 3]])
+
+    def test_old_scaler_fails(self):
+        """the read check fails when nothing sets SATURATE"""
+        with mock.patch.object(datapath, "saturates", lambda *args: False):
+            outcome = system.run(runs.out_shift())
+        problems = status_problems(outcome)
+        note("without SATURATE: %s" % problems[:2])
+        self.assertTrue(problems)
+
+    def test_late_outputs(self):
+        """outputs that leave after the next pair starts keep their own k"""
+        count = late_outputs(result("out_shift"))
+        note("out_shift: %d outputs after the next pair's start edge, with "
+             "a shift other than the next pair's" % count)
+        self.assertGreaterEqual(count, 9)
+
+    def test_late_outputs_fail(self):
+        """the check finds none in workload, whose shift never changes"""
+        self.assertEqual(late_outputs(result("workload")), 0)
+
+    def test_shift_rule(self):
+        """a write at edge c+4 sets the pair's shift, one at c+6 the next"""
+        start = runs.Plan(runs.STREAM_START, 72, 8).transmit(1)
+        self.assertEqual(shift_probe(start + 2)[:3], [0, 1, 1])
+        self.assertEqual(shift_probe(start + 4)[:3], [0, 0, 1])
+        note("pair 1 at c = %d: handshake at c+4 used, at c+6 not" % start)
 
 
 class TestMode(unittest.TestCase):

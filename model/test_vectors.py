@@ -39,9 +39,8 @@ class Files(unittest.TestCase):
             with open(os.path.join(CASES, name + ".vec")) as handle:
                 text = handle.read()
             events = scenario.parse_vectors(text)
-            lanes = 2 if name.startswith("lanes2_") else 4
-            if lanes == 2:
-                self.assertEqual(text.splitlines()[1], "0 lanes 2")
+            lanes = 4 if name.startswith("lanes4_") else arith.LANES
+            self.assertEqual(text.splitlines()[1], "0 lanes %d" % lanes)
             expects = [words for _, words in events if words[0] == "expect"]
             end = events[-1][0]
             latest = max(cycle for cycle, words in events
@@ -56,6 +55,7 @@ class Files(unittest.TestCase):
             lines = handle.read().splitlines()
         broken = [
             lines[1:],
+            lines[:1] + lines[2:],
             lines[:5] + [lines[6], lines[5]] + lines[7:],
             lines[:-1],
             [line.replace("axi write 00c", "axi write 0c") for line in lines],

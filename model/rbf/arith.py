@@ -23,6 +23,9 @@ MIN_PERIOD_FRAMES = 66
 STAGES = (64, 32, 16, 8, 4, 2, 1)
 LAG_MIN64 = 128
 
+# lane count of the default build (rbf_pkg)
+LANES = 2
+
 
 def check_lanes(lanes):
     if lanes not in (2, 4):
@@ -78,6 +81,11 @@ def sat16(value):
     return max(-32768, min(32767, value))
 
 
+def constant_seed(i, q):
+    """Seed of the constant pattern that gives the sample (i, q)."""
+    return (q & 0xFFF) << 12 | (i & 0xFFF)
+
+
 def round_half_away(value):
     magnitude = math.floor(abs(value) + 0.5)
     return int(magnitude) if value >= 0 else -int(magnitude)
@@ -98,7 +106,8 @@ SIN_TABLE = tuple(round_half_away(511 * math.sin(2 * math.pi * index / 256))
 # -----------------------------------------------------------------------------
 
 MASK32 = 0xFFFFFFFF
-PATTERNS = ("noise", "coherent", "zero", "unit", "mixed", "sparse")
+PATTERNS = ("noise", "coherent", "zero", "unit", "mixed", "sparse",
+            "constant")
 
 
 def fmix32(value):
@@ -120,6 +129,8 @@ def sample_value(pattern, seed, channel, burst):
     """I and Q of one global channel for burst number `burst` of a stream."""
     if pattern == "zero":
         return 0, 0
+    if pattern == "constant":
+        return to_signed(seed, 12), to_signed(seed >> 12, 12)
     if pattern == "noise":
         value = stream_hash(seed, channel, burst)
         return to_signed(value, 12), to_signed(value >> 12, 12)

@@ -58,8 +58,17 @@ def wiener_gain(sum_i, sum_q, sum_pow, count, factor=None):
     return min(255, (256 * 64 * numerator) // denominator)
 
 
-def scale(value, gain):
-    return arith.sat16((value * gain + 128) >> 8)
+def rounded(value, gain, shift=0):
+    """S*G rounded into the output window of shift k, before saturation."""
+    return (value * gain + (1 << (7 + shift))) >> (8 + shift)
+
+
+def scale(value, gain, shift=0):
+    return arith.sat16(rounded(value, gain, shift))
+
+
+def saturates(value, gain, shift=0):
+    return not -32768 <= rounded(value, gain, shift) <= 32767
 
 
 class LineSmoother:
@@ -69,11 +78,12 @@ class LineSmoother:
         self.history = []
         self.factor = factor
 
-    def push(self, total):
+    def push(self, total, shift=0):
         self.history = (self.history + [total])[-3:]
         sum_i = sum(item[0] for item in self.history)
         sum_q = sum(item[1] for item in self.history)
         sum_pow = sum(item[2] for item in self.history)
         gain = wiener_gain(sum_i, sum_q, sum_pow, len(self.history),
                            self.factor)
-        return scale(total[0], gain), scale(total[1], gain), gain
+        return (scale(total[0], gain, shift), scale(total[1], gain, shift),
+                gain)

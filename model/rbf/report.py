@@ -9,6 +9,10 @@ from . import arith, registers
 SLOW_RATE = 50000
 FAST_RATE = 100000
 
+# All sign-off runs together. Gate-level simulation and the mutants repeat
+# every run many times, so the total is held near what the runs need.
+BUDGET_CYCLES = 120000
+
 
 @dataclass
 class Figures:

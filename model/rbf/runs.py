@@ -9,8 +9,9 @@ from . import registers as reg
 from .scenario import Scenario
 
 FRAME = arith.FRAME_CYCLES
+LANES = arith.LANES
 STREAM_START = 560
-STATUS_FLAGS = 0x30F
+STATUS_FLAGS = 0x31F
 
 
 # -----------------------------------------------------------------------------
@@ -57,7 +58,7 @@ def steered_set(angles, start, lanes, pixels, positions, seed, origin=0.0):
     return geometry.interleave(lines[0], lines[1])
 
 
-def varied_set(seed, lanes=4, pixels=16):
+def varied_set(seed, lanes=LANES, pixels=16):
     """A steered set whose angles and depth follow from `seed`."""
     rng = np.random.default_rng(seed)
     angles = rng.uniform(-30, 30, 2)
@@ -74,10 +75,11 @@ def varied_set(seed, lanes=4, pixels=16):
 class Plan:
     """Frame arithmetic of one enable with a continuous stream."""
 
-    def __init__(self, enable_cycle, period, lanes=4):
+    def __init__(self, enable_cycle, period, pixels, lanes=LANES):
         self.enable_cycle = enable_cycle
-        self.period = period
+        self.period = arith.effective_period(period, pixels, lanes)
         self.per_pixel = arith.frames_per_pixel(lanes)
+        self.lanes = lanes
 
     def transmit(self, index):
         return self.enable_cycle + FRAME * self.period * (index + 1)
@@ -85,6 +87,9 @@ class Plan:
     def pixel(self, index, pixel):
         return self.transmit(index) + FRAME * (arith.RELOAD_FRAMES
                                                + self.per_pixel * pixel)
+
+    def output(self, index, pixel, line):
+        return arith.output_cycle(self.pixel(index, pixel), line, self.lanes)
 
 
 def even(cycle):
@@ -118,8 +123,8 @@ def restart_streams(sc, release, pattern, seed):
 # -----------------------------------------------------------------------------
 
 
-def smoke(lanes=4):
-    name = "smoke" if lanes == 4 else "lanes2_smoke"
+def smoke(lanes=LANES):
+    name = "smoke" if lanes == LANES else "lanes%d_smoke" % lanes
     sc = Scenario(name, "coherent on-axis pairs, ID and status reads", lanes)
     period = 72
     power_up(sc)
@@ -127,7 +132,7 @@ def smoke(lanes=4):
     sc.read(40, reg.STATUS, search=64)
     sc.read(56, reg.DESC_COUNT, search=64)
     sc.read(72, reg.PAIR_COUNT, search=64)
-    sc.read(88, 0x020, search=64, note="unused address")
+    sc.read(88, 0x024, search=64, note="unused address")
     cycle = setup(sc, 120, 0xF808, period, 0)
     sc.read(cycle, reg.PIXELS)
     sc.read(cycle + 16, reg.CTRL)
@@ -143,7 +148,7 @@ def smoke(lanes=4):
     sc.descriptors(200, on_axis_set(r0, lag0))
     sc.descriptors(200, on_axis_set(r0, lag0, facing=True))
 
-    plan = Plan(STREAM_START, period, lanes)
+    plan = Plan(STREAM_START, period, 8, lanes)
     sc.stream_on(STREAM_START, "coherent", 11)
     sc.write(plan.transmit(0) + 40, reg.PIXELS, 4)
     sc.read(plan.transmit(0) + 80, reg.PIXELS, note="PIXELS latched at enable")
@@ -163,15 +168,16 @@ def smoke(lanes=4):
     return sc
 
 
-def lanes2_smoke():
-    return smoke(lanes=2)
+def lanes4_smoke():
+    return smoke(lanes=4)
 
 
 def workload():
     sc = Scenario("workload", "noise, steered wide-aperture pairs, sustained")
     pixels = 48
-    period = 72
-    pairs = 24
+    pairs = 16
+    # the shortest period that 48 pixels take
+    period = arith.RELOAD_FRAMES + arith.frames_per_pixel(LANES) * pixels
     power_up(sc)
     setup(sc, 32, pixels, period, geometry.DEMOD_STEP)
     sc.read(112, reg.PHASE_STEP)
@@ -184,10 +190,10 @@ def workload():
         first, second = angles[index % len(angles)]
         start = 5e-3 * (19 ** (index / (pairs - 1)))
         positions = (index % 2, 1 - index % 2) if index % 3 else (0.5, 0.2)
-        sc.descriptors(200, steered_set((first, second), start, 4, pixels,
+        sc.descriptors(200, steered_set((first, second), start, LANES, pixels,
                                         positions, 100 + index))
 
-    plan = Plan(STREAM_START, period)
+    plan = Plan(STREAM_START, period, pixels)
     sc.stream_on(STREAM_START, "noise", 2024)
     sc.read(plan.transmit(1) - 40, reg.DESC_COUNT, note="set 1 waiting")
     sc.stream_off(plan.pixel(pairs - 1, pixels - 1) + FRAME)
@@ -208,15 +214,17 @@ def reset_core():
     setup(sc, 32, pixels, period, geometry.DEMOD_STEP)
     sc.descriptors(200, varied_set(7, pixels=pixels))
     sc.descriptors(200, varied_set(8, pixels=pixels)[:40])
-    plan = Plan(STREAM_START, period)
+    plan = Plan(STREAM_START, period, pixels)
     sc.stream_on(STREAM_START, "noise", 31)
     sc.read(plan.transmit(0) + 176, reg.DESC_COUNT, search=48,
             note="128 + 40 loaded")
 
-    # reset A: ENABLE = 1, pair 0 at pixel 12, 40 descriptors of set 1 in
-    release = plan.pixel(0, 13)
-    sc.comment(release - 20, "core reset mid-pair and mid-load")
-    sc.reset_core(release - 20, 20)
+    # reset A: ENABLE = 1, 40 descriptors of set 1 in, and the line 0 output
+    # of pixel 6 in cycle a+2, the last that the reset lets out
+    low = plan.output(0, 6, 0) - 2
+    release = low + 20
+    sc.comment(low, "core reset mid-pair and mid-load")
+    sc.reset_core(low, 20)
     sc.comment(release, "first cycle after the reset: descriptor, read, beat")
     sc.descriptors(release, varied_set(9, pixels=pixels))
     sc.read(release, reg.ID, search=0)
@@ -241,7 +249,7 @@ def reset_core():
     restart = restart_streams(sc, release, "noise", 33)
     sc.read(release + 40, reg.CTRL, note="write completed after the reset")
     sc.read(release + 200, reg.DESC_COUNT, note="no count before the frame")
-    plan = Plan(restart, period)
+    plan = Plan(restart, period, pixels)
     sc.read(plan.transmit(0) - 40, reg.DESC_COUNT, note="fresh count")
     last = plan.pixel(0, pixels - 1) + 64
     sc.read(last, reg.PAIR_COUNT)
@@ -258,13 +266,15 @@ def reset_cfg():
     power_up(sc)
     setup(sc, 32, pixels, period, geometry.DEMOD_STEP)
     sc.descriptors(200, varied_set(21, pixels=pixels))
-    plan = Plan(STREAM_START, period)
+    plan = Plan(STREAM_START, period, pixels)
     sc.stream_on(STREAM_START, "noise", 41)
     sc.comment(STREAM_START + 20 * FRAME, "three-beat burst, BURST survives")
     sc.drop(STREAM_START + 20 * FRAME, 1)
     sc.read(plan.transmit(0) - 80, reg.STATUS, STATUS_FLAGS)
 
-    low = plan.pixel(0, 8) + 2
+    # the cfg domain clears ENABLE at edge low+6, the beat 0 of pixel 9's
+    # frame, so whether pixel 9 runs is free
+    low = plan.pixel(0, 9) - 6
     sc.comment(low, "cfg reset mid-pair")
     sc.reset_cfg(low, 8)
     release = low + 8
@@ -285,7 +295,7 @@ def reset_cfg():
     sc.write(pause + 16, reg.CTRL, 1)
     restart = pause + 64
     sc.stream_on(restart, "noise", 42)
-    plan = Plan(restart, period)
+    plan = Plan(restart, period, pixels)
     sc.read(plan.transmit(0) - 40, reg.DESC_COUNT)
     last = plan.pixel(0, pixels - 1) + 64
     sc.read(last, reg.PAIR_COUNT)
@@ -349,7 +359,7 @@ def reset_min():
         sc.descriptors(offered, varied_set(seed, pixels=pixels))
         sc.descriptors(offered, varied_set(seed + 1, pixels=pixels))
         sc.stream_on(restart, "noise", seed)
-        plan = Plan(restart, period)
+        plan = Plan(restart, period, pixels)
         sc.read(plan.pixel(0, pixels - 1) + 64, reg.PAIR_COUNT)
         seed += 2
         if index == len(segments):
@@ -403,7 +413,7 @@ def underrun():
     power_up(sc)
     setup(sc, 32, pixels, period, geometry.DEMOD_STEP)
     sets = [varied_set(60 + index, pixels=pixels) for index in range(4)]
-    plan = Plan(STREAM_START, period)
+    plan = Plan(STREAM_START, period, pixels)
     late = plan.transmit(2) + 8
     sc.comment(200, "sets 0, 1 and 127 words of set 2, offered all the time")
     sc.descriptors(200, sets[0] + sets[1] + sets[2][:127])
@@ -429,17 +439,19 @@ def underrun():
 
 def reset70():
     sc = Scenario("reset70", "core reset after 70 descriptors of the next set")
-    pixels = 32
+    pixels = 24
     period = 72
     power_up(sc)
     setup(sc, 32, pixels, period, geometry.DEMOD_STEP)
     sc.descriptors(200, varied_set(70, pixels=pixels))
     sc.descriptors(200, varied_set(71, pixels=pixels)[:70])
-    plan = Plan(STREAM_START, period)
+    plan = Plan(STREAM_START, period, pixels)
     sc.stream_on(STREAM_START, "noise", 71)
     sc.read(plan.transmit(0) + 296, reg.DESC_COUNT, search=48, note="128 + 70")
 
-    low = plan.pixel(0, 22) + 1
+    # the line 1 output of pixel 14 falls in cycle a+3, the first that the
+    # reset holds back
+    low = plan.output(0, 14, 1) - 3
     sc.comment(low, "core reset after 70 descriptors of set 1")
     sc.reset_core(low, 16)
     release = low + 16
@@ -451,35 +463,46 @@ def reset70():
     sc.read(first_after + 300, reg.DESC_COUNT, note="desc_ready low")
     sc.write(first_after + 320, reg.CTRL, 1)
     restart = restart_streams(sc, release, "noise", 72)
-    plan = Plan(restart, period)
+    plan = Plan(restart, period, pixels)
     sc.read(plan.transmit(0) - 40, reg.DESC_COUNT)
+    sc.stream_off(plan.pixel(0, pixels - 1) + FRAME)
     last = plan.pixel(0, pixels - 1) + 64
     sc.read(last, reg.PAIR_COUNT)
     sc.read(last + 16, reg.STATUS, STATUS_FLAGS)
-    sc.stream_off(last + 32)
     sc.facts.update(pixels=pixels)
     return sc
 
 
-LAG0_LIMITS = (127, 128, 126 * 64, 127 * 64 - 1, 127 * 64)
+# just under and at the lower limit, at the upper limit, just under and at
+# the next whole sample beyond it
+def lag0_limits(lanes=LANES):
+    high = 64 * arith.lag_max(lanes)
+    return (127, 128, high, high + 63, high + 64)
 
 
-def lag_limits():
+# u_part1, u_part2 and u_part3 against u_part0, at both ends of the offsets
+# that read the same samples
+STREAM_OFFSETS = {1: -2, 2: 5, 3: 3}
+
+
+def lag_limits(offsets=STREAM_OFFSETS):
     sc = Scenario("lag_limits", "LAG0 at and beyond the clamp limits, "
-                  "eight stream phases")
+                  "eight stream phases, streams offset by -2 to 5 cycles")
     pixels = 8
     period = 72
     power_up(sc)
     setup(sc, 32, pixels, period, geometry.DEMOD_STEP)
     rng = np.random.default_rng(80)
+    limits = lag0_limits()
     for segment in range(8):
         phase0 = rng.integers(0, 4096, (64, 2))
         words = on_axis_set(
             lambda channel, line: 64 * (80 + channel),
-            lambda channel, line, segment=segment: LAG0_LIMITS[
-                (channel + 2 * line + segment) % len(LAG0_LIMITS)],
+            lambda channel, line, segment=segment: limits[
+                (channel + 2 * line + segment) % len(limits)],
             lambda channel, line, phase0=phase0: int(phase0[channel, line]))
         sc.descriptors(200, words)
+    sc.read(300, reg.STATUS, STATUS_FLAGS, note="before the streams")
 
     # frame f of the run sits at cycle(f); each gap shifts the stream phase
     starts = [(0, STREAM_START)]
@@ -489,10 +512,11 @@ def lag_limits():
         return base + FRAME * (frame - first)
 
     sc.comment(STREAM_START, "stream phase 0")
-    sc.stream_on(STREAM_START, "noise", 81)
+    sc.stream_on(STREAM_START, "noise", 81, offsets=offsets)
     for segment in range(8):
         begin = period * (segment + 1)
-        done = begin + arith.RELOAD_FRAMES + pixels
+        done = (begin + arith.RELOAD_FRAMES
+                + arith.frames_per_pixel(LANES) * pixels)
         quiet = cycle(done) + 48
         if segment in (0, 3):
             sc.read(quiet, reg.STATUS, STATUS_FLAGS, search=64, note="CLAMP")
@@ -500,18 +524,20 @@ def lag_limits():
             sc.read(quiet + 64, reg.STATUS, STATUS_FLAGS, search=64,
                     note="CLAMP cleared")
         if segment == 7:
-            sc.read(quiet, reg.STATUS, STATUS_FLAGS, search=64)
-            sc.read(quiet + 16, reg.PAIR_COUNT)
-            sc.stream_off(quiet + 32)
+            sc.write(quiet, reg.STATUS, 1 << reg.ALIGN)
+            sc.read(quiet + 64, reg.STATUS, STATUS_FLAGS, search=64,
+                    note="ALIGN set again")
+            sc.read(quiet + 80, reg.PAIR_COUNT)
+            sc.stream_off(quiet + 96, offsets=offsets)
             break
         stop_frame = done + 12
         stop = cycle(stop_frame)
-        sc.stream_off(stop)
+        sc.stream_off(stop, offsets=offsets)
         phase = segment + 1
         restart = stop + 24
         restart += (phase - restart) % FRAME
         sc.comment(restart, "stream phase %d" % phase)
-        sc.stream_on(restart, "noise", 82 + segment)
+        sc.stream_on(restart, "noise", 82 + segment, offsets=offsets)
         starts.append((stop_frame, restart))
     sc.facts.update(pixels=pixels)
     return sc
@@ -529,7 +555,7 @@ def burst_reset():
     for beat in range(5):
         words = varied_set(90 + beat, pixels=pixels)
         sc.descriptors(cycle, words)
-        plan = Plan(restart, period)
+        plan = Plan(restart, period, pixels)
         end = plan.pixel(0, pixels - 1) + 64
         sc.read(end, reg.PAIR_COUNT)
         if beat == 4:
@@ -546,8 +572,8 @@ def burst_reset():
 
     # three-beat bursts timed so that pair 0 of the last enable reads the
     # stale slot 3 words of channels 44 (pixel 0) and 12 (pixel 3)
-    plan = Plan(restart, period)
-    track = system.set_track(tuple(words), pixels, 4, geometry.DEMOD_STEP)
+    plan = Plan(restart, period, pixels)
+    track = system.set_track(tuple(words), pixels, LANES, geometry.DEMOD_STEP)
     for stream, channel, line, pixel in ((2, 44, 0, 0), (0, 12, 1, 3)):
         lag = int(track.nlag[pixel, 2 * channel + line])
         drop = plan.pixel(0, pixel) - FRAME * lag
@@ -563,30 +589,10 @@ def burst_reset():
     return sc
 
 
-def align():
-    sc = Scenario("align", "u_part1 stream three cycles late")
-    pixels = 16
-    period = 72
-    power_up(sc)
-    setup(sc, 32, pixels, period, geometry.DEMOD_STEP)
-    sc.descriptors(200, varied_set(100, pixels=pixels))
-    sc.descriptors(200, varied_set(101, pixels=pixels))
-    sc.read(300, reg.STATUS, STATUS_FLAGS)
-    sc.stream_on(STREAM_START, "noise", 101, offsets={1: 3})
-    plan = Plan(STREAM_START, period)
-    sc.read(STREAM_START + 200, reg.STATUS, STATUS_FLAGS, note="ALIGN")
-    last = plan.pixel(1, pixels - 1) + 64
-    sc.write(last, reg.STATUS, 1 << reg.ALIGN)
-    sc.read(last + 32, reg.STATUS, STATUS_FLAGS, note="ALIGN set again")
-    sc.read(last + 48, reg.PAIR_COUNT)
-    sc.stream_off(last + 64, offsets={1: 3})
-    sc.facts.update(pixels=pixels)
-    return sc
-
-
 def gain_range():
     sc = Scenario("gain_range", "unit, mixed and sparse patterns, gains from "
                   "0 to saturation")
+    # the sequencer stretches the period to 17 + 2 x 48 = 113 frames
     pixels = 48
     period = 72
     pairs = 4
@@ -600,8 +606,9 @@ def gain_range():
     def r0(channel, line):
         return 64 * (70 + channel)
 
+    # the facing sets' lag grows by 2h a pixel, to 124 samples on line 1
     def lag0(channel, line):
-        return 64 * (20 + 36 * line)
+        return 64 * (10 + 20 * line)
 
     # line 1 turns by 45 degrees, where the rounding of the rotation can
     # raise a unit sample's power from 1 to 2 and the quotient above 256
@@ -624,7 +631,7 @@ def gain_range():
     for index in range(sparse_pairs):
         sc.descriptors(200, on_axis_set(r0, sparse_lag0, phase0))
 
-    plan = Plan(STREAM_START, period)
+    plan = Plan(STREAM_START, period, pixels)
     sc.stream_on(STREAM_START, "unit", 5)
     switch = plan.transmit(2) - 4 * FRAME
     sc.comment(switch, "mixed pattern for pairs 2 and 3")
@@ -652,9 +659,10 @@ def gain_range():
     return sc
 
 
-def near_field():
-    sc = Scenario("near_field", "shallow steered lines passing the outer "
-                  "elements")
+def near_field(lanes=LANES):
+    name = "near_field" if lanes == LANES else "lanes%d_near" % lanes
+    sc = Scenario(name, "shallow steered lines passing the outer elements",
+                  lanes)
     pixels = 48
     period = 72
     power_up(sc)
@@ -665,18 +673,28 @@ def near_field():
     sc.comment(200, "near-field sets")
     sets = [((30, -30), 2.5e-3, 0.0), ((-25, 20), 2.0e-3, 0.0),
             ((22, 28), 3.0e-3, -4.5e-3), ((-28, -22), 2.2e-3, 4.5e-3)]
+    if lanes != LANES:
+        sets = sets[:1]
     for index, (angles, start, origin) in enumerate(sets):
-        sc.descriptors(200, steered_set(angles, start, 4, pixels,
+        sc.descriptors(200, steered_set(angles, start, lanes, pixels,
                                         (0.3, 0.7), 140 + index, origin))
+    pairs = len(sets)
 
-    # paths with |B| > R0 that fall or rise by 1.2 to 1.9 samples a pixel,
-    # so that every decision stage steps both ways
+    # at two lanes R can move by a whole sample a pixel with |B| <= R0, on
+    # lines that pass 3 to 6 samples from every element
+    if lanes == 2:
+        sc.comment(200, "passing set")
+        sc.descriptors(200, passing_set(150, pixels, lanes))
+        pairs += 1
+
+    # paths with |B| > R0 that fall by nearly 2 samples a pixel or rise by
+    # 1.2 to 1.9, so that every decision stage steps both ways
     sc.comment(200, "steep sets")
-    pairs = len(sets) + 2
-    sc.descriptors(200, steep_set(146, pixels, 0))
-    sc.descriptors(200, steep_set(147, pixels, 1))
+    sc.descriptors(200, steep_set(146, pixels, 0, lanes))
+    sc.descriptors(200, steep_set(147, pixels, 1, lanes))
+    pairs += 2
 
-    plan = Plan(STREAM_START, period)
+    plan = Plan(STREAM_START, period, pixels, lanes)
     sc.stream_on(STREAM_START, "mixed", 141)
     sc.stream_off(plan.pixel(pairs - 1, pixels - 1) + FRAME)
     last = plan.pixel(pairs - 1, pixels - 1) + 64
@@ -686,18 +704,147 @@ def near_field():
     return sc
 
 
-def steep_set(seed, pixels, falling_line):
-    """Synthetic paths at four lanes with |B| > R0, one line falling and one
-    rising by more than a sample a pixel.
+def lanes4_near():
+    return near_field(lanes=4)
+
+
+# samples of the point target on the four streams, a quarter turn apart, and
+# the table index that turns each back onto the I axis
+POINT_SAMPLES = ((579, 0), (0, 579), (-579, 0), (0, -579))
+POINT_INDEX = (0, 192, 128, 64)
+
+# (I of every stream, channels turned by 2 on line 0, channels turned by 2
+# on line 1, what the pair shows). With Q = 0, S = 32,896 - n for I = 515
+# and S = n - 32,960 for I = -516, where n channels are turned two table
+# steps off, so that S*G meets each edge of sat16 at G = 255.
+EDGE_PAIRS = (
+    (515, 1, 1, "32,895 on I and Q, no clamp"),
+    (515, 0, 1, "32,896 on I, clamped"),
+    (515, 1, 0, "32,896 on Q, clamped"),
+    (-516, 63, 63, "-32,897 on I and Q, no clamp"),
+    (-516, 62, 63, "-32,898 on I, clamped"),
+    (-516, 63, 62, "-32,898 on Q, clamped"),
+)
+
+
+def constant_lag_set(index):
+    """On-axis set with a lag of 4 samples and table index `index(channel,
+    line)` on every pixel, with PHASE_STEP at 0."""
+    return on_axis_set(lambda channel, line: 64 * (70 + channel), 256,
+                       lambda channel, line: 16 * index(channel, line))
+
+
+def point_set():
+    return constant_lag_set(lambda channel, line: POINT_INDEX[channel // 16])
+
+
+def edge_set(first, second):
+    """Line 0 at table index 0 and line 1 at 64, which turns I into Q. The
+    first `first` channels of line 0 take index 2 and the first `second` of
+    line 1 index 62, and each moves S by one towards zero."""
+    def index(channel, line):
+        if line == 0:
+            return 2 if channel < first else 0
+        return 62 if channel < second else 64
+    return constant_lag_set(index)
+
+
+def out_shift():
+    sc = Scenario("out_shift", "output window, saturation edges and the "
+                  "SATURATE bit")
+    pixels = 4
+    period = 66
+    power_up(sc)
+    sc.read(24, reg.OUT_SHIFT, search=64, note="OUT_SHIFT after power-up")
+    setup(sc, 32, pixels, period, 0)
+
+    # point target, the edges of sat16, then the point target at k = 1
+    sc.comment(200, "point target, six edge sets, point target")
+    sc.descriptors(200, point_set())
+    for _, first, second, _ in EDGE_PAIRS:
+        sc.descriptors(200, edge_set(first, second))
+    sc.descriptors(200, point_set())
+    values = [POINT_SAMPLES] + [[(value, 0)] * 4 for value, _, _, _
+                                in EDGE_PAIRS] + [POINT_SAMPLES]
+    notes = ["point target, k = 0"] + [note for _, _, _, note
+                                       in EDGE_PAIRS] + ["point target, k = 1"]
+    pairs = len(values)
+
+    plan = Plan(STREAM_START, period, pixels)
+    for index in range(pairs):
+        switch = (plan.transmit(index - 1) + 40 * FRAME if index
+                  else STREAM_START)
+        for stream, (value_i, value_q) in enumerate(values[index]):
+            sc.stream_on(switch, "constant",
+                         arith.constant_seed(value_i, value_q),
+                         streams=(stream,))
+        quiet = plan.output(index, pixels - 1, 1) + 48
+        sc.read(quiet, reg.STATUS, STATUS_FLAGS, search=64, note=notes[index])
+        sc.write(quiet + 48, reg.STATUS, 1 << reg.SATURATE)
+        sc.read(quiet + 96, reg.STATUS, STATUS_FLAGS, search=64)
+    sc.comment(plan.transmit(pairs - 2) + 30 * FRAME, "k = 1, upper bits "
+               "ignored")
+    sc.write(plan.transmit(pairs - 2) + 30 * FRAME, reg.OUT_SHIFT, 0xFFFFFFFD)
+    sc.read(plan.transmit(pairs - 2) + 34 * FRAME, reg.OUT_SHIFT)
+
+    stop = plan.transmit(pairs - 1) + 40 * FRAME
+    sc.write(stop, reg.CTRL, 0)
+    sc.stream_off(stop + 8 * FRAME)
+
+    # k = 0, 1, 2 and 3 on mixed samples at the shortest period, each
+    # written before the start of its pair, and the last outputs of each pair
+    # leave after the next pair has started
+    pixels = 24
+    pause = stop + 20 * FRAME
+    sc.comment(pause, "k from 0 to 3, written mid-pair")
+    sc.configure(pause, pixels, period, 0)
+    sc.write(pause + 48, reg.OUT_SHIFT, 0)
+    for index in range(4):
+        sc.descriptors(pause, on_axis_set(
+            lambda channel, line: 64 * (70 + channel),
+            lambda channel, line, index=index: 64 * (8 + 3 * index
+                                                     + 20 * line)))
+    sc.write(pause + 64, reg.CTRL, 1)
+    restart = pause + 96
+    sc.stream_on(restart, "mixed", 161)
+    plan = Plan(restart, period, pixels)
+    sc.write(plan.pixel(0, 12), reg.OUT_SHIFT, 1)
+    # written while pair 1 reloads, after its start, so it waits for pair 2
+    sc.write(plan.transmit(1) + 8 * FRAME, reg.OUT_SHIFT, 2)
+    sc.write(plan.pixel(2, 12), reg.OUT_SHIFT, 3)
+    last = plan.pixel(3, pixels - 1)
+    sc.stream_off(last + FRAME)
+
+    # SATURATE kept through a cfg reset, cleared by a core reset
+    low = even(plan.output(3, pixels - 1, 1) + 80)
+    sc.read(low - 32, reg.STATUS, STATUS_FLAGS, search=0)
+    sc.comment(low, "cfg reset, then core reset")
+    sc.reset_cfg(low, 8)
+    release = low + 8
+    sc.read(release + 16, reg.STATUS, STATUS_FLAGS, note="SATURATE kept")
+    sc.read(release + 32, reg.OUT_SHIFT, note="OUT_SHIFT after cfg reset")
+    sc.read(release + 48, reg.CTRL)
+    sc.write(release + 64, reg.OUT_SHIFT, 2)
+    low = release + 120
+    sc.reset_core(low, 16)
+    sc.read(low + 64, reg.STATUS, STATUS_FLAGS, note="core reset")
+    sc.read(low + 80, reg.OUT_SHIFT, note="OUT_SHIFT kept by a core reset")
+    sc.facts.update(pairs=pairs + 4)
+    return sc
+
+
+def steep_set(seed, pixels, falling_line, lanes=LANES):
+    """Synthetic paths with |B| > R0, one line falling and one rising by
+    more than a sample a pixel.
 
     R(p)^2 = (B + hp)^2 - C^2 with C^2 = B^2 - R0^2. A falling path is set
     by its slope at the last pixel and its R there, and its last steps come
     within a few 1/64 of the limit of 127/64, where the narrow stages step
     down. A rising path is set by its slope at pixel 0. Every lag stays
-    from 2.2 to 126 samples without a clamp.
+    from 2.2 samples to one under the clamp limit.
     """
     rng = np.random.default_rng(seed)
-    h = 0.5
+    h = 2 / lanes
     last = pixels - 1
     words = []
     for index in range(arith.SET_SIZE):
@@ -708,9 +855,14 @@ def steep_set(seed, pixels, falling_line):
             while True:
                 cross = end * np.sqrt(slope ** 2 - h ** 2) / h
                 start = slope * end / h + h * last
-                r0 = int(round(np.sqrt(start ** 2 - cross ** 2) * 64))
+                radius = np.sqrt(start ** 2 - cross ** 2)
+                # the lag grows by h plus the fall in each pixel
+                if lag0 + h * last + radius - end > arith.lag_max(lanes) - 1:
+                    end *= 0.9
+                    continue
+                r0 = int(round(radius * 64))
                 b = -int(round(start * 64))
-                if generator.path_breach([r0], [b], 4, pixels) is None:
+                if generator.path_breach([r0], [b], lanes, pixels) is None:
                     break
                 slope -= 0.0005
         else:
@@ -749,27 +901,6 @@ def passing_set(seed, pixels, lanes):
     return words
 
 
-def lanes2_near():
-    sc = Scenario("lanes2_near", "steep paths at two lanes", 2)
-    pixels = 40
-    period = 100
-    power_up(sc)
-    setup(sc, 32, pixels, period, geometry.DEMOD_STEP)
-    sc.comment(200, "two passing sets, then a near-field steered set")
-    sc.descriptors(200, passing_set(150, pixels, 2))
-    sc.descriptors(200, passing_set(151, pixels, 2))
-    sc.descriptors(200, steered_set((30, -30), 2.5e-3, 2, pixels,
-                                    (0.3, 0.7), 152))
-    plan = Plan(STREAM_START, period, 2)
-    sc.stream_on(STREAM_START, "mixed", 153)
-    sc.stream_off(plan.pixel(2, pixels - 1) + FRAME)
-    last = plan.pixel(2, pixels - 1) + 64
-    sc.read(last, reg.STATUS, STATUS_FLAGS, note="no clamp, no underrun")
-    sc.read(last + 16, reg.PAIR_COUNT)
-    sc.facts.update(pairs=3, pixels=pixels, period=period)
-    return sc
-
-
 RUNS = {
     "smoke": smoke,
     "workload": workload,
@@ -780,9 +911,12 @@ RUNS = {
     "reset70": reset70,
     "lag_limits": lag_limits,
     "burst_reset": burst_reset,
-    "align": align,
     "gain_range": gain_range,
     "near_field": near_field,
-    "lanes2_smoke": lanes2_smoke,
-    "lanes2_near": lanes2_near,
+    "out_shift": out_shift,
+    "lanes4_smoke": lanes4_smoke,
+    "lanes4_near": lanes4_near,
 }
+
+# runs of the sign-off bench, at the build's lane count
+SIGNOFF = tuple(name for name in RUNS if not name.startswith("lanes"))

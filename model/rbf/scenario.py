@@ -11,7 +11,7 @@ TAIL_CYCLES = 700
 class Scenario:
     """Stimulus of one testbench run, in bench cycles."""
 
-    def __init__(self, name, title, lanes=4):
+    def __init__(self, name, title, lanes=arith.LANES):
         arith.check_lanes(lanes)
         self.name = name
         self.title = title
@@ -100,8 +100,7 @@ def vector_lines(result):
     def row(cycle, text):
         rows.append((cycle, len(rows), text))
 
-    if scenario.lanes != 4:
-        row(0, "0 lanes %d" % scenario.lanes)
+    row(0, "0 lanes %d" % scenario.lanes)
     for cycle, kind, data in scenario.events:
         if kind == "comment":
             row(cycle, "# %s" % data["text"])
@@ -135,9 +134,7 @@ def vector_lines(result):
     row(result.end, "%d end" % result.end)
 
     ordered = sorted(rows, key=lambda item: (item[0], item[1]))
-    lines = [HEADER]
-    if scenario.lanes != 4:
-        lines.append(ordered.pop(0)[2])
+    lines = [HEADER, ordered.pop(0)[2]]
     lines.append("# %s: %s" % (scenario.name, scenario.title))
     lines += [text for _, _, text in ordered]
     return lines
@@ -162,6 +159,8 @@ def parse_vectors(text):
     lines = text.splitlines()
     if not lines or lines[0] != HEADER:
         raise FormatError("first line is not the generated header")
+    if len(lines) < 2 or lines[1] not in ("0 lanes 2", "0 lanes 4"):
+        raise FormatError("second line does not give the lane count")
     events = []
     last = -1
     ended = False

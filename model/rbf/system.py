@@ -63,6 +63,7 @@ class Transmit:
     frame_cycle: int
     ran: bool
     set_words: tuple = ()
+    shift: int = 0
 
 
 @dataclass
@@ -497,6 +498,10 @@ class CornerModel:
                 self.pair = Pair(index, self.frame_index, words, epoch,
                                  self.lanes)
                 self.pair.start_edge = edge
+                # the pair's output shift is the register's value in cycle
+                # c+4, the cycle before the start edge
+                self.pair.shift = self.config.value(registers.OUT_SHIFT,
+                                                    frame_cycle + 4)
                 self.pair_count += 1
                 self.timelines["pair_count"].add(edge, self.pair_count & 0xFFFF)
             else:
@@ -504,8 +509,9 @@ class CornerModel:
                 self.stickies[registers.UNDERRUN].append(
                     ("set", frame_cycle - STICKY_SPAN,
                      frame_cycle + STICKY_SPAN))
-            epoch.transmits.append(Transmit(index, frame_cycle, complete,
-                                            words))
+            epoch.transmits.append(Transmit(
+                index, frame_cycle, complete, words,
+                self.pair.shift if complete else 0))
             self.last_started = index
             self.next_transmit += 1
 
@@ -567,11 +573,16 @@ class CornerModel:
 
         for line in range(arith.LINES):
             total = datapath.combine(totals[line])
-            result = pair.smoothers[line].push(total)
+            result = pair.smoothers[line].push(total, pair.shift)
             cycle = arith.output_cycle(frame_cycle, line, lanes)
             if self.output_lost(edge, cycle):
                 continue
             self.outputs[(frame_cycle, line)] = (cycle, result)
+            gain = result[2]
+            if (datapath.saturates(total[0], gain, pair.shift)
+                    or datapath.saturates(total[1], gain, pair.shift)):
+                self.stickies[registers.SATURATE].append(
+                    ("set", cycle - STICKY_SPAN, cycle + STICKY_SPAN))
 
     def output_lost(self, edge, cycle):
         for low, high in self.core_resets:
@@ -679,6 +690,7 @@ class Pair:
         self.track = set_track(words, epoch.pixels, lanes, epoch.step)
         self.smoothers = [datapath.LineSmoother(), datapath.LineSmoother()]
         self.start_edge = None
+        self.shift = 0
 
 
 # -----------------------------------------------------------------------------
