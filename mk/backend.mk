@@ -2,7 +2,7 @@
 # mk/backend.mk    Clock tree, routing, finish and GDS of a level
 # ============================================================================
 
-.PHONY: cts route finish gds views congestion
+.PHONY: cts route eco finish gds views congestion
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -34,7 +34,9 @@ $(eval $(call stamp,cts,$(FLOW_BUILD)/5_place.odb $(BACKEND_TCL) $(SDC_FILES) \
     $(call CTS_VIEWS_$(LEVEL),fast),$(BACKEND_WORDS)))
 $(eval $(call stamp,route,$(FLOW_BUILD)/6_cts.odb $(BACKEND_TCL) $(SDC_FILES) \
     flow/common/route.tcl $(RULE_TCL) $(ROUTE_HOOK),$(BACKEND_WORDS)))
-$(eval $(call stamp,finish,$(FLOW_BUILD)/7_route.odb $(BACKEND_TCL) $(SDC_FILES) \
+$(eval $(call stamp,eco,$(FLOW_BUILD)/7_route.odb $(BACKEND_TCL) $(SDC_FILES) \
+    flow/common/eco.tcl $(RULE_TCL),$(BACKEND_WORDS)))
+$(eval $(call stamp,finish,$(FLOW_BUILD)/7_eco.odb $(BACKEND_TCL) $(SDC_FILES) \
     flow/common/finish.tcl,$(BACKEND_WORDS)))
 $(eval $(call stamp,gds,$(FLOW_BUILD)/final.def flow/common/gds.py $(KLAYOUT_TECH) \
     $(CELL_GDS) $(BLOCK_GDS),$(LEF_FILES) $(shell klayout -v 2>/dev/null)))
@@ -44,6 +46,7 @@ $(eval $(call stamp,gds,$(FLOW_BUILD)/final.def flow/common/gds.py $(KLAYOUT_TEC
 # ----------------------------------------------------------------------------
 cts:    $(FLOW_BUILD)/6_cts.odb
 route:  $(FLOW_BUILD)/7_route.odb
+eco:    $(FLOW_BUILD)/7_eco.odb
 finish: $(FLOW_BUILD)/8_final.odb
 gds:    $(FLOW_BUILD)/final.gds
 views:  $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.sdc
@@ -60,6 +63,10 @@ endif
 
 $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/stamps/route.sha
 	$(call stage,route,7_route,$(CORNER_LIBS) ROUTE_HOOK=$(ROUTE_HOOK))
+
+# Timing repair on the routed database, then an incremental route
+$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/stamps/eco.sha
+	$(call stage,eco,7_eco,$(CORNER_LIBS))
 
 $(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/stamps/finish.sha
 	$(call stage,finish,8_finish,$(CORNER_LIBS))
@@ -79,17 +86,14 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/stamps/gds.sha
 	@mv $@.next $@
 
 # ----------------------------------------------------------------------------
-# Top congestion
+# Congestion
 # ----------------------------------------------------------------------------
-# The placed top is judged at global route with its own layer adjustments,
-# which differ from the partition's that the timing stage uses.
+# The placed level is judged at global route with the route stage's layer
+# settings, and the worst squares are listed.
 congestion: $(FLOW_BUILD)/reports/5_congestion.txt
 
-$(FLOW_BUILD)/reports/5_congestion.txt: $(FLOW_BUILD)/5_place.odb flow/gomphrena_rbf/congestion.tcl $(COMMON_TCL)
-	$(if $(filter gomphrena_rbf,$(LEVEL)),,@echo "congestion: top level only"; exit 1)
-	@echo "$(LEVEL): 5_congestion"
-	@$(call layout,flow/gomphrena_rbf/congestion.tcl,$(FLOW_BUILD)/logs/5_congestion.log) \
-	  || { tail -n 25 $(FLOW_BUILD)/logs/5_congestion.log; exit 1; }
+$(FLOW_BUILD)/reports/5_congestion.txt: $(FLOW_BUILD)/5_place.odb flow/common/congestion.tcl $(BACKEND_TCL)
+	$(call stage,congestion,5_congestion)
 
 # ----------------------------------------------------------------------------
 # Sign-off files

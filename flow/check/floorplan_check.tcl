@@ -128,16 +128,27 @@ if {$level eq "gomphrena_rbf"} {
 # Utilization
 # -----------------------------------------------------------------------------
 
+# South and north halos of an SRAM. The kit's SRAMs have their pins on the
+# south edge in R0 and on the north edge in MX.
+proc sram_halos {sram} {
+  global halo_pins halo_back
+  if {[$sram getOrient] eq "R0"} {
+    return [list $halo_pins $halo_back]
+  }
+  return [list $halo_back $halo_pins]
+}
+
 # Partition: cell area over the core less the SRAMs and their halos. Top:
 # cell area in the south strip over the strip, channels and margins
 # excluded. A placed design also carries the port buffers and the repair,
 # hence the band above the target.
 set cell_area 0.0
 if {$level eq "rbf_partition"} {
-  lassign $bank_halo halo_west halo_south halo_east halo_north
+  lassign $bank_halo halo_west halo_pins halo_east halo_back
   set blocked 0.0
   foreach sram $srams {
     lassign [box_of $sram] x1 y1 x2 y2
+    lassign [sram_halos $sram] halo_south halo_north
     set x1 [expr {max($x1 - [dbu $halo_west], [$core xMin])}]
     set y1 [expr {max($y1 - [dbu $halo_south], [$core yMin])}]
     set x2 [expr {min($x2 + [dbu $halo_east], [$core xMax])}]
@@ -207,6 +218,7 @@ if {$level eq "rbf_partition"} {
   set faults {}
   foreach sram $srams {
     lassign [box_of $sram] x1 y1 x2 y2
+    lassign [sram_halos $sram] halo_south halo_north
     lappend keepouts [list [$sram getName] [expr {$x1 - [dbu $halo_west]}] \
       [expr {$y1 - [dbu $halo_south]}] [expr {$x2 + [dbu $halo_east]}] [expr {$y2 + [dbu $halo_north]}]]
     if {abs($x1 - [$core xMin]) >= $site} {

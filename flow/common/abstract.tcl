@@ -78,30 +78,80 @@ puts "FLOW: $windows Metal5 windows between reserved tracks obstructed"
 # -----------------------------------------------------------------------------
 # Lower layers
 # -----------------------------------------------------------------------------
-# The unrouted block would show the top free space on Metal1 to Metal4.
-# Each layer is obstructed whole, except a band at the north and south
-# edges as deep as the signal pins, which keeps the pins reachable.
-set pin_depth 0
+# The unrouted block would show the top free space on Metal1 to Metal4, so
+# each layer is obstructed whole. The block's own Metal1 to Metal3 wires
+# reach the edges, and a top wire there shorts them in the merged layout,
+# which the top's LVS showed at the north edge.
+foreach name {Metal1 Metal2 Metal3} {
+    odb::dbObstruction_create $block [$tech findLayer $name] \
+        [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+}
+
+# The signal pins are on Metal4 at the north and south edges. Metal4 is
+# obstructed everywhere but on the pins themselves, because the block's own
+# Metal4 comes within the minimum spacing of a pin's sides, and a top wire
+# beside a pin broke the spacing to it in the merged layout.
+set metal4 [$tech findLayer Metal4]
+set edge_pins [dict create north {} south {}]
+set edge_depth [dict create north 0 south 0]
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
     }
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            set pin_depth [expr {max($pin_depth, [$box yMax] - [$box yMin])}]
+            if {[$box getTechLayer] ne $metal4} {
+                error "FLOW: pin [$bterm getName] is not on Metal4"
+            }
+            if {[$box yMax] == [$die yMax]} {
+                set edge north
+            } elseif {[$box yMin] == [$die yMin]} {
+                set edge south
+            } else {
+                error "FLOW: pin [$bterm getName] is on neither the north nor the south edge"
+            }
+            dict lappend edge_pins $edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            dict set edge_depth $edge [expr {max([dict get $edge_depth $edge], [$box yMax] - [$box yMin])}]
         }
     }
 }
-# The pins are on Metal4, so only Metal4 keeps the band. The block's own
-# Metal1 to Metal3 wires reach into the band, and a top wire there shorts
-# them in the merged layout, which the top's LVS showed at the north edge.
-set edge_band [expr {$pin_depth + [dbu 0.5]}]
-foreach name {Metal1 Metal2 Metal3} {
-    odb::dbObstruction_create $block [$tech findLayer $name] \
-        [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+
+set south_y [expr {[$die yMin] + [dict get $edge_depth south]}]
+set north_y [expr {[$die yMax] - [dict get $edge_depth north]}]
+odb::dbObstruction_create $block $metal4 [$die xMin] $south_y [$die xMax] $north_y
+
+set pieces 1
+foreach edge {north south} {
+    if {$edge eq "north"} {
+        lassign [list $north_y [$die yMax]] band_y1 band_y2
+    } else {
+        lassign [list [$die yMin] $south_y] band_y1 band_y2
+    }
+    if {$band_y1 == $band_y2} {
+        continue
+    }
+    set x [$die xMin]
+    foreach pin [lsort -integer -index 0 [dict get $edge_pins $edge]] {
+        lassign $pin pin_x1 pin_y1 pin_x2 pin_y2
+        if {$pin_x1 > $x} {
+            odb::dbObstruction_create $block $metal4 $x $band_y1 $pin_x1 $band_y2
+            incr pieces
+        }
+        # A pin shallower than the band leaves the rest below it closed
+        if {$edge eq "north" && $pin_y1 > $band_y1} {
+            odb::dbObstruction_create $block $metal4 $pin_x1 $band_y1 $pin_x2 $pin_y1
+            incr pieces
+        } elseif {$edge eq "south" && $pin_y2 < $band_y2} {
+            odb::dbObstruction_create $block $metal4 $pin_x1 $pin_y2 $pin_x2 $band_y2
+            incr pieces
+        }
+        set x [expr {max($x, $pin_x2)}]
+    }
+    if {$x < [$die xMax]} {
+        odb::dbObstruction_create $block $metal4 $x $band_y1 [$die xMax] $band_y2
+        incr pieces
+    }
 }
-odb::dbObstruction_create $block [$tech findLayer Metal4] \
-    [$die xMin] [expr {[$die yMin] + $edge_band}] \
-    [$die xMax] [expr {[$die yMax] - $edge_band}]
+puts "FLOW: Metal4 obstructed in $pieces pieces, open only on the pins"
 
 write_abstract_lef -bloat_factor 0 $build/$level.lef

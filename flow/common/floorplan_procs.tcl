@@ -13,9 +13,11 @@ proc master_area {master} {
     return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
+# Names are matched as read without escapes
 proc matches_any {patterns name} {
+    set path [string map {\\ {}} $name]
     foreach pattern $patterns {
-        if {[string match $pattern $name]} {
+        if {[string match $pattern $path]} {
             return 1
         }
     }
@@ -143,4 +145,41 @@ proc spread_pins {pins edge layer x_from x_to} {
             -force_to_die_boundary
         set x [expr {$x + $step}]
     }
+}
+
+# -----------------------------------------------------------------------------
+# Unit regions
+# -----------------------------------------------------------------------------
+# Cells whose instance path, read without escapes, starts with one of the
+# units and then a hierarchy separator are held inside the boxes (microns).
+# The placer keeps every other cell out of them.
+proc unit_region {name boxes units} {
+    set region [odb::dbRegion_create [block] $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    }
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [[block] getInsts] {
+        set path [string map {\\ {}} [$inst getName]]
+        foreach unit $units {
+            if {[string first $unit/ $path] == 0 || [string first $unit. $path] == 0} {
+                $group addInst $inst
+                incr count
+                break
+            }
+        }
+    }
+    if {$count == 0} {
+        error "FLOW: no cell for region $name ($units)"
+    }
+    return $count
+}
+
+# Patterns for every cell of a unit, brackets taken as they stand
+proc unit_patterns {unit} {
+    set literal [string map {[ \\[ ] \\] * \\* ? \\?} $unit]
+    return [list $literal/* $literal.*]
 }

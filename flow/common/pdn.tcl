@@ -66,7 +66,9 @@ if {$::level eq "rbf_partition"} {
     if {![$master isBlock] || [$master findMTerm VDDARRAY!] eq "NULL"} {
       continue
     }
-    set origin_y [lindex [$inst getOrigin] 1]
+    # The grid counts its offset from the macro's lower edge, which is not
+    # the origin of a mirrored one.
+    set origin_y [[$inst getBBox] yMin]
     set window [expr {(($origin_y + $track_pitch - 1) / $track_pitch) * $track_pitch}]
     set offset [expr {double($window + $track_pitch / 2 - $origin_y) / $dbu}]
     # pdngen reads -instances as unanchored regular expressions, and the

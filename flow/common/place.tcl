@@ -22,7 +22,12 @@ proc legalize {} {
 # -----------------------------------------------------------------------------
 # First placement
 # -----------------------------------------------------------------------------
-global_placement -timing_driven -density $place_density
+# A level whose floorplan seeds the units starts from those places
+if {[info exists place_seeded] && $place_seeded} {
+    global_placement -timing_driven -skip_initial_place -density $place_density
+} else {
+    global_placement -timing_driven -density $place_density
+}
 
 # -----------------------------------------------------------------------------
 # Scan chains

@@ -99,8 +99,15 @@ note_timing repaired
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 legalize
 connect_supplies
+file delete $reports/7_congestion.rpt
 global_route -congestion_report_file $reports/7_congestion.rpt -verbose
 save_stage 7_groute
+
+# Overflow of the global route that the detailed router starts from
+set overflow [overflow_figures $reports/7_congestion.rpt]
+puts $figures [format "overflow before detailed route: %d horizontal and %d vertical gcell edges, %d tracks" \
+    [dict get $overflow Horizontal] [dict get $overflow Vertical] [dict get $overflow tracks]]
+flush $figures
 
 # -----------------------------------------------------------------------------
 # Detailed route
@@ -123,7 +130,8 @@ if {[check_antennas] > 0} {
 # -----------------------------------------------------------------------------
 # A way into a pin may leave the layer range, and the router at times runs a
 # non-leaf clock net along Metal2 or Metal3 to a via further off than the
-# 1.0 um of pin access that the rule allows. The stretch beyond it is closed
+# 1.0 um of pin access that the rule allows. A via's pads count as wire, as
+# in the rule report. The stretch beyond it is closed
 # on its layer and the net is routed again, for up to three rounds. The
 # closures stay until the last round, or a net swings back to its old jog.
 proc clock_jogs {net} {
@@ -137,16 +145,38 @@ proc clock_jogs {net} {
         lappend access [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
             [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
     }
-    set jogs {}
+    # Wires off the two layers, and the pads that a via leaves on them
+    set pieces {}
     set shapes [odb::dbWireShapeItr]
     set shape [odb::dbShape]
     $shapes begin [$net getWire]
     while {[$shapes next $shape]} {
-        if {[$shape isVia] || [[$shape getTechLayer] getName] in {Metal4 Metal5}} {
+        if {![$shape isVia]} {
+            lappend pieces [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             continue
         }
-        set layer [$shape getTechLayer]
-        lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x1 y1 x2 y2
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+            set via [$shape getVia]
+        }
+        set outline [$via getBBox]
+        set dx [expr {[$shape xMin] - [$outline xMin]}]
+        set dy [expr {[$shape yMin] - [$outline yMin]}]
+        foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+                lappend pieces [list $layer [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                    [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+            }
+        }
+    }
+
+    set jogs {}
+    foreach piece $pieces {
+        lassign $piece layer x1 y1 x2 y2
+        if {[$layer getName] in {Metal4 Metal5}} {
+            continue
+        }
         set parts [list [list $x1 $y1 $x2 $y2]]
         foreach box $access {
             lassign $box ax1 ay1 ax2 ay2
@@ -157,14 +187,14 @@ proc clock_jogs {net} {
             if {$x1 >= $ax2 || $x2 <= $ax1 || $y1 >= $ay2 || $y2 <= $ay1} {
                 continue
             }
+            # What lies outside the access box, on each side
             set parts {}
-            if {$x2 - $x1 >= $y2 - $y1} {
-                if {$x1 < $ax1} { lappend parts [list $x1 $y1 $ax1 $y2] }
-                if {$x2 > $ax2} { lappend parts [list $ax2 $y1 $x2 $y2] }
-            } else {
-                if {$y1 < $ay1} { lappend parts [list $x1 $y1 $x2 $ay1] }
-                if {$y2 > $ay2} { lappend parts [list $x1 $ay2 $x2 $y2] }
-            }
+            set inner_x1 [expr {max($x1, $ax1)}]
+            set inner_x2 [expr {min($x2, $ax2)}]
+            if {$x1 < $ax1} { lappend parts [list $x1 $y1 $ax1 $y2] }
+            if {$x2 > $ax2} { lappend parts [list $ax2 $y1 $x2 $y2] }
+            if {$y1 < $ay1} { lappend parts [list $inner_x1 $y1 $inner_x2 $ay1] }
+            if {$y2 > $ay2} { lappend parts [list $inner_x1 $ay2 $inner_x2 $y2] }
             break
         }
         foreach part $parts {

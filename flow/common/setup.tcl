@@ -78,3 +78,22 @@ proc connect_supplies {} {
     add_global_connection -net VSS -pin_pattern {^VSS!$}      -ground
     global_connect
 }
+
+# Gcell edges over capacity in a congestion report, by direction, and the
+# tracks that they lack
+proc overflow_figures {report} {
+    set figures [dict create Horizontal 0 Vertical 0 tracks 0]
+    if {![file exists $report]} {
+        return $figures
+    }
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {violation type: (\w+) congestion} $line -> direction]} {
+            dict incr figures $direction
+        } elseif {[regexp {congestion:(\d+)} $line -> tracks]} {
+            dict incr figures tracks $tracks
+        }
+    }
+    close $file
+    return $figures
+}

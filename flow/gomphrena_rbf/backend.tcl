@@ -83,6 +83,11 @@ if {[[block] findInst cfg_delay_1] eq "NULL"} {
 set hold_margin          0.10
 set setup_margin         0.05
 
+# Repair on the routed database keeps these in hand at the slow and fast
+# corners, ahead of the fill
+set eco_setup_margin     0.15
+set eco_hold_margin      0.12
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 # =============================================================================
 
 lassign $core_margin margin_south margin_north margin_west margin_east
-lassign $bank_halo halo_west halo_south halo_east halo_north
+lassign $bank_halo halo_west halo_pins halo_east halo_back
 
 set banks  [macros_of $sample_bank]
 set params [macros_of $param_bank]
@@ -24,10 +24,22 @@ set param_height [microns [$param_master getHeight]]
 # takes a whole number of rows with its halos, and that slot counts as
 # blocked. The height then follows from the utilization of the rest.
 set core_width [snap_up [expr {$bank_width + $halo_east + $column_width}] $site_width]
-set bank_rows  [expr {int(ceil(($halo_south + $bank_height + $halo_north) / $row_height))}]
-set param_rows [expr {int(ceil(($halo_south + $param_height + $halo_north) / $row_height))}]
+set bank_rows  [expr {int(ceil(($halo_pins + $bank_height + $halo_back) / $row_height))}]
+set param_rows [expr {int(ceil(($halo_pins + $param_height + $halo_back) / $row_height))}]
 set bank_slot  [expr {$bank_rows * $row_height}]
 set param_slot [expr {$param_rows * $row_height}]
+
+# Lanes of the build, each reading from 4 / lanes banks
+set lanes 0
+foreach inst [[block] getInsts] {
+    if {[regexp {^g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+        set lanes [expr {max($lanes, $lane + 1)}]
+    }
+}
+if {$lanes != 2 && $lanes != 4} {
+    error "FLOW: $lanes lanes found, 2 or 4 expected"
+}
+set banks_per_lane [expr {4 / $lanes}]
 
 set cell_area    [scan_cell_area]
 set blocked_area [expr {4 * ($bank_width + $halo_east) * $bank_slot
@@ -35,19 +47,19 @@ set blocked_area [expr {4 * ($bank_width + $halo_east) * $bank_slot
 set free_area    [expr {$cell_area / $utilization}]
 set rows         [expr {int(ceil(($free_area + $blocked_area) / $core_width / $row_height))}]
 
-# End strips for their own units. The south strip also has the room east
-# of the parameter bank.
+# End strips. The writer sits at the head of the column, so the north
+# strip keeps only its least height. The south strip holds its own units
+# and also has the room east of the parameter bank.
 set north_area [scan_cell_area $north_units]
 set south_area [scan_cell_area $south_units]
-set north_rows [expr {max($north_rows_min,
-    int(ceil($north_area / $utilization / $core_width / $row_height)))}]
+set north_rows $north_rows_min
 set beside_param [expr {($core_width - $param_width - $halo_east) * $param_slot}]
 set south_rows [expr {max($south_rows_min,
     int(ceil(($south_area / $utilization - $beside_param) / $core_width / $row_height)))}]
 
 set band_total [expr {$rows - $north_rows - $south_rows - 4 * $bank_rows - $param_rows}]
-set band_rows  [expr {$band_total / 4}]
-set south_rows [expr {$south_rows + $band_total - 4 * $band_rows}]
+set band_rows  [expr {$band_total / $lanes}]
+set south_rows [expr {$south_rows + $band_total - $lanes * $band_rows}]
 if {$band_rows < 8} {
     error "FLOW: bands of $band_rows rows leave no room for the bank logic"
 }
@@ -75,46 +87,138 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 # -----------------------------------------------------------------------------
 # SRAM stack
 # -----------------------------------------------------------------------------
-# North to south: writer strip, each sample bank over its band, then the
-# parameter bank over the south strip, all flush with the west core edge.
+# North to south: the north strip, then one band for each lane, with the
+# banks that the lane reads facing it, then the parameter bank over the
+# south strip, all flush with the west core edge. At two lanes the bank
+# above a band faces south and the one below it north, so that both read
+# rows, both generators and the lane share the band. At four lanes each
+# bank faces south onto its own band.
+proc place_bank {bank y_top facing} {
+    global core_x0 bank_slot halo_pins halo_back bank_width halo_east
+    set master [$bank getMaster]
+    set slot_bottom [expr {$y_top - $bank_slot}]
+    if {$facing eq "south"} {
+        set orient [south_facing $master]
+        set y [expr {$slot_bottom + $halo_pins}]
+    } else {
+        set orient [expr {[south_facing $master] eq "R0" ? "MX" : "R0"}]
+        set y [expr {$slot_bottom + $halo_back}]
+    }
+    place_fixed $bank $core_x0 $y $orient
+    keep_out $core_x0 $slot_bottom [expr {$core_x0 + $bank_width + $halo_east}] $y_top
+    return $slot_bottom
+}
+
 set y [expr {$core_y1 - $north_rows * $row_height}]
 set bands {}
-foreach bank $banks {
-    set slot_bottom [expr {$y - $bank_slot}]
-    place_fixed $bank $core_x0 [expr {$slot_bottom + $halo_south}] [south_facing $bank_master]
-    keep_out $core_x0 $slot_bottom [expr {$core_x0 + $bank_width + $halo_east}] $y
+set slots {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set first [lindex $banks [expr {$lane * $banks_per_lane}]]
+    set slot_bottom [place_bank $first $y south]
+    lappend slots [list $slot_bottom $y]
+    set band_y1 $slot_bottom
     set y [expr {$slot_bottom - $band_rows * $row_height}]
-    lappend bands [list [$bank getName] $y $slot_bottom]
+    lappend bands [list $lane $y $band_y1]
+    if {$banks_per_lane == 2} {
+        set second [lindex $banks [expr {$lane * $banks_per_lane + 1}]]
+        set slot_bottom [place_bank $second $y north]
+        lappend slots [list $slot_bottom $y]
+        set y $slot_bottom
+    }
 }
+
+# The bands' heights for the clock trunk, in microns
+odb::dbStringProperty_create [block] flow_bands [join [lmap band $bands {lrange $band 1 2}]]
 
 set param [lindex $params 0]
 set slot_bottom [expr {$y - $param_slot}]
-place_fixed $param $core_x0 [expr {$slot_bottom + $halo_south}] [south_facing $param_master]
+place_fixed $param $core_x0 [expr {$slot_bottom + $halo_pins}] [south_facing $param_master]
 keep_out $core_x0 $slot_bottom [expr {$core_x0 + $param_width + $halo_east}] $y
 
-# Rows stop at the east and north halos. A rail flush with an SRAM breaks
+# -----------------------------------------------------------------------------
+# Unit regions
+# -----------------------------------------------------------------------------
+# The writer's outputs run down the column to every band, and its inputs
+# come from the pins over the column. Spread across the north strip it
+# crowded the strip with wires running east, so it is held to the column's
+# head. The placer keeps other cells out of a region, so the region is
+# sized at the starting utilization.
+set column_x0    [expr {$core_x0 + $bank_width + $halo_east}]
+set column_width_core [expr {$core_x1 - $column_x0}]
+set writer_rows  [expr {int(ceil($north_area / $utilization / $column_width_core / $row_height))}]
+set writer_y0    [expr {$core_y1 - $writer_rows * $row_height}]
+set writer_cells [unit_region writer [list [list $column_x0 $writer_y0 $core_x1 $core_y1]] $writer_units]
+
+# Placement may start from seeds: each generator over its own half of its
+# lane's band, each lane over the band's middle, and every other cell over
+# the core.
+set seeded {}
+if {$place_seeded} {
+    expr {srand(1)}
+    proc seed_unit {unit x0 y0 x1 y1} {
+        set count 0
+        foreach inst [[block] getInsts] {
+            set path [string map {\\ {}} [$inst getName]]
+            if {[string first $unit/ $path] != 0 && [string first $unit. $path] != 0} {
+                continue
+            }
+            $inst setLocation [dbu [expr {$x0 + rand() * ($x1 - $x0)}]] [dbu [expr {$y0 + rand() * ($y1 - $y0)}]]
+            $inst setPlacementStatus PLACED
+            incr count
+        }
+        if {$count == 0} {
+            error "FLOW: no cell of $unit to seed"
+        }
+        return $count
+    }
+
+    foreach band $bands {
+        lassign $band lane band_y0 band_y1
+        set share [expr {($band_y1 - $band_y0) / $banks_per_lane}]
+        for {set k 0} {$k < $banks_per_lane} {incr k} {
+            set index [expr {$lane * $banks_per_lane + $k}]
+            set top [expr {$band_y1 - $k * $share}]
+            lappend seeded [seed_unit [format $generator_unit $index] $core_x0 [expr {$top - $share}] $column_x0 $top]
+        }
+        set middle [expr {($band_y0 + $band_y1) / 2}]
+        lappend seeded [seed_unit [format $lane_unit $lane] $core_x0 [expr {$middle - $share / 4}] \
+            $core_x1 [expr {$middle + $share / 4}]]
+    }
+
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+            $inst setLocation [dbu [expr {$core_x0 + rand() * $core_width}]] \
+                [dbu [expr {$core_y0 + rand() * $core_height}]]
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+# Rows stop at the east halos and the backs of the SRAMs. A rail flush with an SRAM breaks
 # the Metal1 spacing to its obstruction, and a rail just above its top edge
 # jogs its stack onto the SRAM's Metal4 supply pins.
-cut_rows -halo_width_x $halo_east -halo_width_y $halo_north
+cut_rows -halo_width_x $halo_east -halo_width_y $halo_back
 
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
-# North edge, sample stream
+# North edge, sample stream. The writer's outputs run down the column to
+# every bank, so the pins end over the column's east side, and the writer
+# sits at the column's head rather than across the north strip.
 set smp_pins [ports {smp_valid smp_data}]
 set smp_span [expr {([llength $smp_pins] - 1) * $smp_pin_pitch}]
-set smp_from [expr {($die_width - $smp_span) / 2}]
-spread_pins $smp_pins north $pin_layer $smp_from [expr {$smp_from + $smp_span}]
+set smp_to   [expr {$core_x1 - 10}]
+spread_pins $smp_pins north $pin_layer [expr {$smp_to - $smp_span}] $smp_to
 
 # South edge, west to east. Clock, reset and test sit where the column
 # starts, so that the clock trunk can run straight up the column.
 set param_x1  [expr {$core_x0 + $param_width}]
-set column_x0 [expr {$core_x0 + $bank_width + $halo_east}]
+# Only the parameter bank's own inputs come in under it. The sequence
+# signals reach every band, so they enter east of it, beside the sums.
 spread_pins [ports {prm_we prm_addr prm_data}] south $pin_layer \
-    [expr {$core_x0 + 10}] [expr {$core_x0 + 0.45 * $param_width}]
-spread_pins [ports {seq_frame seq_start seq_half seq_pixel seq_phase_step}] south $pin_layer \
-    [expr {$core_x0 + 0.55 * $param_width}] [expr {$param_x1 - 10}]
-spread_pins [ports {psum_valid psum_line psum_i psum_q psum_pow stat_frame stat_burst stat_clamp}] \
+    [expr {$core_x0 + 10}] [expr {$param_x1 - 10}]
+spread_pins [ports {seq_frame seq_start seq_half seq_pixel seq_phase_step
+                    psum_valid psum_line psum_i psum_q psum_pow stat_frame stat_burst stat_clamp}] \
     south $pin_layer [expr {$param_x1 + 20}] [expr {$column_x0 - 20}]
 spread_pins [ports {clk rst_n scan_en test_mode scan_in scan_out}] south $pin_layer \
     $column_x0 [expr {$column_x0 + 40}]
@@ -134,12 +238,14 @@ puts $report [format "%-28s %10.2f x %.2f um" "die" $die_width $die_height]
 puts $report [format "%-28s %10.2f x %.2f um" "core" $core_width $core_height]
 puts $report [format "%-28s %10.2f um" "column" [expr {$core_x1 - $column_x0}]]
 puts $report [format "%-28s %10d rows" "north strip" $north_rows]
+puts $report [format "%-28s %10d rows, %d cells" "writer at the column head" $writer_rows $writer_cells]
+puts $report [format "%-28s %s" "cells seeded by unit" $seeded]
 puts $report [format "%-28s %10d rows" "bank slot" $bank_rows]
 puts $report [format "%-28s %10d rows" "band" $band_rows]
 puts $report [format "%-28s %10d rows" "parameter slot" $param_rows]
 puts $report [format "%-28s %10d rows" "south strip" $south_rows]
 foreach band $bands {
-    lassign $band name band_y0 band_y1
-    puts $report [format "%-28s %10.2f to %.2f um" "band of $name" $band_y0 $band_y1]
+    lassign $band lane band_y0 band_y1
+    puts $report [format "%-28s %10.2f to %.2f um" "band of lane $lane" $band_y0 $band_y1]
 }
 close $report

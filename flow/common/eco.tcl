@@ -1,0 +1,148 @@
+# =============================================================================
+# eco.tcl  Timing repair on the routed database
+# =============================================================================
+
+source flow/common/setup.tcl
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+
+load_stage 7_route
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+source flow/$level/backend.tcl
+
+set_routing_layers -signal $signal_layers
+source_rules flow/common/rules_clock_layers.tcl
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc legalize {} {
+    source_rules flow/common/rules_padding.tcl
+    detailed_placement
+}
+
+set reports $build/reports
+set figures [open $reports/7_eco_figures.txt w]
+
+proc note_timing {stage} {
+    global figures
+    foreach scene [sta::scenes] {
+        puts $figures [format "%-8s %-6s setup %7.3f ns  tns %8.3f ns  hold %7.3f ns" $stage [$scene name] \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+            [worst_slack -min -scene $scene]]
+    }
+    flush $figures
+}
+
+# A leaf net of the tree reaches a register or macro clock pin
+proc leaf_clock_net {net} {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        set lib_pin [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]]
+        if {[$iterm getIoType] eq "INPUT" && ([$master isBlock]
+                || ($lib_pin ne "" && [get_property [lindex $lib_pin 0] is_register_clock]))} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc worst {kind scene} {
+    foreach candidate [sta::scenes] {
+        if {[$candidate name] eq $scene} {
+            return [worst_slack $kind -scene $candidate]
+        }
+    }
+    error "FLOW: no scene $scene"
+}
+
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing
+note_timing routed
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+# The fill that the finish stage adds costs about 0.1 ns of setup at the slow
+# corner, so the repair keeps more than that in hand. Where both corners
+# already hold their margins, the routed database passes unchanged.
+set setup_short [expr {min([worst -max slow], [worst -max fast]) < $eco_setup_margin}]
+set hold_short  [expr {min([worst -min slow], [worst -min fast]) < $eco_hold_margin}]
+puts $figures [format "setup below %.3f ns: %d, hold below %.3f ns: %d" \
+    $eco_setup_margin $setup_short $eco_hold_margin $hold_short]
+
+if {$setup_short || $hold_short} {
+    # Cells as they stand, so that every net at a new or moved pin is found
+    set before [dict create]
+    foreach inst [[block] getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    }
+
+    # The clock tree and its sinks stay where they are
+    set held {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus FIRM
+                lappend held $inst
+            }
+        }
+    }
+
+    global_route -start_incremental
+    if {$setup_short} {
+        repair_timing -setup -setup_margin $eco_setup_margin
+    }
+    if {$hold_short} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
+    legalize
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+
+    set touched [dict create]
+    set changed 0
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getSigType] eq "CLOCK" && ![leaf_clock_net $net]} {
+            error "FLOW: the repair touched clock net $name above the leaves"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts $figures "cells added, moved or resized: $changed, nets routed again: [dict size $touched]"
+    connect_supplies
+    global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+
+    detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 -bridge_antennas
+    check_antennas -report_file $reports/7_eco_antennas.rpt
+    connect_supplies
+
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing
+    note_timing repaired
+}
+
+close $figures
+save_stage 7_eco
