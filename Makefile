@@ -21,5 +21,5 @@ help:
 	@echo "       BUILD=folder        build folder of both levels, build by default"
 	@echo "       make abstract       partition LEF and timing views for the top"
 	@echo "       make equivalence    placed netlist against the RTL"
-	@echo "       make picture        layout picture of the placed level"
+	@echo "       make picture        layout pictures of the routed level, PICTURE_DIR=folder"
 	@echo "       make ci-flow        partition through placement, checks and equivalence"

@@ -193,23 +193,42 @@ $(FLOW_BUILD)/equivalence/pass: $(FLOW_BUILD)/5_place_compare.v $(FLOW_BUILD)/1_
 	$(check_equivalence)
 
 # ----------------------------------------------------------------------------
-# Picture
+# Pictures
 # ----------------------------------------------------------------------------
-# The open placer draws a DEF of the level, 2.5 um to the pixel by default:
-# the final one of the partition and the placed one of the top.
-PICTURE_RESOLUTION ?= 2.5
-PICTURE_rbf_partition := final
-PICTURE_gomphrena_rbf := 5_place
-PICTURE       ?= $(PICTURE_$(LEVEL))
+# The open placer draws each picture of a level from its final DEF: the
+# partition with its clock trunk and SRAMs marked, the whole top, and a crop
+# of the top's strip with the partitions' edges above it (PICTURE_AREA,
+# x0 y0 x1 y1 in um, moves the crop). It writes full colour, so each
+# picture is cut to a palette, which keeps it to a few hundred kB.
+# No picture names the DEF as a prerequisite, because make would then
+# follow the stage rules behind it and could start a stage. The pictures
+# are drawn again at each call and fail where the DEF is missing.
+PICTURE_DIR     ?= $(FLOW_BUILD)/reports
+PICTURE_COLOURS ?= 64
+PICTURE_AREA    ?=
+PICTURE_DEF     := $(FLOW_BUILD)/final.def
 
-picture: $(FLOW_BUILD)/reports/$(PICTURE).png
+# Each picture is name:view:um per pixel
+picture_field = $(word $(1),$(subst :, ,$(2)))
+PICTURES_rbf_partition := rbf_partition_routed:partition:1.25
+PICTURES_gomphrena_rbf := gomphrena_rbf_routed:level:8 gomphrena_rbf_strip:strip:0.5
 
-$(FLOW_BUILD)/reports/%.png: $(FLOW_BUILD)/%.def flow/common/picture.tcl
-	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
-	@QT_QPA_PLATFORM=offscreen PICTURE=$* PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+define draw_picture
+	@echo "$(LEVEL): picture $(1)"
+	@QT_QPA_PLATFORM=offscreen PICTURE_VIEW=$(2) PICTURE_RESOLUTION=$(3) \
+	  PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=$(FLOW_BUILD)/logs/picture_$(1).png PICTURE_AREA="$(PICTURE_AREA)" \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/common/picture.tcl \
-	  > $(FLOW_BUILD)/logs/picture_$*.log 2>&1 \
-	  || { tail -n 25 $(FLOW_BUILD)/logs/picture_$*.log; exit 1; }
+	  > $(FLOW_BUILD)/logs/picture_$(1).log 2>&1 \
+	  || { tail -n 5 $(FLOW_BUILD)/logs/picture_$(1).log; exit 1; }
+	@magick $(FLOW_BUILD)/logs/picture_$(1).png -colors $(PICTURE_COLOURS) PNG8:$(PICTURE_DIR)/$(1).png
+	@echo "    $(PICTURE_DIR)/$(1).png, $$(stat -c %s $(PICTURE_DIR)/$(1).png) bytes"
+
+endef
+
+picture:
+	@test -f $(PICTURE_DEF) || { echo "picture: no routed DEF $(PICTURE_DEF)"; exit 1; }
+	@mkdir -p $(PICTURE_DIR) $(FLOW_BUILD)/logs
+	$(foreach picture,$(PICTURES_$(LEVEL)),$(call draw_picture,$(call picture_field,1,$(picture)),$(call picture_field,2,$(picture)),$(call picture_field,3,$(picture))))
 
 # ----------------------------------------------------------------------------
 # CI

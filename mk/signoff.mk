@@ -8,7 +8,7 @@ SIGNOFF_OUT     := build/signoff
 OWN_DIR         := $(BUILD)/own_checks
 
 .PHONY: signoff signoff-build signoff-level own-checks flat-timing \
-        utilization ir-sum own-checks-selftest
+        hold-paths utilization ir-sum own-figures own-checks-selftest
 
 # ----------------------------------------------------------------------------
 # Kit views by corner
@@ -24,7 +24,8 @@ kit_libs    = $(PLATFORM_DIR)/lib/$(STDCELL_$(1)).lib \
 # ----------------------------------------------------------------------------
 # Both levels are rebuilt to GDS, the partition first because the top is
 # built on its views. The two sign-off runs and every own check then run
-# one after the other, each to its end, and the summary lists them all.
+# one after the other, each to its end, and the summary lists them all
+# with the main figures of the own checks.
 SIGNOFF_SUMMARY := $(OWN_DIR)/summary.txt
 
 signoff:
@@ -38,6 +39,7 @@ signoff:
 	step "sign-off $(BLOCK)"          signoff-level SIGNOFF_LEVEL=$(BLOCK); \
 	step "sign-off $(TOP)"            signoff-level SIGNOFF_LEVEL=$(TOP); \
 	step "flat timing and clock tree" flat-timing; \
+	step "worst hold endpoints"       hold-paths; \
 	step "utilization $(BLOCK)"       utilization LEVEL=$(BLOCK); \
 	step "utilization $(TOP)"         utilization LEVEL=$(TOP); \
 	step "IR drop of both levels"     ir-sum; \
@@ -50,8 +52,9 @@ signoff:
 	step "scan shift $(TOP)"          scan-sim LEVEL=$(TOP) \
 	  SCAN_NETLISTS="$(BUILD)/$(TOP)/final.v $(BLOCK_BUILD)/final.v"; \
 	step "four-state reset check"     xcheck
+	@$(MAKE) --no-print-directory own-figures > /dev/null
 	@echo "Sign-off summary"
-	@cat $(SIGNOFF_SUMMARY)
+	@cat $(SIGNOFF_SUMMARY) $(OWN_FIGURES)
 	@! grep -q 'FAIL$$' $(SIGNOFF_SUMMARY)
 
 signoff-build:
@@ -70,10 +73,14 @@ signoff-level:
 # Each level's final netlist and SPEF come from its own sign-off run, so
 # that names and parasitics agree. One session for each mode and corner.
 # The clock tree is measured in the functional sessions, at every corner.
+# Every own check reads the sign-off run folders named by FLAT_TOP and
+# FLAT_PARTITION.
 FLAT_RUNS      := func:slow func:typ func:fast shift:slow shift:fast
 FLAT_DIR       := $(OWN_DIR)/flat
 FLAT_TOP       ?= $(SIGNOFF_OUT)/$(TOP)
 FLAT_PARTITION ?= $(SIGNOFF_OUT)/$(BLOCK)
+SIGNOFF_RUN_$(TOP)   = $(FLAT_TOP)
+SIGNOFF_RUN_$(BLOCK) = $(FLAT_PARTITION)
 FLAT_TOP_NETLIST       ?= $(FLAT_TOP)/layout/final.v
 FLAT_PARTITION_NETLIST ?= $(FLAT_PARTITION)/layout/final.v
 
@@ -101,17 +108,40 @@ flat-timing:
 	@echo "flat timing: every session passed"
 
 # ----------------------------------------------------------------------------
+# Worst hold endpoints
+# ----------------------------------------------------------------------------
+# Each level's endpoints from its sign-off run, and the flat block's from
+# the flat sessions above, in both modes at the slow and fast corners
+HOLD_CORNERS   ?= slow fast
+HOLD_MODES     ?= func shift
+HOLD_PARTITION ?= $(FLAT_PARTITION)/timing
+HOLD_TOP       ?= $(FLAT_TOP)/timing
+HOLD_FLAT      ?= $(FLAT_DIR)
+HOLD_REPORT    ?= $(OWN_DIR)/hold_paths.txt
+
+hold-paths:
+	@mkdir -p $(dir $(HOLD_REPORT))
+	@python3 flow/check/hold_paths.py --flat $(HOLD_FLAT) --report $(HOLD_REPORT) \
+	  --level $(BLOCK)=$(HOLD_PARTITION) --level $(TOP)=$(HOLD_TOP) \
+	  $(foreach corner,$(HOLD_CORNERS),--corner $(corner)=$(call corner_name,$(corner))) \
+	  $(addprefix --mode ,$(HOLD_MODES)) > $(HOLD_REPORT).log \
+	  || { head -n 20 $(HOLD_REPORT).log; exit 1; }
+	@sed -n '3,/^$$/{/./p}' $(HOLD_REPORT) | sed 's/^/    /'
+	@tail -n 1 $(HOLD_REPORT)
+
+# ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
-UTIL_STAGE ?= 8_final
-UTIL_DB    ?= $(FLOW_BUILD)/$(UTIL_STAGE).odb
+# The DEF that the level's sign-off run exported, which it judged
+UTIL_DB    ?= $(SIGNOFF_RUN_$(LEVEL))/layout/final.def
+UTIL_LEFS  ?= $(LEF_FILES)
 UTIL_DIR   ?= $(OWN_DIR)/utilization
 
 utilization: FLOW_THREADS := $(SIGNOFF_THREADS)
 utilization:
 	@mkdir -p $(UTIL_DIR)
 	@$(call layout,flow/check/utilization.tcl,$(UTIL_DIR)/$(LEVEL).log,\
-	  UTIL_DB=$(UTIL_DB) UTIL_REPORT=$(UTIL_DIR)/$(LEVEL).txt) \
+	  UTIL_DB=$(UTIL_DB) UTIL_LEFS="$(UTIL_LEFS)" UTIL_REPORT=$(UTIL_DIR)/$(LEVEL).txt) \
 	  || { tail -n 5 $(UTIL_DIR)/$(LEVEL).log; exit 1; }
 	@grep -E 'starting target|final utilization' $(UTIL_DIR)/$(LEVEL).txt \
 	  | sed 's/^/    $(LEVEL): /'
@@ -120,8 +150,8 @@ utilization:
 # IR drop of both levels
 # ----------------------------------------------------------------------------
 # Specification, section 15: the partition's and the top's drops add.
-IR_PARTITION ?= $(SIGNOFF_OUT)/$(BLOCK)/report.json
-IR_TOP       ?= $(SIGNOFF_OUT)/$(TOP)/report.json
+IR_PARTITION ?= $(FLAT_PARTITION)/report.json
+IR_TOP       ?= $(FLAT_TOP)/report.json
 IR_LIMIT     := 3.0
 IR_REPORT    ?= $(OWN_DIR)/ir_sum.txt
 
@@ -136,44 +166,115 @@ ir-sum:
 # The checks above, on whatever the last sign-off runs left
 own-checks:
 	@failed=; \
-	for target in flat-timing ir-sum; do \
+	for target in flat-timing hold-paths ir-sum; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	for level in $(BLOCK) $(TOP); do \
 	  $(MAKE) --no-print-directory utilization LEVEL=$$level || failed="$$failed utilization:$$level"; \
 	done; \
+	$(MAKE) --no-print-directory own-figures; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+# The main figures of the reports above. A report that is missing shows as
+# such here, and its own check has failed already.
+OWN_FIGURES := $(OWN_DIR)/figures.txt
+
+own-figures:
+	@mkdir -p $(OWN_DIR)
+	@{ echo; echo "Flat clock tree, functional mode"; \
+	  for report in $(FLAT_DIR)/func_slow.txt $(FLAT_DIR)/func_typ.txt $(FLAT_DIR)/func_fast.txt; do \
+	    awk -v session=$$(basename $$report .txt) \
+	      '/^clock insertion delay/ {insertion = $$4 " ns"} /^clock skew/ {skew = $$3 " ns"} \
+	       /^FLAT TIMING/ {verdict = $$3} \
+	       END {printf "    %-11s insertion %-9s skew %-9s %s\n", session, insertion, skew, verdict}' $$report; \
+	  done; \
+	  echo "Worst hold endpoints"; sed -n '3,/^$$/{/./p}' $(HOLD_REPORT) | sed 's/^/    /'; \
+	  echo "Static IR drop"; sed -n '3,/^IR SUM/p' $(IR_REPORT) | sed 's/^/    /'; \
+	  echo "Utilization"; \
+	  for level in $(BLOCK) $(TOP); do \
+	    grep -H 'final utilization' $(UTIL_DIR)/$$level.txt | sed 's|^.*/||; s/\.txt:/: /; s/^/    /'; \
+	  done; } > $(OWN_FIGURES) 2>&1
+	@cat $(OWN_FIGURES)
 
 # ----------------------------------------------------------------------------
 # Self-test
 # ----------------------------------------------------------------------------
-# Each check gets one faulted input and must then fail: the partition's
-# first band tap as a delay cell, the top's worst rail 3 points higher,
-# and a database that is not there.
+# Each check must pass on the sign-off runs' own files, and must then fail
+# on a faulted input and on a missing one: the partition's first band tap
+# as a delay cell, the top's worst rail 3 points higher, a DEF cut short,
+# and the partition's hold endpoints 0.2 ns worse at the fast corner in
+# functional mode.
 SELFTEST_DIR   := $(OWN_DIR)/selftest
 SELFTEST_TAP   := sg13g2_buf_16 band_tap0
 SELFTEST_DELAY := sg13g2_dlygate4sd3_1 band_tap0
+SELFTEST_HOLD  := func/$(call corner_name,fast)
+SELFTEST_FLAT  := $(foreach mode,$(HOLD_MODES),$(addprefix $(mode):,$(HOLD_CORNERS)))
+
+# $(call must_pass,what,make arguments)
+define must_pass
+	@$(MAKE) --no-print-directory $(2) > $(SELFTEST_DIR)/last.log 2>&1 \
+	  || { cat $(SELFTEST_DIR)/last.log; echo "self-test: failed $(1)"; exit 1; }
+	@echo "  $(1): passed"
+
+endef
+
+# $(call must_fail,what,make arguments)
+define must_fail
+	@if $(MAKE) --no-print-directory $(2) > $(SELFTEST_DIR)/last.log 2>&1; then \
+	  cat $(SELFTEST_DIR)/last.log; echo "self-test: passed $(1)"; exit 1; fi
+	@echo "  $(1): failed as it must"
+
+endef
 
 own-checks-selftest:
 	@rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)
+
+	$(call must_pass,flat timing of the sign-off runs,flat-timing FLAT_RUNS="$(SELFTEST_FLAT)" \
+	  FLAT_DIR=$(SELFTEST_DIR)/flat_good)
 	@sed 's/$(SELFTEST_TAP) /$(SELFTEST_DELAY) /' $(FLAT_PARTITION_NETLIST) > $(SELFTEST_DIR)/partition.v
 	@if cmp -s $(FLAT_PARTITION_NETLIST) $(SELFTEST_DIR)/partition.v; then \
 	  echo "self-test: no '$(SELFTEST_TAP)' in $(FLAT_PARTITION_NETLIST)"; exit 1; fi
-	@if $(MAKE) --no-print-directory flat-timing FLAT_RUNS=func:slow FLAT_DIR=$(SELFTEST_DIR)/flat \
-	  FLAT_PARTITION_NETLIST=$(SELFTEST_DIR)/partition.v; then \
-	  echo "self-test: flat timing passed the delayed clock tap"; exit 1; fi
-	@echo "  delayed clock tap: flat timing failed as it must"
+	$(call must_fail,flat timing with a delayed clock tap,flat-timing FLAT_RUNS=func:slow \
+	  FLAT_DIR=$(SELFTEST_DIR)/flat FLAT_PARTITION_NETLIST=$(SELFTEST_DIR)/partition.v)
+	$(call must_fail,flat timing without the top's parasitics,flat-timing FLAT_RUNS=func:slow \
+	  FLAT_DIR=$(SELFTEST_DIR)/flat_missing FLAT_TOP=$(SELFTEST_DIR)/no_run)
+
 	@python3 -c 'import json, re, sys; \
 	  report = json.load(open(sys.argv[1])); \
 	  items = report["checks"]["ir"]["items"]; \
 	  item = next(item for item in items if item["name"].startswith("drop/")); \
 	  item["text"] = re.sub(r"^[-+0-9.eE]+", lambda m: "%.4g" % (float(m.group()) + 3), item["text"]); \
 	  json.dump(report, open(sys.argv[2], "w"))' $(IR_TOP) $(SELFTEST_DIR)/top_report.json
-	@if $(MAKE) --no-print-directory ir-sum IR_TOP=$(SELFTEST_DIR)/top_report.json \
-	  IR_REPORT=$(SELFTEST_DIR)/ir_sum.txt; then \
-	  echo "self-test: the IR sum passed a rail 3 points higher"; exit 1; fi
-	@echo "  raised rail: IR sum failed as it must"
-	@if $(MAKE) --no-print-directory utilization UTIL_DB=$(SELFTEST_DIR)/missing.odb \
-	  UTIL_DIR=$(SELFTEST_DIR)/utilization; then \
-	  echo "self-test: utilization passed without a database"; exit 1; fi
-	@echo "  missing database: utilization failed as it must"
+	$(call must_pass,IR sum of the sign-off runs,ir-sum IR_REPORT=$(SELFTEST_DIR)/ir_sum_good.txt)
+	$(call must_fail,IR sum with a rail 3 points higher,ir-sum \
+	  IR_TOP=$(SELFTEST_DIR)/top_report.json IR_REPORT=$(SELFTEST_DIR)/ir_sum.txt)
+	$(call must_fail,IR sum without the top's report,ir-sum \
+	  IR_TOP=$(SELFTEST_DIR)/no_run/report.json IR_REPORT=$(SELFTEST_DIR)/ir_sum.txt)
+
+	$(call must_pass,utilization of the partition's sign-off run,utilization LEVEL=$(BLOCK) \
+	  UTIL_DIR=$(SELFTEST_DIR)/utilization_good)
+	@head -n 200 $(SIGNOFF_RUN_$(BLOCK))/layout/final.def > $(SELFTEST_DIR)/short.def
+	$(call must_fail,utilization of a DEF cut short,utilization LEVEL=$(BLOCK) \
+	  UTIL_DB=$(SELFTEST_DIR)/short.def UTIL_DIR=$(SELFTEST_DIR)/utilization)
+	$(call must_fail,utilization without a database,utilization LEVEL=$(BLOCK) \
+	  UTIL_DB=$(SELFTEST_DIR)/missing.def UTIL_DIR=$(SELFTEST_DIR)/utilization)
+
+	@for mode in $(HOLD_MODES); do for corner in $(foreach corner,$(HOLD_CORNERS),$(call corner_name,$(corner))); do \
+	  mkdir -p $(SELFTEST_DIR)/timing/$$mode/$$corner; \
+	  ln -s $(abspath $(HOLD_PARTITION))/$$mode/$$corner/sta.tsv $(SELFTEST_DIR)/timing/$$mode/$$corner/sta.tsv; \
+	done; done
+	@rm $(SELFTEST_DIR)/timing/$(SELFTEST_HOLD)/sta.tsv
+	@awk -F '\t' -v OFS='\t' '$$1 == "slack" && $$2 == "min" {$$5 = sprintf("%.6f", $$5 - 0.2)} \
+	  $$1 == "worst" && $$2 == "min" {$$3 = sprintf("%.6f", $$3 - 0.2)} {print}' \
+	  $(HOLD_PARTITION)/$(SELFTEST_HOLD)/sta.tsv > $(SELFTEST_DIR)/timing/$(SELFTEST_HOLD)/sta.tsv
+	$(call must_pass,hold report of the sign-off runs,hold-paths \
+	  HOLD_FLAT=$(SELFTEST_DIR)/flat_good HOLD_REPORT=$(SELFTEST_DIR)/hold_paths_good.txt)
+	$(call must_fail,hold report with the partition 0.2 ns worse,hold-paths \
+	  HOLD_FLAT=$(SELFTEST_DIR)/flat_good HOLD_PARTITION=$(SELFTEST_DIR)/timing \
+	  HOLD_REPORT=$(SELFTEST_DIR)/hold_paths.txt)
+	$(call must_fail,hold report without the flat sessions,hold-paths \
+	  HOLD_FLAT=$(SELFTEST_DIR)/no_run HOLD_REPORT=$(SELFTEST_DIR)/hold_paths.txt)
+	@echo "self-test: every check passed on the sign-off runs and failed on each fault"

@@ -79,3 +79,24 @@ The records are:
 - ``r16_top_signoff.rst``: the top on the signed-off partition, its first
   whole sign-off run, and the partition's abstract closed on Metal1 to
   Metal3 after the top's LVS and DRC faults at the partition edges.
+
+2 Pictures
+==========
+
+The pictures below are drawn from the final DEF files of run ``r17`` and
+kept in ``doc/images``. The first shows the routed partition at 1.25 um to
+the pixel, with its SRAMs in yellow, the bands between them, the east
+column and the clock trunk in green. It is drawn by ``make picture
+LEVEL=rbf_partition PICTURE_DIR=doc/images``.
+
+.. image:: ../doc/images/rbf_partition_routed.png
+   :width: 420
+
+The second shows the middle 800 um of the top's strip at 0.5 um to the
+pixel, with the partitions' south edges above it and the top's clock trunk
+in green. It is drawn by ``make picture LEVEL=gomphrena_rbf
+PICTURE_DIR=doc/images``, which also draws the whole top shown in the
+README.
+
+.. image:: ../doc/images/gomphrena_rbf_strip.png
+   :width: 640

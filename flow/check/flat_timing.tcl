@@ -121,9 +121,9 @@ note [format "%-30s %-16s %-14s %s" Figure Measured Limit Result]
 # -----------------------------------------------------------------------------
 # Annotation
 # -----------------------------------------------------------------------------
-# Drivers with no load (the unused SRAM read port, spare tie cells) carry
-# no wire and are left out. Any other unannotated driver means that a
-# SPEF did not match its netlist.
+# Drivers with no load (the unused SRAM read port, spare tie cells, the
+# input ports of unread AXI bits) carry no wire and are left out. Any other
+# unannotated driver means that a SPEF did not match its netlist.
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 set unannotated {}
 foreach line [split $text \n] {
@@ -132,6 +132,9 @@ foreach line [split $text \n] {
     continue
   }
   set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
   if {$pin eq ""} {
     give_up "unparsed annotation line '$line'"
   }
@@ -175,6 +178,22 @@ if {$paths ne ""} {
     -fields {slew capacitance fanout} -digits 3 > ${paths}_hold.rpt
 }
 
+# Ten worst hold endpoints
+# Each path group gives its ten worst endpoints, so the ten worst of the
+# block are among them.
+set hold_ends [lrange [find_timing_paths -path_delay min -group_path_count 10 \
+  -endpoint_path_count 1 -sort_by_slack] 0 9]
+set hold_rows {}
+foreach end $hold_ends {
+  set clock [get_property $end endpoint_clock]
+  lappend hold_rows [list [format "%.4f" [get_property $end slack]] [$end check_role] \
+    [expr {$clock eq "" ? "-" : [get_name $clock]}] \
+    [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]]]
+}
+if {![llength $hold_rows]} {
+  give_up "no hold path found"
+}
+
 # -----------------------------------------------------------------------------
 # Core clock tree
 # -----------------------------------------------------------------------------
@@ -182,8 +201,23 @@ if {$paths ne ""} {
 # tree with the gates open. The insertion delay is the latest late arrival
 # of the rising edge. Skew is taken between arrivals midway between early
 # and late, so that the OCV derates do not count as skew between leaves.
+# The leaves are every flop and SRAM clock pin that clk reaches, in the
+# partitions and the top alike. Latches (the scan lockup latches) and the
+# cfg_clk flops stay out. A flop on the falling edge of clk or one that
+# both clocks reach would leave the set unclear, and fails the check.
 if {$mode eq "func"} {
   set sinks [all_registers -rise_clock clk -edge_triggered -clock_pins]
+  set falling [all_registers -fall_clock clk -edge_triggered -clock_pins]
+  set config_flops [all_registers -clock cfg_clk -edge_triggered -clock_pins]
+  set latches [all_registers -level_sensitive -clock_pins]
+  set sram_cells [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+  set sram_pins 0
+  set both_clocks {}
+  foreach pin $sinks {
+    if {"cfg_clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      lappend both_clocks [get_full_name $pin]
+    }
+  }
   set groups [dict create]
   set unclocked {}
   set latest {}
@@ -197,6 +231,9 @@ if {$mode eq "func"} {
     }
     set arrival [expr {($early + $late) / 2}]
     lappend latest $late
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr sram_pins
+    }
     set group top
     foreach instance $partitions {
       if {[string first $instance/ [get_full_name $pin]] == 0} {
@@ -213,8 +250,12 @@ if {$mode eq "func"} {
   set latest [tcl::mathfunc::max {*}$latest]
   set earliest [tcl::mathfunc::min {*}$all]
   set spread [expr {[tcl::mathfunc::max {*}$all] - $earliest}]
-  set srams [llength [lsearch -all -glob [lmap pin $sinks {get_name $pin}] *_CLK]]
 
+  # Each SRAM has two ports, and the clock must reach the clock pin of each
+  verdict "SRAM clock pins" $sram_pins "[expr {2 * [llength $sram_cells]}] of [llength $sram_cells] SRAMs" \
+    [expr {[llength $sram_cells] > 0 && $sram_pins == 2 * [llength $sram_cells]}]
+  verdict "leaves also on cfg_clk" [llength $both_clocks] "0" [expr {![llength $both_clocks]}]
+  verdict "flops on the falling edge" [llength $falling] "0" [expr {![llength $falling]}]
   verdict "clock pins without arrival" [llength $unclocked] "0" [expr {![llength $unclocked]}]
   foreach name [lrange $unclocked 0 9] {
     note "    $name"
@@ -222,7 +263,8 @@ if {$mode eq "func"} {
   verdict "clock insertion delay" [format "%.3f ns" $latest] "<= $insertion_limit ns" \
     [expr {$latest <= $insertion_limit}]
   verdict "clock skew" [format "%.3f ns" $spread] "<= $skew_limit ns" [expr {$spread <= $skew_limit}]
-  note [format "    %d clock pins, %d of them on SRAMs" [llength $all] $srams]
+  note [format "    %d clock pins, %d of them on SRAMs, %d cfg_clk flops and %d latches left out" \
+    [llength $all] $sram_pins [llength $config_flops] [llength $latches]]
   foreach group [concat top $partitions] {
     if {[dict exists $groups $group]} {
       set times [dict get $groups $group]
@@ -231,6 +273,25 @@ if {$mode eq "func"} {
     }
   }
 }
+
+# -----------------------------------------------------------------------------
+# Worst hold endpoints
+# -----------------------------------------------------------------------------
+note ""
+note "Ten worst hold endpoints"
+note [format "    %-10s %-12s %-8s %s" "Slack ns" Check Clock "Endpoint <- startpoint"]
+foreach row $hold_rows {
+  lassign $row slack role clock endpoint startpoint
+  note [format "    %-10s %-12s %-8s %s <- %s" $slack $role $clock $endpoint $startpoint]
+}
+if {$paths ne ""} {
+  set channel [open ${paths}_hold.tsv w]
+  foreach row $hold_rows {
+    puts $channel [join $row \t]
+  }
+  close $channel
+}
+note ""
 
 # -----------------------------------------------------------------------------
 # Verdict
