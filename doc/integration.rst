@@ -6,8 +6,9 @@ Gomphrena-RBF Integration Notes
 =======
 
 Gomphrena-RBF is a hard block of 4,108.80 um by 2,055.06 um (the figure
-of the first placed runs, fixed at RTL freeze) with four hardened partitions in a row along its north
-edge and the top's logic in a strip along its south edge. It sits between
+of the first placed runs, fixed at RTL freeze) with four hardened
+partitions in a row along its north edge and the top's logic in a strip
+along its south edge. It sits between
 the demodulators, which feed its north edge, and the host and the scan
 converter, which connect to its south edge. The figures of the block that
 are measured after routing, and whether it is signed off, are stated in the
@@ -16,22 +17,58 @@ README.
 2 Hand-off views
 ================
 
-The Makefile builds the views listed below from a clean checkout.
+``make handoff`` builds the views listed below from the final databases of
+a build, into ``handoff/`` of the build folder (``BUILD``, ``build`` unless
+make is given another), and ends with a summary of its parts. Each part
+has a target of its own and writes its logs to ``handoff/logs``. The
+hand-off runs no flow stage. It reads the final database, GDS and views of
+each level as they are, and a missing one stops it.
 
-==================  ==================================================================
-View                Content
-==================  ==================================================================
-GDS                 routed top with the four partitions merged in, and the partition
-                    on its own
-LEF                 abstract of the block, with its pins, its supply straps and
-                    obstructions on all layers except the reserved Metal5 tracks
-Liberty             timing model of the block at the slow (1.08 V, 125 C) and fast
-                    (1.32 V, -40 C) corners
-Netlist             gate-level Verilog of the top and of the partition
-SPEF                extracted parasitics of each level
-SDC                 constraints of each mode (Timing constraints)
-Rule report         counts of the three product rules on each routed database
-==================  ==================================================================
+==================  ==========================================  ====================
+View                Files in ``handoff/``                       Target
+==================  ==========================================  ====================
+GDS                 ``gds/gomphrena_rbf.gds``, with the four    ``handoff-gds``
+                    partitions merged in, and
+                    ``gds/rbf_partition.gds``
+Abstract            ``lef/gomphrena_rbf.lef``                   ``handoff-abstract``
+Timing model        ``lib/gomphrena_rbf_CORNER.lib``            ``handoff-model``
+Netlists            ``netlist/LEVEL.v``, and ``LEVEL.pg.v``     ``handoff-netlists``
+                    with the supply pins
+Parasitics          ``spef/LEVEL_CORNER.spef``                  ``handoff-netlists``
+Constraints         ``sdc/gomphrena_rbf_MODE.sdc``, for the     ``handoff-sdc``
+                    modes func and shift
+Rule reports        ``rules/LEVEL.txt``, each routed database   ``handoff-rules``
+                    with its abstract
+Pin map             ``pin_map.rst`` (section 5)                 ``handoff-pinmap``
+==================  ==========================================  ====================
+
+LEVEL is ``gomphrena_rbf`` or ``rbf_partition``. The corners are listed
+below.
+
+======  =====================  ======================  ============================
+Corner  Cells                  SRAMs                   Capacitance in the SPEF
+======  =====================  ======================  ============================
+slow    1.08 V, 125 C          1.08 V, 125 C           nominal times 1.12
+typ     1.20 V, 25 C           1.20 V, 25 C            nominal
+fast    1.32 V, -40 C          1.32 V, -55 C           nominal times 0.88
+======  =====================  ======================  ============================
+
+Each level is extracted once, with the nominal rules that the flow's own
+route stage uses, because the kit's flow gives no slow or fast set, and
+with the via resistance of the technology LEF. The slow and fast files
+scale every capacitance, couplings included, through their capacitance
+unit (1.12 pF and 0.88 pF), as the sign-off timing does. The resistance is
+the nominal one at every corner. The names in the SPEF hold
+the slashes of the flattened hierarchy, so its divider is the bar (``|``).
+A flat analysis reads the top's file and the partition's file once for
+each instance (``read_spef -path u_partN``). The netlists leave out the
+fill cells, which have no signal pin.
+
+The hand-off checks its own views. The GDS check finds each level's top
+cell, the four partitions placed in the top with their own layout, and no
+placed cell left empty. The abstract check is described in section 8 and
+the model check in section 7.1. ``make handoff-selftest`` feeds each check
+one faulted input, and every check must then fail.
 
 3 Clocks
 ========
@@ -50,18 +87,40 @@ Clock          Functional    Shift         Relation
 
 The block's paths between the two domains are timed as synchronous paths
 with the two clocks aligned at the pins. Any skew between the two pins must
-therefore be covered at chip level. The block's clock insertion delay is at most
-5.1 ns, to match the demodulators whose data it captures, and the measured
-value is part of the Liberty model.
+therefore be covered at chip level.
+
+The port budgets of section 6 count from each clock's mean arrival at the
+top's registers. The chip's clock tree must deliver the clock to the chip's
+registers that exchange data with the block at that same time, within the
+chip's own skew. The mean arrivals of the hand-off of run ``r16`` are
+listed below, with the range of the model's clock tree paths (its
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at an ideal clock
+edge). The specification's limit on the insertion delay is 5.1 ns at each
+corner (Specification, section 14).
+
+=============  ======  ===================  ====================
+Clock          Corner  Mean arrival (ns)    Clock tree path (ns)
+=============  ======  ===================  ====================
+``clk``        slow    3.267                2.907 to 3.456
+``clk``        typ     2.179                1.955 to 2.347
+``clk``        fast    1.530                1.367 to 1.673
+``cfg_clk``    slow    3.056                3.047 to 3.091
+``cfg_clk``    typ     1.907                1.901 to 1.919
+``cfg_clk``    fast    1.292                1.282 to 1.295
+=============  ======  ===================  ====================
+
+The model's setup, hold and clock to output figures count from the clock
+pins, so they include the block's insertion delay.
 
 4 Resets
 ========
 
 Both resets are active low and can be asynchronous to their clocks, because
-each is synchronized inside the block on assertion and on release. Both
-clocks must run while a reset is low. The minimum lengths are 2 ``clk``
-cycles for ``rst_n`` and 2 ``cfg_clk`` cycles for ``cfg_rst_n``. The tester
-must hold both pins high in shift, because with ``test_mode`` high they drive
+each is synchronized inside the block on assertion and on release
+(Specification, section 3). Both clocks must run while a reset is low. The
+minimum lengths are given in Specification, section 3.1, and the behaviour
+of each port in and after a reset in Interface, section 9. The tester must
+hold both pins high in shift, because with ``test_mode`` high they drive
 the reset trees directly.
 
 A start-up runs in this order:
@@ -69,64 +128,81 @@ A start-up runs in this order:
 1. Start both clocks, and hold both resets low for at least their minimum
    lengths. They can be released in any order.
 2. Program ``PIXELS``, ``TX_PERIOD`` and ``PHASE_STEP`` after the cfg reset
-   has ended, with ``TX_PERIOD`` at 66 frames or more (Specification,
-   section 11.3).
-3. Run the sample streams at any time. Framing starts at most 528 cycles
-   after the core reset is released.
+   has ended, within the limits of Specification, section 11.3.
+3. Run the sample streams at any time. Framing starts within the window of
+   Specification, section 11.1, after the core reset is released.
 4. Write ``ENABLE`` = 1, and send descriptors from set 0 once
-   ``desc_ready`` rises. The first pair starts one transmit period after the
-   first frame that sees ``ENABLE``.
+   ``desc_ready`` rises (Specification, section 11.4).
 
 5 Pins
 ======
 
-The pin sides are listed below, west to east on each edge. Each pin's layer
-and position are in the LEF.
+Every signal pin is a Metal4 rectangle 0.20 um wide at the north or south
+edge. The table below is the output of ``flow/handoff/pin_map.py``, which
+``make handoff-pinmap`` runs on the block's abstract. It lists each bus on
+its edge, west to east, from the abstract of run ``r16``, and the release
+run's map replaces it.
 
-======  ==========================  =============================================
-Edge    Interface                   Position
-======  ==========================  =============================================
-North   ``smp0_*`` to ``smp3_*``    each stream directly above its partition,
-                                    ``smpN_*`` over x = 10.08 + 900 N to
-                                    890.08 + 900 N um
-South   ``clk``, ``cfg_clk``,       south-west corner, beside the clock generator
-        ``rst_n``, ``cfg_rst_n``
-South   ``scan_*``, ``test_mode``   west end
-South   ``axi_*``                   west of the descriptor port
-South   ``desc_*``                  west of the output port
-South   ``out_*``                   near the centre
-======  ==========================  =============================================
+=====  ====================  =========  ======  =====  ======================  ============  ==========
+Edge   Pins                  Direction  Layer   Count  Centres (um)            Pitch (um)    Depth (um)
+=====  ====================  =========  ======  =====  ======================  ============  ==========
+North  ``smp0_valid``        input      Metal4  1      x = 329.28                            0.72
+North  ``smp0_data[95:0]``   input      Metal4  96     x = 333.12 to 697.92    3.84          0.72
+North  ``smp1_valid``        input      Metal4  1      x = 1356.48                           0.72
+North  ``smp1_data[95:0]``   input      Metal4  96     x = 1360.32 to 1725.12  3.84          0.72
+North  ``smp2_valid``        input      Metal4  1      x = 2383.68                           0.72
+North  ``smp2_data[95:0]``   input      Metal4  96     x = 2387.52 to 2752.32  3.84          0.72
+North  ``smp3_valid``        input      Metal4  1      x = 3410.88                           0.72
+North  ``smp3_data[95:0]``   input      Metal4  96     x = 3414.72 to 3779.52  3.84          0.72
+South  ``clk``               input      Metal4  1      x = 20.16                             0.72
+South  ``cfg_clk``           input      Metal4  1      x = 25.92                             0.72
+South  ``rst_n``             input      Metal4  1      x = 32.16                             0.72
+South  ``cfg_rst_n``         input      Metal4  1      x = 37.92                             0.72
+South  ``scan_en``           input      Metal4  1      x = 60.00                             0.72
+South  ``test_mode``         input      Metal4  1      x = 63.84                             0.72
+South  ``scan_in[9:0]``      input      Metal4  10     x = 68.16 to 104.16     3.84 to 4.32  0.72
+South  ``scan_out[9:0]``     output     Metal4  10     x = 108.00 to 144.00    3.84 to 4.32  0.72
+South  ``axi_awvalid``       input      Metal4  1      x = 200.16                            0.72
+South  ``axi_awready``       output     Metal4  1      x = 203.04                            0.72
+South  ``axi_awaddr[11:0]``  input      Metal4  12     x = 205.92 to 239.04    2.88 to 3.36  0.72
+South  ``axi_awprot[2:0]``   input      Metal4  3      x = 241.92 to 248.16    2.88 to 3.36  0.72
+South  ``axi_wvalid``        input      Metal4  1      x = 251.04                            0.72
+South  ``axi_wready``        output     Metal4  1      x = 253.92                            0.72
+South  ``axi_wdata[31:0]``   input      Metal4  32     x = 256.80 to 349.92    2.88 to 3.36  0.72
+South  ``axi_wstrb[3:0]``    input      Metal4  4      x = 352.80 to 361.92    2.88 to 3.36  0.72
+South  ``axi_bvalid``        output     Metal4  1      x = 364.80                            0.72
+South  ``axi_bready``        input      Metal4  1      x = 368.16                            0.72
+South  ``axi_bresp[1:0]``    output     Metal4  2      x = 371.04 to 373.92    2.88          0.72
+South  ``axi_arvalid``       input      Metal4  1      x = 376.80                            0.72
+South  ``axi_arready``       output     Metal4  1      x = 380.16                            0.72
+South  ``axi_araddr[11:0]``  input      Metal4  12     x = 383.04 to 416.16    2.88 to 3.36  0.72
+South  ``axi_arprot[2:0]``   input      Metal4  3      x = 419.04 to 424.80    2.88          0.72
+South  ``axi_rvalid``        output     Metal4  1      x = 428.16                            0.72
+South  ``axi_rready``        input      Metal4  1      x = 431.04                            0.72
+South  ``axi_rdata[31:0]``   output     Metal4  32     x = 433.92 to 527.04    2.88 to 3.36  0.72
+South  ``axi_rresp[1:0]``    output     Metal4  2      x = 529.92 to 532.80    2.88          0.72
+South  ``desc_valid``        input      Metal4  1      x = 600.00                            0.72
+South  ``desc_data[63:0]``   input      Metal4  64     x = 604.80 to 920.16    4.8 to 5.28   0.72
+South  ``desc_ready``        output     Metal4  1      x = 924.96                            0.72
+South  ``out_valid``         output     Metal4  1      x = 1154.40                           0.72
+South  ``out_i[15:0]``       output     Metal4  16     x = 1164.00 to 1310.40  9.6 to 10.08  0.72
+South  ``out_q[15:0]``       output     Metal4  16     x = 1320.48 to 1466.40  9.6 to 10.08  0.72
+South  ``out_gain[7:0]``     output     Metal4  8      x = 1476.48 to 1544.64  9.6 to 10.08  0.72
+South  ``out_line``          output     Metal4  1      x = 1554.24                           0.72
+=====  ====================  =========  ======  =====  ======================  ============  ==========
 
-6 Routing over the block
-========================
+Each stream's pins lie above its own partition. The abstract leaves Metal4
+open in a window around each pin, 0.21 um (one minimum spacing) beyond its
+sides and its inner end, and obstructs the rest of the layer (section 8).
+The supply pins are listed in section 9.
 
-The chip can route only on the reserved Metal5 tracks over the block. They
-are horizontal, at y = 1.68 k um from the block's origin for k = 0 to 1095,
-and run across the whole outline, channels and margins included. No block
-shape lies within 0.31 um of a track's centre line, or within 0.34 um for a
-shape 0.39 um wide or more. A minimum-width Metal5 wire (0.20 um) therefore
-fits on each track. A chip route on these tracks must enter and leave at the west
-and east edges, because the block uses Metal4 below and TopMetal1 above, so
-no via can reach the track inside the outline. The block's origin must lie
-on the chip's Metal5 track grid (a multiple of 0.42 um in y), so that the
-reserved tracks are chip tracks. No other layer is free over the block.
-
-7 Supplies
-==========
-
-The block has one supply pair, VDD and VSS, at 1.20 V nominal. The SRAMs'
-array supply is joined to VDD inside the partitions. The supply pins are the
-top's TopMetal2 straps, which run east to west over the whole outline, and
-the chip's grid joins them at the west and east edges. The block's static IR
-drop limit of 3% a rail counts from these pins (2.0% inside a partition and
-1.0% in the top), and the chip's own drop up to the pins is outside it.
-
-8 Port timing
+6 Port timing
 =============
 
 The block's port budgets are listed below. Port delays count from the mean
-clock arrival at the registers. Each port is characterized with
-sg13g2_buf_4 as its driver and 20 fF as its load.
+clock arrival at the top's registers (section 3). Each port is
+characterized with sg13g2_buf_4 as its driver and 20 fF as its load, and
+every minimum delay is 0 ns.
 
 =============================  ===========  ============  ==========================
 Ports                          Input delay  Output delay  Clock
@@ -143,26 +219,229 @@ all ports in shift             10 ns        10 ns         25 MHz, 40 ns
 The clock and reset pins are not in the table. ``rst_n`` and ``cfg_rst_n``
 are bounded as asynchronous inputs (Timing constraints, section 5).
 
-9 Output timing for the scan converter
-======================================
+The hand-off constraints ``sdc/gomphrena_rbf_func.sdc`` and
+``sdc/gomphrena_rbf_shift.sdc`` hold these budgets at the block's ports.
+They are written from the top's constraints of each mode, with the clocks
+ideal, so that every delay counts from the clock edge itself, which stands
+for the mean arrival. They keep the uncertainty, the derates, the case
+analysis of the mode, the drivers, the loads and the exceptions on the
+reset pins, and name no pin inside the block.
 
-The scan converter sees a fixed latency. For the frame whose beat 0 is at
-``smp0_data`` in cycle c, the output of line l is in cycle c+38+4l at
-``LANES`` = 4. This is 28 cycles after the pixel's first bank read, within
-the specification's limit of 32. Within a pair, outputs come every 4 cycles
-without a gap, alternating between line 0 and line 1, for 2 ``PIXELS``
-outputs. Between pairs there are at least 17 frames (136 cycles) without
-output, and a gap longer than 4 cycles therefore marks the start of a pair. The output
-carries no pixel index, and the converter counts pixels from that start. A
-skipped pair lengthens the gap by one transmit period and sets
-``STATUS.UNDERRUN``. All of this timing follows ``smp0``'s bursts, and the
-outputs pause while that stream is idle.
+7 Timing model
+==============
 
-10 Test
+The model of each corner is one Liberty cell, ``gomphrena_rbf``, in a
+library named ``gomphrena_rbf_CORNER``. It is written from the routed top
+with the hand-off SPEF of the same corner and propagated clocks, in a
+session of its own for each corner, and the partitions enter it through
+their own timing views. It is written from the top's functional
+constraints with ``scan_en`` and ``test_mode`` left free and without the
+port drivers. Its arcs are listed below.
+
+================================  ======================================  ===========================
+Arc                               Pins                                    Content
+================================  ======================================  ===========================
+``setup_rising``,                 every input that the block reads but    requirement at the pin
+``hold_rising``                   the clocks, against ``clk`` or          against the clock pin
+                                  ``cfg_clk``, and setup alone on
+                                  ``rst_n`` and ``cfg_rst_n``
+``rising_edge``                   every output but ``axi_bresp`` and      clock to output, late and
+                                  ``axi_rresp``, which are constant       early (the early group
+                                                                          holds an ``sdf_cond``)
+``combinational``                 ``test_mode``, ``rst_n`` and            paths through the reset
+                                  ``cfg_rst_n`` to ``desc_ready`` and     bypass, which exist only
+                                  three AXI ready outputs                 with ``test_mode`` high
+``min_clock_tree_path``,          ``clk``, ``cfg_clk``                    insertion delay
+``max_clock_tree_path``
+``min_pulse_width``,              ``clk``, ``cfg_clk``                    the block's own limits
+``minimum_period``
+================================  ======================================  ===========================
+
+The model leaves out the following, which the chip must cover in other
+ways:
+
+- Paths inside the block, which its own sign-off covers.
+- Shift mode. The shift constraints of section 6 give its budgets, and the
+  block's sign-off times it.
+- The three core cycles that the block's constraints give the paths from
+  ``scan_en`` and ``test_mode`` (Timing constraints, section 6). Their
+  figures in the model are single-cycle requirements. Both pins change only
+  between patterns and are held in operation.
+- The bound on the reset pins (Timing constraints, section 5). The model's
+  setup arcs on ``rst_n`` and ``cfg_rst_n``, and its combinational arcs,
+  follow the test bypass, which exists only with ``test_mode`` high. In
+  operation each reset pin reaches only its synchronizer.
+- Clock uncertainty, which the chip applies to its own clocks.
+- On-chip variation on the delay arcs. The setup and hold figures hold the
+  block's own derates of 5%, while the clock to output, combinational and
+  clock tree paths hold none, and the chip's derates apply to them as to
+  any cell.
+- Crosstalk. The couplings in the SPEF count as grounded capacitance.
+
+The inputs that the block does not read (Interface, section 6) have no
+arc: ``axi_awaddr[1:0]``, ``axi_araddr[1:0]``, both ``prot`` buses,
+``axi_wdata[31:16]`` and ``axi_wstrb[3:2]``. An output pin's capacitance
+in the model is the block's own net behind the pin. A timer adds it to the
+load of the chip's net, as it does for the output pin of any cell.
+
+7.1 Model check
+---------------
+
+At each corner the hand-off reads every port's worst path to or from each
+clock in the model's own session, as the path report gives it, and compares
+the model's figure at an ideal edge and a 20 fF load with it. The routed
+figure is taken without the uncertainty and the reconvergence credit, and
+the delays to the outputs without the derates, to match what the model
+holds. The check fails on any difference beyond 10 ps and on any routed
+figure without an arc in the model, and ``check/model_CORNER.txt`` lists
+the worst port of each group. The results of run ``r16`` are listed below.
+
+======  =================  ==================  ==========================
+Corner  Figures compared   Beyond 10 ps        Largest difference
+======  =================  ==================  ==========================
+slow    1,208              0                   +8.6 ps (``scan_out[6]``)
+typ     1,208              0                   +5.5 ps (``axi_araddr[2]``)
+fast    1,208              0                   +5.1 ps (``axi_araddr[2]``)
+======  =================  ==================  ==========================
+
+A fast model written on the slow corner's parasitics failed the same check
+with 1,164 of the 1,208 figures beyond the tolerance.
+
+8 Routing over the block
+========================
+
+The chip can route only on the reserved Metal5 tracks over the block. They
+follow the pattern and keep-out of Specification, section 13.3, and run
+across the whole outline, channels and margins included, which gives 1,224
+tracks (y = 1.68 k um from the block's origin for k = 0 to 1223). A
+minimum-width Metal5 wire fits on each track. The block's origin must lie
+on the chip's Metal5 track grid (a multiple of 0.42 um in y), so that the
+reserved tracks are chip tracks.
+
+The abstract obstructs every other part of the outline as listed below.
+
+==============================  ==================================================
+Layer                           Obstruction
+==============================  ==================================================
+Metal1 to Metal3, TopMetal1     the whole outline
+Metal4                          the whole outline but a window around each signal
+                                pin (section 5)
+Metal5                          each window between two reserved tracks, held off
+                                each track by the keep-out of a wide shape
+TopMetal2                       the whole outline but the supply pins, with 2.0 um
+                                of spacing around each
+==============================  ==================================================
+
+A chip route on the reserved tracks must therefore enter and leave at the
+west and east edges, because the block obstructs Metal4 below and
+TopMetal1 above, so no via can reach a track inside the outline. The
+abstract check (``check/abstract.txt``) confirms that every signal pin
+reaches the outline on Metal4, that every supply pin reaches both the west
+and the east edge on TopMetal2, that no obstruction comes within the
+window of a pin, and that each obstructed layer is closed but for those
+windows. The rule report of each level, with its abstract placed over the
+routed database, confirms that no shape of the abstract lies within a
+reserved track's keep-out (Specification, section 16).
+
+9 Supplies
+==========
+
+The block has one supply pair, VDD and VSS, at 1.20 V nominal. The SRAMs'
+array supply is joined to VDD inside the partitions. The supply pins are
+the top's TopMetal2 straps, which run west to east over the whole outline,
+and the chip's grid joins them at the west and east edges. The straps are
+listed below (from the pin map of run ``r16``).
+
+======  =========  ====================  ====================  ==========
+Supply  Layer      Shapes                Centres (um)          Pitch (um)
+======  =========  ====================  ====================  ==========
+VDD     TopMetal2  51 straps, 4 um wide  y = 41.78 to 2041.78  40
+VDD     TopMetal2  32 pieces             y = 2050.00
+VSS     TopMetal2  51 straps, 4 um wide  y = 21.78 to 2021.78  40
+VSS     TopMetal2  36 pieces             y = 2050.00
+======  =========  ====================  ====================  ==========
+
+The pieces are 2 um wide and lie along the north margin, above the
+partitions. The block's static IR drop limit of 3% a rail counts from the
+supply pins and is shared between the levels (Specification, section 15),
+as listed below with the figures of the sign-off runs. The chip's own drop
+up to the pins is outside it.
+
+=============  =========  ====================  ======
+Level          Share      Measured              Run
+=============  =========  ====================  ======
+Partition      2.0%       0.12%                 r15
+Top            1.0%       0.11%                 r16
+Block          3.0%       0.23%, the sum        r16
+=============  =========  ====================  ======
+
+10 Output timing for the scan converter
+=======================================
+
+The scan converter sees a fixed latency and no backpressure (Interface,
+section 5). For the frame whose beat 0 is at ``smp0_data`` in cycle c, the
+output of line l is in cycle c+42+8l at the built ``LANES`` = 2, which is
+32 cycles after the pixel's first bank read, the specification's limit
+(Specification, section 12). Within a pair, outputs come every 8 cycles,
+alternating between line 0 and line 1, for 2 ``PIXELS`` outputs. Between
+pairs the reload takes at least 17 frames (136 cycles) without output
+(Specification, section 11.3), and a gap longer than 8 cycles therefore
+marks the start of a pair. The output carries no pixel index, and the
+converter counts pixels from that start. A skipped pair lengthens the gap
+by one transmit period and sets ``STATUS.UNDERRUN``. All of this timing
+follows ``smp0``'s bursts, and the outputs pause while that stream is
+idle.
+
+11 Test
 =======
 
 The block has ten scan chains on ``scan_in[9:0]`` and ``scan_out[9:0]``,
 shifted at 25 MHz with both clocks in phase and with ``scan_en`` and
-``test_mode`` high. The chain lengths are kept in the run records. A core
-reset must follow any test before operation, because the SRAMs are not
-scanned and lose their contents in shift.
+``test_mode`` high (Specification, section 17). Chains 2N and 2N+1 run
+through ``u_partN`` and chains 8 and 9 through the top. A lockup latch
+joins a chain wherever it passes from one clock tree to another and adds
+no shift cycle. The chain lengths of run ``r16`` are listed below.
+
+=============  ==========  ==============
+Chains         Flops       Lockup latches
+=============  ==========  ==============
+0, 2, 4, 6     2,572       6
+1, 3, 5, 7     2,571       9
+8              1,340       15
+9              1,340       8
+=============  ==========  ==============
+
+A test holds both reset pins high, because with ``test_mode`` high they
+drive the reset trees directly. A core reset must follow any test before
+operation, because the SRAMs are not scanned and lose their contents in
+shift.
+
+12 Open items
+=============
+
+The items below are open for the release. The figures that this document
+gives from run ``r16`` are replaced by those of the release run's
+hand-off.
+
+=====================================  ============================================
+Item                                   State
+=====================================  ============================================
+Release run                            **To be filled from the release run.**
+Mean arrival and clock tree path       **To be filled from the release run**
+(section 3)                            (``check/model_CORNER.txt``).
+Model check (section 7.1)              **To be filled from the release run.**
+Pin map (section 5), supply straps     **To be filled from the release run**
+(section 9)                            (``pin_map.rst``).
+Chain lengths (section 11)             **To be filled from the release run.**
+Static IR drop (section 9)             **To be filled from the release run's
+                                       sign-off.**
+Outline and track count (sections 1    **To be filled from the release run.**
+and 8)
+Rule report of the top                 Fails in ``r16`` on one clock wire off
+                                       Metal4 and Metal5, a via pad past its pin
+                                       access, which ``make handoff`` reports as
+                                       a failed part. **Count of the release
+                                       run to be filled.**
+Antenna figures of the pins            The abstract carries no antenna areas.
+                                       **To be filled from the release run.**
+=====================================  ============================================

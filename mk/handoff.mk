@@ -1,0 +1,304 @@
+# ============================================================================
+# mk/handoff.mk    Views of both levels for the chip team
+# ============================================================================
+
+HANDOFF_TOP       := gomphrena_rbf
+HANDOFF_LEVELS    := $(BLOCK) $(HANDOFF_TOP)
+HANDOFF_DIR       := $(BUILD)/handoff
+HANDOFF_MODES     := func shift
+HANDOFF_THREADS   ?= 3
+
+# Partitions placed in the top
+HANDOFF_PARTITIONS := 4
+
+# The model check's output load, the constraints' 20 fF in pF, and the
+# largest difference that it allows between the model and the routed top
+HANDOFF_LOAD      := 0.020
+HANDOFF_TOLERANCE := 0.010
+
+.PHONY: handoff handoff-inputs handoff-gds handoff-abstract handoff-netlists handoff-sdc \
+        handoff-model handoff-rules handoff-pinmap handoff-selftest
+
+handoff: FLOW_THREADS = $(HANDOFF_THREADS)
+handoff-%: FLOW_THREADS = $(HANDOFF_THREADS)
+$(HANDOFF_DIR)/%: FLOW_THREADS = $(HANDOFF_THREADS)
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# The hand-off reads the final databases and views of a finished build and
+# never builds a stage. Its rules name those files by their absolute paths,
+# which no stage rule matches, so that they depend on the files themselves
+# and not on the stage stamps: make only checks that each one is there and
+# older than the views. A stage whose stamp has gone stale, after an edit of
+# its script, is left as it is, and a missing input stops the hand-off.
+ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
+ifneq ($(filter /%,$(BUILD)),)
+$(error handoff: give BUILD relative to the project, so that no stage rule matches the inputs)
+endif
+endif
+
+HANDOFF_IN    := $(abspath $(BUILD))
+handoff_db     = $(HANDOFF_IN)/$(1)/8_final.odb
+block_view_in  = $(HANDOFF_IN)/$(BLOCK)/$(BLOCK)$(1)
+HANDOFF_SETUP := flow/common/setup.tcl flow/$(BLOCK)/settings.tcl flow/$(HANDOFF_TOP)/settings.tcl
+
+HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_db,$(level)) $(HANDOFF_IN)/$(level)/final.gds) \
+                  $(call block_view_in,.lef) $(foreach corner,$(CORNERS),$(call block_view_in,_$(corner).lib))
+
+# Names every missing input at once, ahead of make's own message
+handoff-inputs:
+	@missing=0; for file in $(HANDOFF_INPUTS); do \
+	  test -f $$file || { echo "handoff: missing input $$file"; missing=1; }; done; \
+	  test $$missing = 0
+
+# $(call handoff_env,level,corner) sets up the layout scripts for one level
+handoff_lefs   = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                 $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
+                 $(if $(filter $(HANDOFF_TOP),$(1)),$(BUILD)/$(BLOCK)/$(BLOCK).lef)
+handoff_libs   = $(call kit_libs,$(2)) \
+                 $(if $(filter $(HANDOFF_TOP),$(1)),$(BUILD)/$(BLOCK)/$(BLOCK)_$(2).lib)
+handoff_env    = LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) CORNER=$(2) ALLOW_MISSING=0 SKIP_RULES= \
+                 LEF_FILES="$(call handoff_lefs,$(1))" LIB_FILES="$(call handoff_libs,$(1),$(2))"
+
+# $(call handoff_run,script,log,environment words) runs one hand-off script
+define handoff_run
+	@mkdir -p $(HANDOFF_DIR)/logs $(@D)
+	@echo "handoff: $(2)"
+	@$(call layout,flow/handoff/$(1).tcl,$(HANDOFF_DIR)/logs/$(2).log,$(3)) \
+	  || { tail -n 25 $(HANDOFF_DIR)/logs/$(2).log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# Each level's GDS as the flow streamed it, the top's with the partitions
+# merged in, once its top cell and blocks have been looked at
+HANDOFF_GDS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/gds/$(level).gds)
+HANDOFF_BLOCKS_$(BLOCK)       :=
+HANDOFF_BLOCKS_$(HANDOFF_TOP) := $(BLOCK)=$(HANDOFF_PARTITIONS)
+
+handoff-gds: handoff-inputs $(HANDOFF_GDS)
+
+$(HANDOFF_DIR)/gds/%.gds: $(HANDOFF_IN)/%/final.gds flow/handoff/gds_check.py
+	@mkdir -p $(@D) $(HANDOFF_DIR)/logs
+	@echo "handoff: gds_$*"
+	@python3 flow/handoff/gds_check.py --gds $< --top $* --blocks $(HANDOFF_BLOCKS_$*) \
+	  --libraries $(CELL_GDS) > $(HANDOFF_DIR)/logs/gds_$*.log 2>&1 \
+	  || { cat $(HANDOFF_DIR)/logs/gds_$*.log; exit 1; }
+	@cp $< $@.next && mv $@.next $@
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+HANDOFF_LEF := $(HANDOFF_DIR)/lef/$(HANDOFF_TOP).lef
+ABSTRACT_CHECK_ARGS := --signal-layer Metal4 --supply-layer TopMetal2 \
+                       --obstructed Metal1 Metal2 Metal3 Metal4 TopMetal1 TopMetal2 \
+                       --clearance Metal4=0.21 TopMetal2=2.0
+
+handoff-abstract: handoff-inputs $(HANDOFF_LEF)
+
+$(HANDOFF_LEF): $(call handoff_db,$(HANDOFF_TOP)) $(call block_view_in,.lef) flow/handoff/abstract.tcl \
+                flow/handoff/abstract_check.py flow/handoff/lef.py $(HANDOFF_SETUP)
+	$(call handoff_run,abstract,abstract,$(call handoff_env,$(HANDOFF_TOP),slow) HANDOFF_LEF=$@)
+	@mkdir -p $(HANDOFF_DIR)/check
+	@python3 flow/handoff/abstract_check.py --lef $@ --macro $(HANDOFF_TOP) $(ABSTRACT_CHECK_ARGS) \
+	  --report $(HANDOFF_DIR)/check/abstract.txt > $(HANDOFF_DIR)/logs/abstract_check.log 2>&1 \
+	  || { cat $(HANDOFF_DIR)/logs/abstract_check.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------------
+# One session a level writes its netlists with and without supplies and its
+# SPEF of every corner.
+handoff_netlists = $(HANDOFF_DIR)/netlist/$(1).v $(HANDOFF_DIR)/netlist/$(1).pg.v \
+                   $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/spef/$(1)_$(corner).spef)
+
+define handoff_views
+$(call handoff_netlists,$(1)) &: $(call handoff_db,$(1)) $(if $(filter $(HANDOFF_TOP),$(1)),$(call block_view_in,.lef)) \
+    flow/handoff/netlist.tcl flow/handoff/annotation.tcl $(HANDOFF_SETUP)
+	@mkdir -p $(HANDOFF_DIR)/netlist $(HANDOFF_DIR)/spef
+	$$(call handoff_run,netlist,netlist_$(1),$$(call handoff_env,$(1),slow) HANDOFF_DIR=$(HANDOFF_DIR))
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_views,$(level))))
+
+handoff-netlists: handoff-inputs $(foreach level,$(HANDOFF_LEVELS),$(call handoff_netlists,$(level)))
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(HANDOFF_TOP)_$(mode).sdc)
+
+handoff-sdc: handoff-inputs $(HANDOFF_SDC)
+
+$(HANDOFF_DIR)/sdc/$(HANDOFF_TOP)_%.sdc: $(call handoff_db,$(HANDOFF_TOP)) constraints/$(HANDOFF_TOP)_%.sdc \
+                                         $(wildcard constraints/*.sdc) flow/handoff/constraints.tcl $(HANDOFF_SETUP)
+	$(call handoff_run,constraints,sdc_$*,$(call handoff_env,$(HANDOFF_TOP),slow) \
+	  HANDOFF_MODE_SDC=constraints/$(HANDOFF_TOP)_$*.sdc HANDOFF_SDC=$@.next)
+	@mv $@.next $@
+
+# ----------------------------------------------------------------------------
+# Timing model
+# ----------------------------------------------------------------------------
+# The model's constraints are the top's flow file at the functional budgets,
+# which leave scan_en and test_mode free without their multicycle paths, so
+# that every input gets a single-cycle check. The port drivers are left out,
+# as for the partition's views, so that no driving cell can enter an arc.
+# The one driver line must be there to be taken out, so that a change of
+# the file is noticed.
+HANDOFF_VIEWS_SDC := $(HANDOFF_DIR)/work/$(HANDOFF_TOP)_views.sdc
+HANDOFF_LIBS      := $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_$(corner).lib)
+HANDOFF_FIGURES   := $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/check/figures_$(corner).tsv)
+HANDOFF_CHECKS    := $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/check/model_$(corner).txt)
+
+handoff-model: handoff-inputs $(HANDOFF_LIBS) $(HANDOFF_FIGURES) $(HANDOFF_CHECKS)
+
+$(HANDOFF_VIEWS_SDC): constraints/$(HANDOFF_TOP).sdc constraints/variation.sdc
+	@mkdir -p $(@D)
+	@test "$$(grep -c '^set_driving_cell ' $<)" = 1 \
+	  || { echo "handoff: $< should hold one set_driving_cell line"; exit 1; }
+	@{ echo 'set sdc_mode func'; grep -v '^set_driving_cell ' $<; } > $@
+	@cp constraints/variation.sdc $(@D)/
+
+# One session a corner, on the hand-off's own SPEF of that corner
+$(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_%.lib $(HANDOFF_DIR)/check/figures_%.tsv: \
+    $(call handoff_db,$(HANDOFF_TOP)) $(HANDOFF_DIR)/spef/$(HANDOFF_TOP)_%.spef $(HANDOFF_VIEWS_SDC) \
+    $(call block_view_in,_%.lib) flow/handoff/timing_model.tcl flow/handoff/annotation.tcl $(HANDOFF_SETUP)
+	@mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/check
+	$(call handoff_run,timing_model,model_$*,$(call handoff_env,$(HANDOFF_TOP),$*) \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(HANDOFF_TOP)_$*.spef HANDOFF_SDC=$(HANDOFF_VIEWS_SDC) \
+	  HANDOFF_LIB=$(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_$*.lib HANDOFF_FIGURES=$(HANDOFF_DIR)/check/figures_$*.tsv)
+
+$(HANDOFF_DIR)/check/model_%.txt: $(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_%.lib $(HANDOFF_DIR)/check/figures_%.tsv \
+                                  flow/handoff/model_check.py
+	@echo "handoff: model_check_$*"
+	@python3 flow/handoff/model_check.py --model $< --figures $(word 2,$^) --load $(HANDOFF_LOAD) \
+	  --tolerance $(HANDOFF_TOLERANCE) --corner $* --report $@.next \
+	  > $(HANDOFF_DIR)/logs/model_check_$*.log 2>&1 \
+	  || { tail -n 40 $(HANDOFF_DIR)/logs/model_check_$*.log; exit 1; }
+	@mv $@.next $@
+
+# ----------------------------------------------------------------------------
+# Rule reports
+# ----------------------------------------------------------------------------
+# Each routed database with its abstract placed over it, as the flow's own
+# checks judge the partition's. The report stays in the log when it fails.
+HANDOFF_RULES := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/rules/$(level).txt)
+HANDOFF_ABSTRACT_$(BLOCK)       := $(call block_view_in,.lef)
+HANDOFF_ABSTRACT_$(HANDOFF_TOP) := $(HANDOFF_LEF)
+abstract_count = awk '/shapes from abstract$$/ { count = $$1 } END { print count + 0 }' $(1)
+
+handoff-rules: handoff-inputs $(HANDOFF_RULES)
+
+define handoff_rules
+$(HANDOFF_DIR)/rules/$(1).txt: $(call handoff_db,$(1)) $(HANDOFF_ABSTRACT_$(1)) flow/check/rule_report.tcl
+	@mkdir -p $$(@D) $(HANDOFF_DIR)/logs
+	@echo "handoff: rules_$(1)"
+	@$$(call layout,flow/check/rule_report.tcl,$(HANDOFF_DIR)/logs/rules_$(1).log,\
+	  RULE_DB=$(call handoff_db,$(1)) RULE_LIBS="$$(call handoff_libs,$(1),slow)" \
+	  RULE_ABSTRACT=$(HANDOFF_ABSTRACT_$(1)) RULE_REPORT=$$@.next); status=$$$$?; \
+	  grep -E '^(Clock wires|Unpadded|Block shapes|RULES)' $(HANDOFF_DIR)/logs/rules_$(1).log | sed 's/^/    /'; \
+	  echo "    abstract shapes within a keep-out: $$$$($$(call abstract_count,$(HANDOFF_DIR)/logs/rules_$(1).log))"; \
+	  test $$$$status = 0 || { rm -f $$@.next; exit 1; }
+	@mv $$@.next $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Pin map
+# ----------------------------------------------------------------------------
+handoff-pinmap: handoff-inputs $(HANDOFF_DIR)/pin_map.rst
+
+$(HANDOFF_DIR)/pin_map.rst: $(HANDOFF_LEF) flow/handoff/pin_map.py flow/handoff/lef.py
+	@echo "handoff: pin_map"
+	@python3 flow/handoff/pin_map.py --lef $< --macro $(HANDOFF_TOP) --out $@.next \
+	  > $(HANDOFF_DIR)/logs/pin_map.log 2>&1 || { cat $(HANDOFF_DIR)/logs/pin_map.log; exit 1; }
+	@mv $@.next $@
+
+# ----------------------------------------------------------------------------
+# Whole hand-off
+# ----------------------------------------------------------------------------
+# Every part runs to its end, and the summary lists them all.
+HANDOFF_SUMMARY := $(HANDOFF_DIR)/summary.txt
+
+handoff: handoff-inputs
+	@mkdir -p $(HANDOFF_DIR) && : > $(HANDOFF_SUMMARY)
+	@step() { \
+	  label=$$1; shift; \
+	  if $(MAKE) --no-print-directory -k "$$@"; then verdict=PASS; else verdict=FAIL; fi; \
+	  printf '%-44s %s\n' "$$label" $$verdict >> $(HANDOFF_SUMMARY); \
+	}; \
+	step "GDS of both levels"                  handoff-gds; \
+	step "abstract of $(HANDOFF_TOP)"          handoff-abstract; \
+	step "netlists and SPEF of both levels"    handoff-netlists; \
+	step "constraints of each mode"            handoff-sdc; \
+	step "timing model of each corner, checked" handoff-model; \
+	step "rule reports with both abstracts"    handoff-rules; \
+	step "pin map"                             handoff-pinmap
+	@echo "Hand-off summary ($(HANDOFF_DIR))"
+	@cat $(HANDOFF_SUMMARY)
+	@! grep -q 'FAIL$$' $(HANDOFF_SUMMARY)
+
+# ----------------------------------------------------------------------------
+# Self-test
+# ----------------------------------------------------------------------------
+# Each hand-off check gets one faulted input and must then fail: a fast
+# model written on the slow corner's parasitics, a SPEF without the net of
+# out_valid, the abstract with an obstruction over a supply pin and with
+# one across a reserved Metal5 track, and the top's GDS with the
+# partition's layout taken out.
+SELFTEST_HANDOFF := $(HANDOFF_DIR)/selftest
+SELFTEST_SPEF    := $(HANDOFF_DIR)/spef/$(HANDOFF_TOP)_slow.spef
+selftest_model    = $(call layout,flow/handoff/timing_model.tcl,$(SELFTEST_HANDOFF)/$(1).log,\
+                    $(call handoff_env,$(HANDOFF_TOP),$(2)) HANDOFF_SPEF=$(3) HANDOFF_SDC=$(HANDOFF_VIEWS_SDC) \
+                    HANDOFF_LIB=$(SELFTEST_HANDOFF)/$(1).lib HANDOFF_FIGURES=$(SELFTEST_HANDOFF)/$(1).tsv)
+selftest_rules    = RULE_DB=$(call handoff_db,$(HANDOFF_TOP)) RULE_LIBS="$(call handoff_libs,$(HANDOFF_TOP),slow)"
+
+handoff-selftest: handoff-inputs $(HANDOFF_DIR)/check/figures_fast.tsv $(SELFTEST_SPEF) $(HANDOFF_LEF) $(HANDOFF_VIEWS_SDC) \
+                  $(HANDOFF_DIR)/gds/$(HANDOFF_TOP).gds
+	@rm -rf $(SELFTEST_HANDOFF) && mkdir -p $(SELFTEST_HANDOFF)
+	@$(call selftest_model,mixed,fast,$(SELFTEST_SPEF)) || { tail -n 20 $(SELFTEST_HANDOFF)/mixed.log; exit 1; }
+	@python3 flow/handoff/model_check.py --model $(SELFTEST_HANDOFF)/mixed.lib \
+	  --figures $(HANDOFF_DIR)/check/figures_fast.tsv --load $(HANDOFF_LOAD) --tolerance $(HANDOFF_TOLERANCE) \
+	  --corner fast --report $(SELFTEST_HANDOFF)/mixed_check.txt > $(SELFTEST_HANDOFF)/mixed_check.log; \
+	  test $$? = 1 && grep -q '^MODEL CHECK FAIL' $(SELFTEST_HANDOFF)/mixed_check.txt \
+	  || { echo "self-test: the model check passed a fast model on slow parasitics"; exit 1; }
+	@echo "  fast model on slow parasitics: $$(grep '^Compared' $(SELFTEST_HANDOFF)/mixed_check.txt)"
+	@net=$$(awk '/^\*NAME_MAP/ { names = 1; next } /^\*(PORTS|D_NET)/ { names = 0 } \
+	  names && $$2 == "out_valid" { print $$1; exit }' $(SELFTEST_SPEF)); \
+	  test -n "$$net" || { echo "self-test: no net out_valid in $(SELFTEST_SPEF)"; exit 1; }; \
+	  awk -v net="$$net" '$$1 == "*D_NET" && $$2 == net { skip = 1 } !skip { print } \
+	    skip && $$1 == "*END" { skip = 0 }' $(SELFTEST_SPEF) > $(SELFTEST_HANDOFF)/unannotated.spef
+	@if $(call selftest_model,unannotated,slow,$(SELFTEST_HANDOFF)/unannotated.spef); then \
+	  echo "self-test: the model session passed a SPEF without out_valid"; exit 1; fi
+	@grep -q 'drives a load and has no parasitics' $(SELFTEST_HANDOFF)/unannotated.log \
+	  || { echo "self-test: the SPEF without out_valid failed for another reason"; exit 1; }
+	@echo "  SPEF without out_valid: $$(grep -m1 'has no parasitics' $(SELFTEST_HANDOFF)/unannotated.log)"
+	@awk '/^  PIN VDD/ { pin = 1 } pin && /^ *RECT/ && !shape { shape = $$0 } \
+	  { lines[NR] = $$0 } END { for (n = 1; n <= NR; n++) { print lines[n]; \
+	  if (lines[n] ~ /^  OBS/) { print "    LAYER TopMetal2 ;"; print shape } } }' \
+	  $(HANDOFF_LEF) > $(SELFTEST_HANDOFF)/covered_pin.lef
+	@python3 flow/handoff/abstract_check.py --lef $(SELFTEST_HANDOFF)/covered_pin.lef --macro $(HANDOFF_TOP) \
+	  $(ABSTRACT_CHECK_ARGS) --report $(SELFTEST_HANDOFF)/covered_pin.txt > $(SELFTEST_HANDOFF)/covered_pin.log; \
+	  test $$? = 1 || { echo "self-test: the abstract check passed an obstruction over a supply pin"; exit 1; }
+	@echo "  obstruction over a supply pin: $$(grep -m1 'within' $(SELFTEST_HANDOFF)/covered_pin.txt | sed 's/^ *//')"
+	@awk '{ print } /^  OBS/ { print "    LAYER Metal5 ;"; print "      RECT  100 167.9 200 168.1 ;" }' \
+	  $(HANDOFF_LEF) > $(SELFTEST_HANDOFF)/track.lef
+	@$(call layout,flow/check/rule_report.tcl,$(SELFTEST_HANDOFF)/clean_rules.log,$(selftest_rules) \
+	  RULE_ABSTRACT=$(HANDOFF_LEF)) || true
+	@if $(call layout,flow/check/rule_report.tcl,$(SELFTEST_HANDOFF)/track.log,$(selftest_rules) \
+	    RULE_ABSTRACT=$(SELFTEST_HANDOFF)/track.lef); then \
+	  echo "self-test: the rule report passed an obstruction across a reserved track"; exit 1; fi
+	@clean=$$($(call abstract_count,$(SELFTEST_HANDOFF)/clean_rules.log)); \
+	  faulted=$$($(call abstract_count,$(SELFTEST_HANDOFF)/track.log)); \
+	  test "$$faulted" -gt "$$clean" \
+	  || { echo "self-test: the track fault was not counted ($$clean, then $$faulted)"; exit 1; }; \
+	  echo "  obstruction across a reserved track: abstract shapes $$clean -> $$faulted"
+	@python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  cell = layout.cell(sys.argv[3]); cell.prune_subcells(); cell.clear_shapes(); layout.write(sys.argv[2])' \
+	  $(HANDOFF_DIR)/gds/$(HANDOFF_TOP).gds $(SELFTEST_HANDOFF)/hollow.gds $(BLOCK)
+	@python3 flow/handoff/gds_check.py --gds $(SELFTEST_HANDOFF)/hollow.gds --top $(HANDOFF_TOP) \
+	  --blocks $(HANDOFF_BLOCKS_$(HANDOFF_TOP)) --libraries $(CELL_GDS) > $(SELFTEST_HANDOFF)/hollow.log; \
+	  test $$? = 1 || { echo "self-test: the GDS check passed the top without the partition's layout"; exit 1; }
+	@echo "  top GDS without the partition's layout: $$(grep -m1 'placed' $(SELFTEST_HANDOFF)/hollow.log | sed 's/^ *//')"
+	@echo "self-test: every hand-off check failed on its fault"
