@@ -702,15 +702,20 @@ traffic.
 13.1 Partition
 --------------
 
-The four sample banks are stacked north to south in R0, bank 0 to the
-north, flush with the partition's west core edge and with their pins facing
-south onto a band. A bank's band holds its write registers, its read capture
-row along the bank's south edge, its generator and its lane. A column along
-the east side carries all vertical traffic, because the SRAMs block Metal1
-to Metal4 and no signal can cross a bank vertically. The writer sits at the
-north end under the ``smp_`` pins. The parameter bank, also in R0 and flush
-west, sits at the south end with its capture row and the accumulator beside
-the ``prm_``, ``seq_`` and ``psum_`` pins.
+Each lane reads two banks, so the banks are stacked in pairs that face one
+band. Bank 0 is at the north end in R0 with its pins facing south, bank 1
+below the band is mirrored (MX) with its pins facing north, and banks 2 and
+3 repeat the pattern over the second band. All banks are flush with the
+partition's west core edge. A band holds the write registers and read
+capture rows of its two banks, their two generators and their lane, so
+that every read path stays inside the band. A column along the east side
+carries all vertical traffic, because the SRAMs block Metal1 to Metal4 and
+no signal can cross a bank vertically. The writer sits at the head of the
+column under the ``smp_`` pins, which span the column's east part, because
+its outputs run down the column to all four banks. The parameter bank, in
+R0 and flush west, sits at the south end with the accumulator beside it.
+Only the ``prm_`` pins enter under the parameter bank; the ``seq_``,
+``psum_`` and ``stat_`` pins enter east of it.
 
 The width and height budgets of the partition are given below. The 512x32
 macro is 685.49 um by 219.77 um and the 256x16 macro 419.95 um by 136.97 um.
@@ -721,25 +726,31 @@ Width, west to east                          um
 core margin                                  1.92
 sample bank                                  685.49
 east halo                                    10.00
-east column                                  307.71
+east column                                  259.23
 core margin                                  1.92
-total                                        1,007.04
+total                                        958.56
 ===========================================  ==============
 
 =============================================  ==============
 Height, north to south, in 3.78 um rows        rows
 =============================================  ==============
-writer strip under the ``smp_`` pins           5
-four bank slots of 61 and four bands of 53     456
+north strip                                    2
+four bank slots of 61                          244
+two bands of 94                                188
 parameter bank slot                            39
 south strip beside the south pins              5
-total (1,908.90 um of core, 3.78 um margins)   505
+total (1,806.84 um of core, 3.78 um margins)   478
 =============================================  ==============
 
-Each sample bank has a halo of 2 um on its north side, 6 um on its south
-side (pin access) and 10 um on its east side. Utilization is measured as
+Each sample bank has a halo of 6 um on its pin side (pin access), 2 um on
+its back and 10 um on its east side. Utilization is measured as
 standard-cell area after scan insertion over the core area less the SRAMs
-and their halos, and was 52.0% at the start (run r07). Placement padding is
+and their halos, and was 51.9% at the start (run r17). The writer is held
+in a placement region at the column's head, sized at that utilization
+(20 rows). Placement starts from seeds, with each generator spread over
+its half of its band and each lane over the band's middle. The placer
+still moves the units, but from the seeds it ends with every unit in one
+piece. Placement padding is
 not cell area. It adds 3.63 um2 (two sites) to every cell with five or more
 signal pins, which is 5.7% of a scan flop (sg13g2_sdfrbpq_1, 63.5 um2).
 

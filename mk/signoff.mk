@@ -62,10 +62,10 @@ signoff-build:
 	$(MAKE) --no-print-directory LEVEL=$(TOP) FLOW_THREADS=$(SIGNOFF_THREADS) gds views
 
 # One level at a time. A whole run takes most of the machine's memory, so
-# two never run at once.
+# two never run at once. SIGNOFF_ARGS=--record renews the run record.
 signoff-level:
 	@test -n "$(SIGNOFF_LEVEL)" || { echo "signoff-level: SIGNOFF_LEVEL not set"; exit 1; }
-	$(SIGNOFF) run signoff/$(SIGNOFF_LEVEL).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$(SIGNOFF_LEVEL)
+	$(SIGNOFF) run signoff/$(SIGNOFF_LEVEL).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$(SIGNOFF_LEVEL) $(SIGNOFF_ARGS)
 
 # ----------------------------------------------------------------------------
 # Flat timing and clock tree

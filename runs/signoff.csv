@@ -15,18 +15,18 @@ gomphrena_rbf,setup_slack_ns,0.451275
 gomphrena_rbf,synth_cells,12579
 gomphrena_rbf,timed_endpoints,12119
 gomphrena_rbf,wire_length_um,1.44989e+06
-rbf_partition,bench_latency_cycles,28
-rbf_partition,bench_output_interval_cycles,4
-rbf_partition,bench_transmit_interval_cycles,6
-rbf_partition,cell_area_um2,688561
-rbf_partition,core_area_um2,1.91501e+06
-rbf_partition,die_area_um2,1.92995e+06
+rbf_partition,bench_latency_cycles,32
+rbf_partition,bench_output_interval_cycles,8
+rbf_partition,bench_transmit_interval_cycles,9.417
+rbf_partition,cell_area_um2,593151
+rbf_partition,core_area_um2,1.72503e+06
+rbf_partition,die_area_um2,1.73921e+06
 rbf_partition,excepted_endpoints,0
 rbf_partition,exceptions,4
-rbf_partition,hold_slack_ns,0.033994
+rbf_partition,hold_slack_ns,0.119064
 rbf_partition,period_ns,8.5106
-rbf_partition,power_mw,59.512
-rbf_partition,setup_slack_ns,0.74442
-rbf_partition,synth_cells,36651
-rbf_partition,timed_endpoints,21206
-rbf_partition,wire_length_um,2.16288e+06
+rbf_partition,power_mw,43.4444
+rbf_partition,setup_slack_ns,0.451283
+rbf_partition,synth_cells,29410
+rbf_partition,timed_endpoints,18992
+rbf_partition,wire_length_um,1.704e+06

@@ -88,10 +88,15 @@ foreach name {Metal1 Metal2 Metal3} {
 }
 
 # The signal pins are on Metal4 at the north and south edges. Metal4 is
-# obstructed everywhere but on the pins themselves, because the block's own
-# Metal4 comes within the minimum spacing of a pin's sides, and a top wire
-# beside a pin broke the spacing to it in the merged layout.
+# obstructed everywhere but in a window around each pin, one minimum
+# spacing wider than the pin on its sides and inner end. A top wire then
+# keeps its spacing to the obstruction only if it stays on the pin, so it
+# also keeps it to the block's own Metal4, which lies at least that far
+# from the pin. An open band at the edge let top wires break that spacing
+# in the merged layout, and windows without the margin left an end of a
+# top wire inside a pin too close to the obstruction beside it.
 set metal4 [$tech findLayer Metal4]
+set margin [$metal4 getSpacing]
 set edge_pins [dict create north {} south {}]
 set edge_depth [dict create north 0 south 0]
 foreach bterm [$block getBTerms] {
@@ -110,8 +115,15 @@ foreach bterm [$block getBTerms] {
             } else {
                 error "FLOW: pin [$bterm getName] is on neither the north nor the south edge"
             }
-            dict lappend edge_pins $edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            dict set edge_depth $edge [expr {max([dict get $edge_depth $edge], [$box yMax] - [$box yMin])}]
+            if {$edge eq "north"} {
+                set window [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                    [expr {[$box xMax] + $margin}] [$box yMax]]
+            } else {
+                set window [list [expr {[$box xMin] - $margin}] [$box yMin] \
+                    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+            }
+            dict lappend edge_pins $edge $window
+            dict set edge_depth $edge [expr {max([dict get $edge_depth $edge], [$box yMax] - [$box yMin] + $margin)}]
         }
     }
 }
@@ -137,7 +149,7 @@ foreach edge {north south} {
             odb::dbObstruction_create $block $metal4 $x $band_y1 $pin_x1 $band_y2
             incr pieces
         }
-        # A pin shallower than the band leaves the rest below it closed
+        # A window shallower than the band leaves the rest below it closed
         if {$edge eq "north" && $pin_y1 > $band_y1} {
             odb::dbObstruction_create $block $metal4 $pin_x1 $band_y1 $pin_x2 $pin_y1
             incr pieces
@@ -152,6 +164,6 @@ foreach edge {north south} {
         incr pieces
     }
 }
-puts "FLOW: Metal4 obstructed in $pieces pieces, open only on the pins"
+puts "FLOW: Metal4 obstructed in $pieces pieces, open only around the pins"
 
 write_abstract_lef -bloat_factor 0 $build/$level.lef

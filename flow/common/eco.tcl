@@ -96,6 +96,26 @@ if {$setup_short || $hold_short} {
         }
     }
 
+    # Nets at a hardened partition's pins keep their routes. Routed again,
+    # one came into a pin between the abstract's obstructions with a jog
+    # that left an end-of-line spacing fault.
+    set kept 0
+    if {[info exists partition]} {
+        foreach inst [[block] getInsts] {
+            if {[[$inst getMaster] getName] ne $partition} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    set_dont_touch [get_nets [$net getName]]
+                    incr kept
+                }
+            }
+        }
+    }
+    puts $figures "nets at partition pins kept as routed: $kept"
+
     global_route -start_incremental
     if {$setup_short} {
         repair_timing -setup -setup_margin $eco_setup_margin
@@ -137,6 +157,36 @@ if {$setup_short || $hold_short} {
     global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
 
     detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 -bridge_antennas
+
+    # The router can end an incremental run with a violation that its last
+    # iterations no longer see. The nets named in the report are routed
+    # again from scratch, for up to two rounds.
+    for {set round 1} {$round <= 2} {incr round} {
+        set file [open $reports/7_eco_drc.rpt]
+        set offenders [dict create]
+        foreach line [split [read $file] \n] {
+            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+                set net [[block] findNet $name]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set offenders $name $net
+                }
+            }
+        }
+        close $file
+        puts $figures "detailed route violations to route again, round $round: [dict size $offenders] nets"
+        if {![dict size $offenders]} {
+            break
+        }
+        dict for {name net} $offenders {
+            if {[$net getSigType] eq "CLOCK" && ![leaf_clock_net $net]} {
+                error "FLOW: a violation on clock net $name above the leaves"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 -bridge_antennas
+    }
     check_antennas -report_file $reports/7_eco_antennas.rpt
     connect_supplies
 

@@ -22,12 +22,17 @@ proc legalize {} {
 # -----------------------------------------------------------------------------
 # First placement
 # -----------------------------------------------------------------------------
-# A level whose floorplan seeds the units starts from those places
+# A level whose floorplan seeds the units starts from those places, and a
+# level with dense datapaths lets the placer spread where it finds the
+# routing short.
+set options [list -timing_driven -density $place_density]
 if {[info exists place_seeded] && $place_seeded} {
-    global_placement -timing_driven -skip_initial_place -density $place_density
-} else {
-    global_placement -timing_driven -density $place_density
+    lappend options -skip_initial_place
 }
+if {[info exists place_routability] && $place_routability} {
+    lappend options -routability_driven
+}
+global_placement {*}$options
 
 # -----------------------------------------------------------------------------
 # Scan chains

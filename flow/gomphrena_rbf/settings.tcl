@@ -42,7 +42,11 @@ set supply_layer   TopMetal2
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-set place_density  0.65
+set place_density  0.62
+
+# The divider and the scaler pack wide buses beside the output pins, where
+# global routing ran short
+set place_routability 1
 
 # -----------------------------------------------------------------------------
 # Routing
