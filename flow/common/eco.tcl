@@ -60,7 +60,62 @@ proc worst {kind scene} {
     error "FLOW: no scene $scene"
 }
 
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing
+# Parasitics as the sign-off timing reads them, where the level asks for
+# it: the technology LEF's via resistance (the platform's figure is a tenth
+# of it) and the nominal extraction with every capacitance scaled by 1.12
+# at the slow corner and 0.88 at the fast one. The top's cfg_clk to clk
+# paths read 0.12 ns more hold slack from the plain extraction than at
+# sign-off.
+proc extract_for_repair {} {
+    global platform build eco_signoff_parasitics
+    if {![info exists eco_signoff_parasitics] || !$eco_signoff_parasitics} {
+        extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing
+        return
+    }
+    set tech [ord::get_db_tech]
+    set lef [open [lindex $::env(LEF_FILES) 0]]
+    set name ""
+    set cuts 0
+    foreach line [split [read $lef] \n] {
+        if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
+            set cut 0
+        } elseif {$name eq ""} {
+            continue
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            [$tech findLayer $name] setResistance $ohms
+            incr cuts
+        } elseif {[regexp {^END\s} $line]} {
+            set name ""
+        }
+    }
+    close $lef
+    if {$cuts == 0} {
+        error "FLOW: no cut resistance in [lindex $::env(LEF_FILES) 0]"
+    }
+
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    set nominal $build/7_eco_nominal.spef
+    write_spef $nominal
+    set spef [open $nominal]
+    set text [read $spef]
+    close $spef
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        if {[regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" scaled] != 1} {
+            error "FLOW: no capacitance unit in $nominal"
+        }
+        set file $build/7_eco_$corner.spef
+        set spef [open $file w]
+        puts -nonewline $spef $scaled
+        close $spef
+        read_spef -corner $corner $file
+        file delete $file
+    }
+    file delete $nominal
+}
+
+extract_for_repair
 note_timing routed
 
 # -----------------------------------------------------------------------------
@@ -190,7 +245,7 @@ if {$setup_short || $hold_short} {
     check_antennas -report_file $reports/7_eco_antennas.rpt
     connect_supplies
 
-    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing
+    extract_for_repair
     note_timing repaired
 }
 

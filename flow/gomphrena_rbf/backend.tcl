@@ -87,6 +87,7 @@ set setup_margin         0.05
 # corners, ahead of the fill
 set eco_setup_margin     0.15
 set eco_hold_margin      0.12
+set eco_signoff_parasitics 1
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -84,7 +84,22 @@ foreach part $parts x $part_x index {0 1 2 3} {
 # South edge, west to east, output near the centre
 set centre [expr {$die_width / 2}]
 spread_pins [ports {clk cfg_clk rst_n cfg_rst_n}] south $pin_layer 20 40
-spread_pins [ports {scan_en test_mode scan_in scan_out}] south $pin_layer 60 160
+# The chains of the partitions east of u_part0 enter under their own
+# partition, beside its clock pin. From the west end the scan input of
+# u_part3 crossed the whole strip and missed setup at sign-off.
+set west_scan [ports {scan_en test_mode}]
+foreach bit {0 1 8 9} {
+    lappend west_scan scan_in\[$bit\] scan_out\[$bit\]
+}
+spread_pins $west_scan south $pin_layer 60 160
+set clock_pin_x [microns [[[$part_master findMTerm clk] getBBox] xMin]]
+foreach x [lrange $part_x 1 end] index {1 2 3} {
+    set chain_pins {}
+    foreach bit [list [expr {2 * $index}] [expr {2 * $index + 1}]] {
+        lappend chain_pins scan_in\[$bit\] scan_out\[$bit\]
+    }
+    spread_pins $chain_pins south $pin_layer [expr {$x + $clock_pin_x - 40}] [expr {$x + $clock_pin_x - 10}]
+}
 # The register file and the sequencer sit at the west end, so the AXI4-Lite
 # and descriptor ports close up beside them.
 spread_pins [ports {
