@@ -664,40 +664,39 @@ examples at ``LANES`` = 2, where TP is at least 17 + 2 ``PIXELS``.
 13 Floorplan
 ============
 
-The outline is 4,108.80 um by 2,055.06 um (8.44 mm2, 2.00 to 1), derived
-below from the cell areas of the first placed runs (run records r07 and
-r09). The four partitions sit in a row along the north edge and the top's
-logic fills a strip along the south edge. The main figures are listed below.
+The outline is 3,914.88 um by 1,960.56 um (7.68 mm2, 2.00 to 1), derived
+below from the cell areas at two lanes (run r17). The four partitions sit
+in a row along the north edge and the top's logic fills a strip along the
+south edge. The main figures are listed below.
 
 ==============================  ===========================================
 Item                            Figure
 ==============================  ===========================================
-Outline                         4,108.80 x 2,055.06 um
-Partition outline               1,007.04 x 1,916.46 um, 505 rows
-Partition origins (x, y)        (10.08 + 1,027.20 N, 126.00) um
+Outline                         3,914.88 x 1,960.56 um
+Partition outline               958.56 x 1,814.40 um, 478 rows
+Partition origins (x, y)        (10.08 + 978.72 N, 132.72) um
 Channels between partitions     20.16 um (limit 30 um)
 West and east margins           10.08 um
-South strip                     31 rows, 117.18 um of cells
-North margin                    12.60 um, two rows at 2,044.98 to
-                                2,052.54 um
+South strip                     33 rows, 124.74 um of cells
+North margin                    13.44 um, two rows above the partitions
 ==============================  ===========================================
 
 The partition origins are multiples of 0.48 um in x, so that partition pins
-lie on the top's vertical tracks, and multiples of 1.68 um in y (126.00 um is
-75 of them), so that the reserved Metal5 tracks run through both levels
+lie on the top's vertical tracks, and multiples of 1.68 um in y (132.72 um is
+79 of them), so that the reserved Metal5 tracks run through both levels
 without a break. The top's rows lie at multiples of 3.78 um from the die
 origin. The north margin holds the top's input buffers for the sample
 streams and the antenna diodes at the partitions' ``smp_`` pins, because no
 other top-level cells can reach those pins.
 
 The outline follows from the areas. The partition's cells after scan take
-629,190 um2 and need 1,209,981 um2 at 52%. The five SRAM slots with their
+529,661 um2 and need 1,018,579 um2 at 52%. The five SRAM slots with their
 halos take 704,848 um2. The partition's width is the bank (685.49 um), its
 east halo (10 um) and the east column, and its height follows from the area.
-The top's 265,677 um2 at 56% take a 31-row strip. The column width sets the
-top's aspect: the first plan's 185 um gave 1.55 to 1, and 307.68 um gives
-2.00 to 1, so the added area goes into the column that carries the vertical
-traffic.
+The top's 267,597 um2 at 56% take a 33-row strip. The column width sets the
+top's aspect, and 259.20 um gives 2.00 to 1. The partition's die area
+(1.739 mm2) and the top's (7.675 mm2) are within the goals of 1.84 mm2 and
+8.1 mm2.
 
 13.1 Partition
 --------------
@@ -773,17 +772,20 @@ PICTURE_DIR=doc/images``.
 13.2 Top strip
 --------------
 
-The strip is 31 rows (117.18 um) of cells above a 3.78 um margin, and its
-top row stops 5.04 um below the partitions, so that the first and last rails
-can take a jogged stack. The top's cells after scan take 265,677 um2, which
-gives 55.2% over the strip (channels and margins excluded); 30 rows would
-give 57.1%. The strip height is fixed at RTL freeze from the measured area.
+The strip is 33 rows (124.74 um) of cells above a 3.78 um margin, and the
+partitions stand on the next multiple of 1.68 um above it, so that the first
+and last rails can take a jogged stack. The top's cells after scan take
+267,597 um2, which gives 54.9% over the strip (channels and margins
+excluded); 32 rows would give 56.6%. The strip height follows from the
+measured area at each synthesis.
 
 The partial sums converge on the combiner, smoother and gain datapath at the
 centre of the strip, with the line sequencer beside it. The register file
 sits at the west end near the AXI4-Lite pins and the clock pins. The south
-edge carries, from west to east, the clocks and resets, the test ports, the
-AXI4-Lite port, the descriptor port, and the output port near the centre.
+edge carries, from west to east, the clocks and resets, ``scan_en``,
+``test_mode`` and the chains of ``u_part0`` and the top, the AXI4-Lite
+port, the descriptor port, the output port west of the centre, and the
+chains of ``u_part1`` to ``u_part3`` each beside its partition's clock pin.
 
 Because no route can pass over the partitions, all signals between the
 two halves of the strip cross its centre on Metal3 or on the free Metal5
@@ -801,14 +803,14 @@ datapath nets straddling the centre (estimate)         55
 total (estimate)                                       250
 =====================================================  =========
 
-At a pitch of 0.42 um the strip holds 279 tracks on each horizontal layer,
-and Metal5 loses one in four to the reserved tracks. The first placed runs
-with the grid overflow in global routing along the whole strip (run r10),
-mostly horizontally, because the datapath spreads along the strip and the
-grid's Metal5 landings close tracks. This is open and is worked on before
-routing.
+At a pitch of 0.42 um the strip holds 297 tracks on each horizontal layer,
+and Metal5 loses one in four to the reserved tracks. The placed strip
+routes globally with 3 tracks short at a placement density of 0.62. After
+the clock tree and its repair the divider and scaler region west of the
+centre runs short on Metal3 and Metal5 before detailed routing (826 tracks
+in run r18), which the detailed router clears. This is open.
 
-The middle 800 um of the routed strip of run ``r17`` is shown below at 0.5
+The middle 800 um of the routed strip of run ``r18`` is shown below at 0.5
 um to the pixel, with the lowest 70 um of ``u_part1`` and ``u_part2`` and
 the channel between them. The cells are blue, the signal wires faint white
 and the top's clock trunk green, with its tap between the partitions' clock

@@ -176,7 +176,10 @@ if {$::level ne "rbf_partition"} {
   }
   set stub_low [expr {$part_high + $top1_space}]
 
-  # The margin rails reach the rest of the grid only through the channel
+  # pdngen also ends each strip strap just above the last rail it joins,
+  # which left the strip's top rails no landing inside the strap, so every
+  # strip strap runs up to the same spacing below the partitions. The
+  # margin rails reach the rest of the grid only through the channel
   # pairs, so every strap feeds every rail there.
   set stride_limit $part_low
   set stub_high [[$block getDieArea] yMax]
@@ -193,7 +196,7 @@ if {$::level ne "rbf_partition"} {
           odb::dbSBox_destroy $box
         } elseif {[$box yMax] < $part_high} {
           lappend columns [list [$box xMin] [$box xMax]]
-          if {[$box yMax] > $strip_high} {
+          if {[$box yMax] != $strip_high} {
             lassign [list [$box xMin] [$box yMin] [$box xMax]] x1 y1 x2
             odb::dbSBox_destroy $box
             odb::dbSBox_create $swire $top1 $x1 $y1 $x2 $strip_high STRIPE

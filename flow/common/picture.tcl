@@ -117,11 +117,16 @@ if {$view eq "partition"} {
     lappend labels [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $text]
   }
 
-  # A bank's band lies between its south edge and the next SRAM
+  # A band is a gap of more than 20 um between two SRAMs, one for each
+  # lane. Mirrored banks stand back to back with only their halos between.
+  set lane 0
   for {set k 0} {$k < [llength $macros] - 1} {incr k} {
     lassign [lindex $macros $k] name x1 y1 x2 y2
     set below_top [lindex $macros [expr {$k + 1}] 4]
-    lappend labels [list [expr {$x1 + 0.25 * ($x2 - $x1)}] [expr {($y1 + $below_top) / 2}] "band $k"]
+    if {$y1 - $below_top > 20} {
+      lappend labels [list [expr {$x1 + 0.25 * ($x2 - $x1)}] [expr {($y1 + $below_top) / 2}] "band of lane $lane"]
+      incr lane
+    }
   }
 
   set column_west [expr {[tcl::mathfunc::max {*}[lmap macro $macros {lindex $macro 3}]] + [lindex $bank_halo 2]}]

@@ -24,10 +24,12 @@ set channel_limit  30.0
 set track_pattern  1.68
 
 # Rows of the top's own cells above the partitions, and the blocked gap
-# between the south strip and the partitions' pins
+# between the south strip and the partitions' pins. The strip's last rail
+# needs 5.04 um below the partitions for its jogged stack: with 4.20 um
+# (33 rows) the grid left the two top rails of the strip unfed.
 set north_rows     2
 set north_gap      0.5
-set south_gap      3.78
+set south_gap      5.04
 
 set pin_layer      Metal4
 
