@@ -1,20 +1,20 @@
 name,figure,value
-gomphrena_rbf,bench_latency_cycles,28
-gomphrena_rbf,bench_output_interval_cycles,4
-gomphrena_rbf,bench_transmit_interval_cycles,6
-gomphrena_rbf,cell_area_um2,299365
-gomphrena_rbf,core_area_um2,8.41008e+06
-gomphrena_rbf,die_area_um2,8.44383e+06
+gomphrena_rbf,bench_latency_cycles,32
+gomphrena_rbf,bench_output_interval_cycles,8
+gomphrena_rbf,bench_transmit_interval_cycles,9.417
+gomphrena_rbf,cell_area_um2,309558
+gomphrena_rbf,core_area_um2,7.64319e+06
+gomphrena_rbf,die_area_um2,7.67536e+06
 gomphrena_rbf,excepted_endpoints,8
 gomphrena_rbf,exceptions,9
-gomphrena_rbf,hold_slack_ns,0.010288
+gomphrena_rbf,hold_slack_ns,0.142203
 gomphrena_rbf,max_delays_ns,65.5318
 gomphrena_rbf,period_ns,8.5106
-gomphrena_rbf,power_mw,246.878
-gomphrena_rbf,setup_slack_ns,0.451275
-gomphrena_rbf,synth_cells,12579
-gomphrena_rbf,timed_endpoints,12119
-gomphrena_rbf,wire_length_um,1.44989e+06
+gomphrena_rbf,power_mw,180.611
+gomphrena_rbf,setup_slack_ns,0.630354
+gomphrena_rbf,synth_cells,12697
+gomphrena_rbf,timed_endpoints,12155
+gomphrena_rbf,wire_length_um,1.41228e+06
 rbf_partition,bench_latency_cycles,32
 rbf_partition,bench_output_interval_cycles,8
 rbf_partition,bench_transmit_interval_cycles,9.417
