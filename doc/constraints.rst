@@ -41,9 +41,21 @@ Each level has one flow file, read by synthesis and layout, and one file for
 each sign-off mode. The flow file leaves ``scan_en`` and ``test_mode`` free at
 the functional periods, so that both functional and shift paths get their
 repair during layout. Because both pins change only at the shift clock, the
-paths from them get four core cycles there. The mode files hold those pins by
-case analysis and then read the flow file with the mode's periods and
-budgets. The files are listed below.
+paths from them get three core cycles there (setup 3 and hold 2, counted at
+the launching ``clk`` edge). The mode files hold those pins by case analysis
+and then read the flow file with the mode's periods and budgets.
+
+The multicycle holds for a tester that changes each of the two pins within
+the port's input delay after a rising clock edge (0 to 3.4 ns at the top, 0
+to 4.95 ns at the partition), at most once between two rising edges, and
+gives neither clock a rising edge within three core periods (25.53 ns) of
+that edge. The 40 ns shift period meets this for every change, including
+those around a capture edge. The scan shift simulation asserts this protocol
+at each change of either pin, from entering test mode through a capture to
+leaving it, and fails on a tester program that drops ``scan_en`` one core
+period late.
+
+The files are listed below.
 
 ================================  ==================================================
 File                              Use
@@ -190,5 +202,7 @@ Exception                                                Level   Mode        Rea
 ``set_multicycle_path`` setup 3, hold 2 (-start)         both    flow        both pins are constant in each mode and
 from ``scan_en``, ``test_mode``                                              change only between patterns at the
                                                                              tester's 40 ns shift clock, longer than
-                                                                             three core periods (25.5 ns)
+                                                                             three core periods (25.5 ns). The scan
+                                                                             shift simulation asserts this protocol
+                                                                             (section 2)
 =======================================================  ======  ==========  ============================================

@@ -674,16 +674,16 @@ Item                            Figure
 ==============================  ===========================================
 Outline                         3,914.88 x 1,960.56 um
 Partition outline               958.56 x 1,814.40 um, 478 rows
-Partition origins (x, y)        (10.08 + 978.72 N, 132.72) um
+Partition origins (x, y)        (10.08 + 978.72 N, 134.40) um
 Channels between partitions     20.16 um (limit 30 um)
 West and east margins           10.08 um
 South strip                     33 rows, 124.74 um of cells
-North margin                    13.44 um, two rows above the partitions
+North margin                    11.76 um, two rows above the partitions
 ==============================  ===========================================
 
 The partition origins are multiples of 0.48 um in x, so that partition pins
-lie on the top's vertical tracks, and multiples of 1.68 um in y (132.72 um is
-79 of them), so that the reserved Metal5 tracks run through both levels
+lie on the top's vertical tracks, and multiples of 1.68 um in y (134.40 um is
+80 of them), so that the reserved Metal5 tracks run through both levels
 without a break. The top's rows lie at multiples of 3.78 um from the die
 origin. The north margin holds the top's input buffers for the sample
 streams and the antenna diodes at the partitions' ``smp_`` pins, because no
@@ -807,7 +807,7 @@ At a pitch of 0.42 um the strip holds 297 tracks on each horizontal layer,
 and Metal5 loses one in four to the reserved tracks. The placed strip
 routes globally with 3 tracks short at a placement density of 0.62. After
 the clock tree and its repair the divider and scaler region west of the
-centre runs short on Metal3 and Metal5 before detailed routing (826 tracks
+centre runs short on Metal3 and Metal5 before detailed routing (363 tracks
 in run r18), which the detailed router clears. This is open.
 
 The middle 800 um of the routed strip of run ``r18`` is shown below at 0.5
@@ -953,6 +953,9 @@ reset after scan clears the sample banks, and the parameter banks are
 written again by the next set before any pair uses them. In shift mode the
 clock gates pass the clock. The tester holds both reset pins high in shift,
 because with ``test_mode`` high they would drive the reset trees directly.
+Capture uses the shift clock, and the tester changes ``scan_en`` and
+``test_mode`` only just after a rising clock edge, as the timing
+constraints assume (Timing constraints, section 2).
 
 18 Verification
 ===============
@@ -1046,7 +1049,8 @@ transmit_interval_cycles`` (over the whole run, reload included, 8 x 113 / 96
 32). Every output is checked in its own cycle, so an output one cycle late
 fails the run. A short four-state simulation checks that no control output
 is unknown after reset, and a scan shift simulation passes a pattern through
-each chain.
+each chain before and after one capture, with the test pins' protocol
+asserted.
 
 18.1 Stream data
 ----------------
@@ -1057,8 +1061,8 @@ bursts of every on and off segment included, is formed from the hash::
 
     v(c) = fmix32((seed x 0x9E3779B9 + c x 0x85EBCA6B + n x 0xC2B2AE35) mod 2^32)
 
-where fmix32 applies h ^= h >> 16, h *= 0x85EBCA6B, h ^= h >> 13,
-h *= 0xC2B2AE35 and h ^= h >> 16, all modulo 2^32. Fields of v are read as
+where fmix32 applies ``h ^= h >> 16``, ``h *= 0x85EBCA6B``, ``h ^= h >> 13``,
+``h *= 0xC2B2AE35`` and ``h ^= h >> 16``, all modulo 2^32. Fields of v are read as
 12-bit two's complement, and >>> is an arithmetic shift.
 
 ============  ====================================================================
@@ -1086,3 +1090,77 @@ The ``constant`` pattern holds one sample on a stream, with the seed's fields
 read as 12-bit two's complement, so that the descriptors' phases alone set
 the sums and an output can be placed exactly at a limit of sat16.
 
+
+18.2 Mutants
+------------
+
+The sign-off mutant check runs the bench on mutants of the RTL, 30 drawn
+over all modules and 20 more in control logic at each level. Two runs of the
+same testbench, beyond the twelve that the sign-off bench may hold, form its
+extra bench. They are listed below. The mutant check counts them, while a
+release counts the sign-off bench alone.
+
+=================  ============================================================
+Run                Content
+=================  ============================================================
+``narrow_fall``    two pairs of 40 pixels on synthetic paths with \|B\| > R0,
+                   about 450 samples from the element, that fall by 126.93 to
+                   126.99/64 sample a pixel at the last pixel. Every
+                   channel-line's R64 falls by 127 before its last pixel, which
+                   is the only case in which the D = 1 stage steps down
+``release_phase``  eight 2-cycle core resets released at each phase of the
+                   burst, with the streams running through free window 1 of
+                   Interface, section 11, and ``STATUS`` read after each.
+                   All partitions frame the same first burst, so ``ALIGN``
+                   stays 0. Then a ninth reset with the streams paused over
+                   the window, and one pair of 8 pixels
+=================  ============================================================
+
+The survivors of the sign-off runs at ``LANES`` = 4 were the same four at
+``LANES`` = 2, all at the top. Each is listed below with what covers it now.
+With the extra bench the top's runs catch 28 of 30 mutants and 20 of 20 in
+control logic, the two left being the proved ones, and the partition's runs
+catch 30 of 30 and 20 of 20, as before.
+Two of them change no output that a partition can produce and are proved
+equivalent by ``make proofs``, whose self-test (``make proofs-selftest``)
+drops the condition that each proof rests on and must then find a
+counterexample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Mutant
+     - Why no run caught it
+     - Covered by
+   * - ``wiener_gain.sv``, line 225: ``g_step[6].saturate`` stuck at 0
+     - For window sums within the bounds of section 10 the divider's own
+       quotient bits are all 1 whenever A >= 64 n P3, so the flag never
+       changes the gain. Only sums beyond those bounds overflow the last
+       remainder.
+     - Proof with the window sums bounded by 554,496: the gain of the
+       design and of the mutant agree, by k-induction over the divider
+       stages with their gates open. Without the bound the mutant gives 225
+       where the design gives 255.
+   * - ``clock_gate.sv``, line 12: clock inverted at the ``CLK`` pin of
+       ``u_part2.u_accumulator.u_out_gate``
+     - The partial sums load half a cycle early with the same value, and the
+       combiner reads them only at the edge after ``psum_valid`` rises. No
+       port of the top changes in a zero-delay simulation.
+     - Proof at half-cycle steps: the partial sums of the design and of the
+       mutant agree at every edge with ``psum_valid`` high, given that a
+       pixel's last slot comes at most once in two cycles. Compared in every
+       cycle they differ.
+   * - ``delay_phase_gen.sv``, line 119: bit 25 of ``ring_err[6]`` stuck at 0
+       in ``g_decision[7].trial``
+     - The D = 1 stage steps down only when R64 falls by 127 in one pixel.
+       ``near_field`` reaches that at the last pixel of a line alone, after
+       which the stored error is not used.
+     - Run ``narrow_fall``.
+   * - ``rbf_partition.sv``, line 58: ``test_mode`` stuck at 1 in
+       ``u_part0``'s reset select
+     - ``u_part0`` leaves reset one cycle before the other partitions, and
+       its bank clear ends one cycle early, inside free window 1, which the
+       runs avoid.
+     - Run ``release_phase``: at one release phase ``u_part0`` frames a
+       burst that the others ignore, which sets ``ALIGN``.

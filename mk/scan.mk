@@ -17,6 +17,7 @@ SCAN_NETLISTS ?= $(SCAN_NETLISTS_$(LEVEL))
 
 SCAN_DEFINES_rbf_partition  :=
 SCAN_DEFINES_gomphrena_rbf  := +define+SCAN_TOP_LEVEL
+SCAN_BENCH_DEFINES          ?=
 
 SCAN_FLAGS    := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
                  --x-initial unique --x-assign unique -j $(SCAN_JOBS)
@@ -42,7 +43,7 @@ scan-sim:
 	python3 tests/scan/trace_chains.py --top $(LEVEL) --cells $(SCAN_DIR)/cells.v $(SCAN_MODELS) \
 	  --netlist $(SCAN_DIR)/netlist.v --include $(SCAN_DIR)/scan_chains.svh \
 	  --report $(SCAN_DIR)/chains.txt || exit 1; \
-	verilator $(SCAN_FLAGS) $(SCAN_DEFINES_$(LEVEL)) --top-module scan_shift_tb \
+	verilator $(SCAN_FLAGS) $(SCAN_DEFINES_$(LEVEL)) $(SCAN_BENCH_DEFINES) --top-module scan_shift_tb \
 	  -Mdir $(SCAN_DIR)/obj -I$(SCAN_DIR) $(SCAN_DIR)/cells.v $(SCAN_MODELS) \
 	  $(SCAN_DIR)/netlist.v $(SCAN_BENCH) \
 	  > $(SCAN_DIR)/build.log 2>&1 || { tail -n 20 $(SCAN_DIR)/build.log; exit 1; }; \
@@ -57,17 +58,29 @@ scan-sim:
 # ----------------------------------------------------------------------------
 # Self-test
 # ----------------------------------------------------------------------------
-# One flop of the level's own netlist gets its scan enable tied low in a
-# copy, which must make the simulation fail.
+# Two faults, each of which must make the simulation fail for its own
+# reason: one flop of the level's own netlist (the first in SCAN_NETLISTS)
+# with its scan enable tied low in a copy, and a tester program that drops
+# scan_en for the capture one core period late.
 SCAN_SELFTEST_DIR := $(BUILD)/scan/selftest/$(LEVEL)
 
 scan-selftest:
 	@rm -rf $(SCAN_SELFTEST_DIR) && mkdir -p $(SCAN_SELFTEST_DIR)
-	@python3 tests/scan/break_chain.py --netlist $(FLOW_BUILD)/5_place.v \
+	@python3 tests/scan/break_chain.py --netlist $(firstword $(SCAN_NETLISTS)) \
 	  --out $(SCAN_SELFTEST_DIR)/broken.v
 	@if $(MAKE) --no-print-directory scan-sim SCAN_DIR=$(SCAN_SELFTEST_DIR)/sim \
-	  SCAN_NETLISTS="$(SCAN_SELFTEST_DIR)/broken.v $(filter-out $(FLOW_BUILD)/5_place.v,$(SCAN_NETLISTS))"; then \
+	  SCAN_NETLISTS="$(SCAN_SELFTEST_DIR)/broken.v $(wordlist 2,$(words $(SCAN_NETLISTS)),$(SCAN_NETLISTS))"; then \
 	  echo "scan: $(LEVEL): the broken chain was not found"; exit 1; \
+	elif ! grep -q '^SCAN FAIL' $(SCAN_SELFTEST_DIR)/sim/run.log; then \
+	  echo "scan: $(LEVEL): the broken chain stopped the simulation before the compare"; exit 1; \
 	else \
 	  echo "scan: $(LEVEL): the broken chain fails, as it must"; \
+	fi
+	@if $(MAKE) --no-print-directory scan-sim SCAN_DIR=$(SCAN_SELFTEST_DIR)/late \
+	  SCAN_BENCH_DEFINES=+define+SCAN_BAD_PROTOCOL; then \
+	  echo "scan: $(LEVEL): the late scan_en was not found"; exit 1; \
+	elif ! grep -q '^SCAN PROTOCOL FAIL' $(SCAN_SELFTEST_DIR)/late/run.log; then \
+	  echo "scan: $(LEVEL): the late scan_en stopped the simulation for another reason"; exit 1; \
+	else \
+	  echo "scan: $(LEVEL): the late scan_en fails the protocol check, as it must"; \
 	fi

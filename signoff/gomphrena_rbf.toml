@@ -26,6 +26,19 @@ name = "shift"
 sdc  = ["constraints/gomphrena_rbf_shift.sdc"]
 
 # -----------------------------------------------------------------------------
+# Extra bench
+# -----------------------------------------------------------------------------
+
+# The design's bench holds its limit of twelve runs. These two runs of the
+# same testbench reach a fall of 127/64 sample before a line's last pixel and
+# the release of a core reset at every burst phase (Specification, section
+# 18.2).
+[[extra_bench]]
+top      = "gomphrena_rbf_tb"
+files    = ["tb/rbf_vector_player.sv", "tb/gomphrena_rbf_tb.sv"]
+plusargs = ["+test=narrow_fall", "+test=release_phase"]
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 

@@ -23,6 +23,21 @@ name = "shift"
 sdc  = ["constraints/rbf_partition_shift.sdc"]
 
 # -----------------------------------------------------------------------------
+# Extra bench
+# -----------------------------------------------------------------------------
+
+# The design's bench holds its limit of twelve runs. These two runs of the
+# same testbench reach a fall of 127/64 sample before a line's last pixel and
+# the release of a core reset at every burst phase (Specification, section
+# 18.2).
+[[extra_bench]]
+top      = "gomphrena_rbf_tb"
+files    = ["rtl/reset_sync.sv", "rtl/axi_regfile.sv", "rtl/line_sequencer.sv", "rtl/partial_combiner.sv",
+            "rtl/axial_smoother.sv", "rtl/wiener_gain.sv", "rtl/output_scaler.sv", "rtl/gomphrena_rbf.sv",
+            "tb/rbf_vector_player.sv", "tb/gomphrena_rbf_tb.sv"]
+plusargs = ["+test=narrow_fall", "+test=release_phase"]
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 

@@ -920,3 +920,5 @@ RUNS = {
 
 # runs of the sign-off bench, at the build's lane count
 SIGNOFF = tuple(name for name in RUNS if not name.startswith("lanes"))
+
+from . import edge_runs  # noqa: E402,F401

@@ -15,16 +15,40 @@ module scan_shift_tb;
   localparam int  ShiftCycles  = 2 * LongestChain + 64;
 
   // ---------------------------------------------------------------------------
+  // Test pin timing
+  // ---------------------------------------------------------------------------
+  // The flow times scan_en and test_mode with the port's input delay after a
+  // clk edge and a multicycle of three core periods (Timing constraints,
+  // sections 3, 4 and 6). The tester changes them 2 ns after a rising edge,
+  // six times in all.
+  localparam real CorePeriod     = 8.5106;
+  localparam int  Multicycle     = 3;
+  localparam real TestStrobe     = 2.0;
+  localparam int  TestPinChanges = 6;
+`ifdef SCAN_TOP_LEVEL
+  localparam real TestInputDelay = 3.4;
+`else
+  localparam real TestInputDelay = 4.95;
+`endif
+
+  // The bad protocol drops scan_en for the capture one core period late.
+`ifdef SCAN_BAD_PROTOCOL
+  localparam real CaptureStrobe  = TestStrobe + CorePeriod;
+`else
+  localparam real CaptureStrobe  = TestStrobe;
+`endif
+
+  // ---------------------------------------------------------------------------
   // Clocks and test pins
   // ---------------------------------------------------------------------------
   // Both clocks run at 25 MHz in phase, and the reset pins stay high as the
-  // tester holds them in shift.
+  // tester holds them in test mode.
   logic clk       = 1'b0;
   logic cfg_clk   = 1'b0;
   logic rst_n     = 1'b1;
   logic cfg_rst_n = 1'b1;
-  logic scan_en   = 1'b1;
-  logic test_mode = 1'b1;
+  logic scan_en   = 1'b0;
+  logic test_mode = 1'b0;
 
   always #(HalfPeriod) begin
     clk     = !clk;
@@ -119,10 +143,12 @@ module scan_shift_tb;
   // ---------------------------------------------------------------------------
   // Pattern
   // ---------------------------------------------------------------------------
-  // A 31-bit LFSR for each chain, seeded by the chain's number, so that a
-  // chain one flop longer or shorter than its netlist fails within a few
-  // bits.
-  bit sent [ChainCount][ShiftCycles];
+  // A 31-bit LFSR for each chain and load, seeded by the chain's number, so
+  // that a chain one flop longer or shorter than its netlist fails within a
+  // few bits. Load 1 follows the capture.
+  localparam int Loads = 2;
+
+  bit sent [Loads][ChainCount][ShiftCycles];
 
   function automatic bit [30:0] lfsr_step(bit [30:0] state);
     return {state[29:0], state[30] ^ state[27]};
@@ -130,13 +156,65 @@ module scan_shift_tb;
 
   initial begin
     bit [30:0] state;
-    for (int chain = 0; chain < ChainCount; chain++) begin
-      state = 31'h2545F491 ^ 31'(ChainIndex[chain] * 32'h9E3779B9);
-      for (int cycle = 0; cycle < ShiftCycles; cycle++) begin
-        state = lfsr_step(state);
-        sent[chain][cycle] = state[0];
+    for (int load = 0; load < Loads; load++) begin
+      for (int chain = 0; chain < ChainCount; chain++) begin
+        state = 31'h2545F491 ^ 31'(ChainIndex[chain] * 32'h9E3779B9) ^ 31'(load * 32'h6A09E667);
+        for (int cycle = 0; cycle < ShiftCycles; cycle++) begin
+          state = lfsr_step(state);
+          sent[load][chain][cycle] = state[0];
+        end
       end
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Test pin protocol
+  // ---------------------------------------------------------------------------
+  // The flow's multicycle on scan_en and test_mode holds only if each change
+  // is launched by a rising clock edge within the port's input delay, and no
+  // rising edge of either clock follows within three core periods of that
+  // edge. Each pin may change once between two rising edges, so that every
+  // edge samples a settled value.
+  realtime last_rise = -1.0;
+  realtime launch [2];
+  bit      pending [2];
+  string   pin_name [2] = '{"scan_en", "test_mode"};
+  int      test_pin_changes = 0;
+
+  task automatic protocol_fail(string text);
+    $display("SCAN PROTOCOL FAIL  %s", text);
+    $fatal(1, "test pin protocol broken");
+  endtask
+
+  task automatic test_pin_changed(int pin);
+    realtime delay;
+    delay = $realtime - last_rise;
+    test_pin_changes++;
+    if (last_rise < 0.0) begin
+      protocol_fail($sformatf("%s changed at %0.2f ns, before any clock edge", pin_name[pin], $realtime));
+    end else if (pending[pin]) begin
+      protocol_fail($sformatf("%s changed twice after the rising edge at %0.2f ns", pin_name[pin], last_rise));
+    end else if (delay <= 0.0 || delay > TestInputDelay) begin
+      protocol_fail($sformatf("%s changed %0.2f ns after the rising edge at %0.2f ns, outside the input delay of 0 to %0.2f ns",
+                              pin_name[pin], delay, last_rise, TestInputDelay));
+    end
+    launch[pin]  = last_rise;
+    pending[pin] = 1'b1;
+  endtask
+
+  // The start values at time 0 are no change
+  always @(scan_en)   if ($realtime > 0.0) test_pin_changed(0);
+  always @(test_mode) if ($realtime > 0.0) test_pin_changed(1);
+
+  always @(posedge clk or posedge cfg_clk) begin
+    for (int pin = 0; pin < 2; pin++) begin
+      if (pending[pin] && $realtime - launch[pin] < Multicycle * CorePeriod) begin
+        protocol_fail($sformatf("%s launched at %0.2f ns is sampled %0.2f ns later, before %0d core periods",
+                                pin_name[pin], launch[pin], $realtime - launch[pin], Multicycle));
+      end
+      pending[pin] = 1'b0;
+    end
+    last_rise = $realtime;
   end
 
   // ---------------------------------------------------------------------------
@@ -144,20 +222,13 @@ module scan_shift_tb;
   // ---------------------------------------------------------------------------
   // Each falling edge reads scan_out and then drives the next bit, so the
   // bit driven before rising edge k reaches scan_out after edge k+L-1 and
-  // is read at falling edge k+L.
-  int mismatches  [ChainCount];
-  int first_error [ChainCount];
-  int compared    [ChainCount];
+  // is read at falling edge k+L. After the capture only the new load's bits
+  // are compared.
+  int mismatches  [Loads][ChainCount];
+  int first_error [Loads][ChainCount];
+  int compared    [Loads][ChainCount];
 
-  initial begin
-    int failed_chains;
-
-    for (int chain = 0; chain < ChainCount; chain++) begin
-      mismatches[chain]  = 0;
-      first_error[chain] = -1;
-      compared[chain]    = 0;
-    end
-
+  task automatic shift_load(int load);
     for (int cycle = 0; cycle < ShiftCycles; cycle++) begin
       @(negedge clk);
       for (int chain = 0; chain < ChainCount; chain++) begin
@@ -165,40 +236,82 @@ module scan_shift_tb;
         bit expected;
         length = ChainLength[chain];
         if (cycle >= length) begin
-          expected = sent[chain][cycle - length] ^ ChainInverts[chain];
-          compared[chain]++;
+          expected = sent[load][chain][cycle - length] ^ ChainInverts[chain];
+          compared[load][chain]++;
           if (scan_out[ChainIndex[chain]] !== expected) begin
-            mismatches[chain]++;
-            if (first_error[chain] < 0) begin
-              first_error[chain] = cycle;
+            mismatches[load][chain]++;
+            if (first_error[load][chain] < 0) begin
+              first_error[load][chain] = cycle;
             end
           end
         end
-        scan_in[ChainIndex[chain]] = sent[chain][cycle];
+        scan_in[ChainIndex[chain]] = sent[load][chain][cycle];
       end
     end
+  endtask
+
+  // Tester program: test mode, load 0, one capture edge, load 1, and back
+  // to functional mode
+  initial begin
+    int failed_chains;
+
+    for (int load = 0; load < Loads; load++) begin
+      for (int chain = 0; chain < ChainCount; chain++) begin
+        mismatches[load][chain]  = 0;
+        first_error[load][chain] = -1;
+        compared[load][chain]    = 0;
+      end
+    end
+
+    @(posedge clk);
+    #(TestStrobe) test_mode = 1'b1;
+    @(posedge clk);
+    #(TestStrobe) scan_en = 1'b1;
+    shift_load(0);
+
+    @(posedge clk);
+    #(CaptureStrobe) scan_en = 1'b0;
+    @(posedge clk);
+    #(TestStrobe) scan_en = 1'b1;
+    shift_load(1);
+
+    @(posedge clk);
+    #(TestStrobe) scan_en = 1'b0;
+    @(posedge clk);
+    #(TestStrobe) test_mode = 1'b0;
+    @(posedge clk);
 
     failed_chains = 0;
-    for (int chain = 0; chain < ChainCount; chain++) begin
-      $display("SCAN chain %0d  length %0d  compared %0d  mismatches %0d%s",
-               ChainIndex[chain], ChainLength[chain], compared[chain], mismatches[chain],
-               (first_error[chain] < 0) ? "" : $sformatf("  first at shift %0d", first_error[chain]));
-      if (mismatches[chain] != 0 || compared[chain] < ChainLength[chain]) begin
-        failed_chains++;
+    for (int load = 0; load < Loads; load++) begin
+      for (int chain = 0; chain < ChainCount; chain++) begin
+        $display("SCAN load %0d  chain %0d  length %0d  compared %0d  mismatches %0d%s",
+                 load, ChainIndex[chain], ChainLength[chain], compared[load][chain], mismatches[load][chain],
+                 (first_error[load][chain] < 0) ? "" : $sformatf("  first at shift %0d", first_error[load][chain]));
+        if (mismatches[load][chain] != 0 || compared[load][chain] < ChainLength[chain]) begin
+          failed_chains++;
+        end
       end
     end
 
+    if (test_pin_changes != TestPinChanges) begin
+      $display("SCAN FAIL  %0d changes of scan_en and test_mode checked, the program makes %0d",
+               test_pin_changes, TestPinChanges);
+      $fatal(1, "scan protocol not checked");
+    end
+    $display("SCAN PROTOCOL  %0d changes of scan_en and test_mode, each %0.2f to %0.2f ns after a rising edge and %0d core periods before the next",
+             test_pin_changes, 0.0, TestInputDelay, Multicycle);
+
     if (failed_chains != 0) begin
-      $display("SCAN FAIL  %0d of %0d chains", failed_chains, ChainCount);
+      $display("SCAN FAIL  %0d of %0d chains and loads", failed_chains, Loads * ChainCount);
       $fatal(1, "scan shift failed");
     end
-    $display("SCAN PASS  %0d chains, %0d shifts", ChainCount, ShiftCycles);
+    $display("SCAN PASS  %0d chains, %0d loads of %0d shifts, one capture", ChainCount, Loads, ShiftCycles);
     $finish;
   end
 
   // Watchdog
   initial begin
-    #(2.0 * HalfPeriod * (ShiftCycles + 100));
+    #(2.0 * HalfPeriod * (Loads * ShiftCycles + 100));
     $fatal(1, "scan shift did not finish");
   end
 
