@@ -18,6 +18,13 @@ so no DRC count exists yet. Area is the standard-cell area after
 placement. The power grid was left out of every run up to ``r06`` (see
 ``r05``) and is in from ``r07`` on.
 
+Runs that reached GDS (``r11`` on) give other figures. Setup and hold are
+the sign-off command's worst slacks in the functional mode at slow and at
+fast (setup in brackets: the flow's last figure at slow). Overflow is the
+global route that the detailed router started from, DRC the count after
+the last detailed route, and area the standard-cell area of the final
+database. Runs ``r17`` and ``r18`` are at two lanes.
+
 The runs are listed below, with the record that each decision rests on.
 
 ====================  ===========  ================  =========  =======  ============  =====  ==========
@@ -42,6 +49,8 @@ Run                   Stage        Setup WNS (ns)    TNS (ns)   Hold     Overflo
 ``r14`` top           GDS          -- (+0.466)       0          +0.073   1605 / 1884   0      301,174
 ``r15`` partition     GDS          +0.744 (+0.616)   0          +0.034   930 / 1316    0      688,561
 ``r16`` top           GDS          +0.451 (+0.542)   0          +0.010   1237 / 1447   0      299,365
+``r17`` partition     GDS          +0.451 (+0.600)   0          +0.139   13 / 17       0      593,151
+``r18`` top           GDS          +0.630 (+0.719)   0          +0.142   233 / 363     0      309,558
 ====================  ===========  ================  =========  =======  ============  =====  ==========
 
 The records are:
@@ -79,6 +88,13 @@ The records are:
 - ``r16_top_signoff.rst``: the top on the signed-off partition, its first
   whole sign-off run, and the partition's abstract closed on Metal1 to
   Metal3 after the top's LVS and DRC faults at the partition edges.
+- ``r17_partition_two_lanes.rst``: the partition at two lanes, the causes
+  of its global-route overflow, the paired banks, the repair on the routed
+  database, and its passing sign-off run.
+- ``r18_top_two_lanes.rst``: the top at two lanes, its overflow, the
+  faults that the sign-off groups showed before the whole run (a pin
+  window, a scan input, hold between the clock domains, cut-off rails),
+  the whole run and the project's own checks on its outputs.
 
 2 Pictures
 ==========

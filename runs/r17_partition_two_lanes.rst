@@ -1,6 +1,6 @@
-================================================
+=================================================
 r17 Partition at two lanes, overflow and sign-off
-================================================
+=================================================
 
 1 Runs
 ======

@@ -379,6 +379,14 @@ foreach bterm [$block getBTerms] {
         lappend faults "$name is not above [$partition getName]"
       }
     }
+    # The chains of u_part1 to u_part3 enter under their own partition
+    if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain] && $chain >= 2 && $chain <= 7} {
+      set partition [lindex $partitions [expr {$chain / 2}]]
+      if {$partition ne "" && ($x1 < [[$partition getBBox] xMin] || $x2 > [[$partition getBBox] xMax])} {
+        lappend faults "$name is not under [$partition getName]"
+      }
+      continue
+    }
     foreach {group patterns} {clocks {clk cfg_clk rst_n cfg_rst_n} test {scan_* test_mode}
                               axi {axi_*} descriptor {desc_*} output {out_*}} {
       foreach pattern $patterns {
