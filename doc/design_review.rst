@@ -8,8 +8,8 @@ Gomphrena-RBF Design Review
 The plan of Gomphrena-RBF was reviewed against the requirements before
 design work, by working concrete cases through it and recomputing its
 budgets. Findings DR-1 to DR-13 come from that review, R2-1 to R2-3 from a
-second set of cases worked through the plan later, and R3-1 from a third
-set of cases. All cases held for the plan as it then stood. The table below
+second set of cases worked through the plan later, and R3-1 to R3-9 from a
+reading of the implementation at four lanes (runs r15 and r16). All cases held for the plan as it then stood. The table below
 gives each failing case, its severity, the fix now in the specification or
 the reason for none, and the test or run that covers it. Bench runs are
 those of Specification, section 18, and their results are kept in the run
@@ -37,7 +37,8 @@ records.
        report at a fixed phase, and a disagreeing partition sets ``ALIGN``
        (Specification, 11.1 and 11.3).
      - Bench runs ``underrun`` (skipped pair, bit, depth of the next pair
-       against the model) and ``align``.
+       against the model) and ``lag_limits`` (streams offset by -2 to +5
+       cycles from ``u_part0``).
    * - DR-2
      - With the frame phase free, a lag of 127 addressed a word in the frame
        that rewrites it, giving a sample 128 periods off, or an undefined
@@ -103,8 +104,8 @@ records.
        of the generators' state (about 2,048 flops a partition) is not
        built.
      - Bench run ``workload`` prints ``FIGURE output_interval_cycles`` (goal
-       at most 4) and ``FIGURE transmit_interval_cycles``, both shown in the
-       README.
+       at most 16/``LANES``, 8 as built) and ``FIGURE
+       transmit_interval_cycles``, both shown in the README.
    * - DR-8
      - A row is 9 Metal5 tracks and rails fall at all four offsets from the
        reserved tracks, and a straight stack's 0.62 um landing fits at one
@@ -211,3 +212,83 @@ records.
        full-scale sum is not clamped (Specification, sections 9 and 10, and
        Interface, sections 7 and 10).
      - The saturation and window runs of the top-level testbench.
+   * - R3-2
+     - Run r15 entered detailed routing with 930 gcell edges over capacity
+       (1,316 tracks) and r16 with 1,237 (1,447). The detailed router
+       cleared them, but overflow of that size hides real shortfalls and
+       breaks the correlation between placed and routed timing.
+     - serious
+     - Partition: the writer spread along a five-row north strip sent every
+       output east to the column (1,473 tracks); it is held at the column's
+       head under the ``smp_`` pins. At two lanes the banks face each other
+       in pairs across one band that holds both read rows, both generators
+       and the lane, and placement starts from seeds. Top: placement density
+       0.62, the eastern scan chains under their partitions. The route
+       stage reports its overflow at every run. Left open: 17 tracks in the
+       partition and 363 in the top after the clock tree and its repair
+       (Specification, sections 13.1 and 13.2).
+     - Runs r17 and r18, ``make congestion``.
+   * - R3-3
+     - The top's hold at fast was +0.010 ns at sign-off (r16), against
+       +0.077 ns in the flow, so the next change of parasitics would break
+       it.
+     - serious
+     - A repair stage on the routed database (``7_eco``) keeps 0.12 ns of
+       hold at both corners, and at the top it times on parasitics built
+       as sign-off builds them (the LEF's via resistance, capacitance
+       scaled by corner), because the plain extraction read the
+       cfg_clk-to-clk paths 0.12 ns better than sign-off. ``make signoff``
+       reports the worst hold endpoints of both levels and the flat block.
+     - Run r18: +0.142 ns at fast (sign-off), flat +0.135 ns.
+   * - R3-4
+     - The partition's abstract left a Metal4 band open along its edges for
+       the pins, and 13 top wires came within 0.21 um of the partition's
+       own Metal4 there (r16, DRC M4.b).
+     - serious
+     - The abstract obstructs Metal4 everywhere but a window one minimum
+       spacing wider than each pin. A top wire that keeps its spacing to
+       the obstruction stays on the pin, so it keeps it to the partition's
+       Metal4 too.
+     - Run r18: DRC clean.
+   * - R3-5
+     - The route stage's clock-wire pass read wires only, and left a Via3
+       pad on Metal3 35 nm past the pin access of a non-leaf clock net,
+       which the rule report counted (r16).
+     - minor
+     - The pass counts via pads as wire, as the rule report does, and
+       closes the part beyond pin access on every side.
+     - Rule reports of r17 and r18: 0 / 0 / 0.
+   * - R3-6
+     - Mutants that the bench did not catch: the divider's saturate flag,
+       an inverted clock at a clock gate, a stored error bit of the last
+       decision stage, and the partition's reset-bypass select held in test
+       mode.
+     - minor
+     - Two runs of an extra bench catch the error bit and the bypass
+       select. The flag and the inverted gate are proved equivalent for
+       every input that the design can produce (Specification, section
+       18.2). The design was not changed.
+     - Bench runs ``narrow_fall`` and ``release_phase``, ``make proofs``.
+   * - R3-7
+     - The flow SDC's multicycle on ``scan_en`` and ``test_mode`` rested on
+       a written argument alone.
+     - minor
+     - The scan shift simulation asserts the tester protocol that the
+       exception assumes, and fails with ``scan_en`` dropped one core period
+       late (Timing constraints, section 2).
+     - ``make scan-sim``, ``make scan-selftest``.
+   * - R3-8
+     - Flat insertion, skew, the IR sum and utilization had been measured on
+       a trial build (r14), not on the databases that sign-off judged.
+     - minor
+     - ``make signoff`` takes them from the sign-off runs' own netlists,
+       parasitics and reports, and checks the clock-pin set of the skew
+       (every core-domain flop and SRAM clock pin of the flat block).
+     - Run r18: insertion 3.418 ns, skew 0.453 ns at slow.
+   * - R3-9
+     - The only picture showed the top at a scale where nothing inside the
+       partitions could be seen.
+     - minor
+     - ``make picture`` draws the routed partition with its banks, bands,
+       column and clock trunk, and a readable crop of the top's strip.
+     - Specification, sections 13.1 and 13.2.

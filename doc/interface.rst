@@ -160,7 +160,7 @@ restores each reset value.
 =======  ==============  ========  ============  ============================================
 Address  Name            Access    Reset value   Contents
 =======  ==============  ========  ============  ============================================
-0x000    ``ID``          RO        0x47520104    0x47520100 + ``LANES``
+0x000    ``ID``          RO        0x47520102    0x47520100 + ``LANES`` (2 as built)
 0x004    ``CTRL``        RW        0x00000000    [0] ``ENABLE``. Cfg reset, and held 0 while
                                                  the core is in reset
 0x008    ``STATUS``      RO, W1C   0x00000000    fields below
@@ -235,8 +235,10 @@ Port                    Dir  Width  Edge   Function
 ``stat_clamp``          out  1      south  pulse, a lag was clamped
 ======================  ===  =====  =====  =================================================
 
-The cycle timing of the partition at ``LANES`` = 4 is as follows, with
-all cycles counted at the partition's ports:
+The cycle timing of the partition is given first at ``LANES`` = 4, where
+each bank has a lane of its own, and the built ``LANES`` = 2 differs only
+as the paragraph after the list states. All cycles are counted at the
+partition's ports:
 
 - A beat at ``smp_data`` in cycle c is written into the banks at edge c+3.
   When it is beat 0, ``stat_frame`` is high in cycle c+3.

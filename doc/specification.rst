@@ -824,7 +824,8 @@ LEVEL=gomphrena_rbf PICTURE_DIR=doc/images``, together with the whole top.
 ------------------
 
 Metal5 is horizontal with a pitch of 0.42 um, and one track in four is
-reserved, at y = 1.68 k um from the die origin (k = 0 to 1095). A row is
+reserved, at y = 1.68 k um from the die origin (k = 0 to 1167 in the top and
+0 to 1080 in the partition, whose origin lies on the same pattern). A row is
 3.78 um, which is 9 Metal5 tracks, and the Metal1 rails therefore fall at
 all four offsets from the reserved tracks (0, 0.42, 0.84 and 1.26 um) in turn. A
 track is free when no Metal5 shape of the block lies within 0.31 um of its
