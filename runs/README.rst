@@ -95,6 +95,9 @@ The records are:
   faults that the sign-off groups showed before the whole run (a pin
   window, a scan input, hold between the clock domains, cut-off rails),
   the whole run and the project's own checks on its outputs.
+- ``release_1_0.rst``: release 1.0, ``make signoff`` from a clean
+  checkout with the release bars, its sign-off summaries, the own checks
+  and the hand-off.
 
 2 Pictures
 ==========
