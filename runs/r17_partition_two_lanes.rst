@@ -14,6 +14,38 @@ floorplan was judged at global route and at the end of the flow. The
 overflow is the global route's gcell edges over capacity and the tracks
 that they lack. The last run got a whole sign-off run, recorded.
 
+The cell counts of the synthesis at two lanes are listed below by unit,
+as for ``r06``, with scan not yet in and each SRAM counted as one cell.
+
+=========================  =========  =============  ============
+Unit                       Instances  Cells (all)    Area (um2)
+=========================  =========  =============  ============
+``delay_phase_gen``        4          19,937         319,597
+``rotator_lane``           2          7,383          90,801
+``partial_accumulator``    1          858            18,374
+``sample_writer``          1          355            8,032
+``sample_bank``            4          292            616,056
+``param_bank``             1          163            63,112
+``clock_gate``             13         13             401
+``rbf_partition`` own      1          414            6,667
+Partition                             29,415         1,123,040
+``wiener_gain``            1          7,004          126,509
+``output_scaler``          1          1,668          19,419
+``axial_smoother``         1          1,299          28,630
+``partial_combiner``       1          1,223          25,390
+``line_sequencer``         1          1,095          20,830
+``axi_regfile``            1          363            6,716
+``reset_sync``             2          9              250
+``clock_gate``             18         18             555
+``gomphrena_rbf`` own      1          18             --
+Top, without partitions               12,697         --
+=========================  =========  =============  ============
+
+Two lanes take half of the rotator cells of four (14,662), and the
+generators grew by 2% (19,510 cells at four lanes). The top grew by the
+output window of review finding R3-1 (``output_scaler`` 1,507 to 1,668
+cells).
+
 2 Global-route overflow
 =======================
 
