@@ -46,6 +46,23 @@ the runs' own summaries.
     figures: synth_cells=12697 die_area_um2=7.6754e+06 power_mw=180.61
     setup_slack_ns=0.63035 hold_slack_ns=0.1422
 
+The worst slacks of both levels (the sign-off runs) and of the flat block
+(the project's flat timing on the sign-off runs' netlists and SPEF) are
+listed below by mode and corner, in ns. The total negative slack is 0 in
+every session. The flat shift mode is timed at slow and fast only.
+
+=======  ======  ==================  ==================  ==================
+Mode     Corner  Partition           Top                 Flat block
+                 setup / hold        setup / hold        setup / hold
+=======  ======  ==================  ==================  ==================
+func     slow    +0.451 / +0.391     +0.630 / +0.422     +0.451 / +0.321
+func     typ     +1.603 / +0.242     +2.619 / +0.242     +2.182 / +0.242
+func     fast    +1.910 / +0.139     +3.009 / +0.142     +2.729 / +0.135
+shift    slow    +17.926 / +0.391    +17.159 / +0.422    +17.159 / +0.321
+shift    typ     +18.621 / +0.242    +18.296 / +0.242    --
+shift    fast    +19.022 / +0.119    +18.753 / +0.142    +18.753 / +0.135
+=======  ======  ==================  ==================  ==================
+
 3 Own checks
 ============
 
