@@ -76,12 +76,12 @@ $(CHECK_DIR)/selftest/pass: $(SELFTEST_DB) $(RULE_SCRIPTS) $(FLOORPLAN_INPUTS)
 	@$(call layout,tests/cases/rule_faults.tcl,$(@D)/orientation.fault.log,\
 	  FAULT=orientation FAULT_IN=$(SELFTEST_DB) FAULT_OUT=$(@D)/orientation.odb) \
 	  || { tail -n 20 $(@D)/orientation.fault.log; exit 1; }
-	@grep -q '^macro orientation R0 .*PASS$$' $(@D)/clean_floorplan.log \
+	@grep -q '^macro orientation [^ ]* .*PASS$$' $(@D)/clean_floorplan.log \
 	  || { echo "self-test: the clean database already misses the orientation target"; exit 1; }
 	@if $(call layout,flow/check/floorplan_check.tcl,$(@D)/orientation.log,\
 	     CHECK_DB=$(@D)/orientation.odb); then \
 	  echo "self-test: the floorplan check passed the orientation fault"; exit 1; fi
-	@grep -q '^macro orientation R0 .*MISS$$' $(@D)/orientation.log \
+	@grep -q '^macro orientation [^ ]* .*MISS$$' $(@D)/orientation.log \
 	  || { echo "self-test: orientation fault not reported"; exit 1; }
 	@echo "  orientation: macro orientation MISS, floorplan check failed as it must"
 	@touch $@

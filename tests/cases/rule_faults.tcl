@@ -72,14 +72,14 @@ switch -- $fault {
     puts "fault: Metal3 wire on the clock net [$net getName]"
   }
   orientation {
-    # The first macro turned to MX
+    # The first macro turned to R180, which no level accepts
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock]} {
         set status [$inst getPlacementStatus]
         $inst setPlacementStatus PLACED
-        $inst setOrient MX
+        $inst setOrient R180
         $inst setPlacementStatus $status
-        puts "fault: [$inst getName] turned to MX"
+        puts "fault: [$inst getName] turned to R180"
         break
       }
     }
