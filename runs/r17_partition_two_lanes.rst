@@ -14,6 +14,13 @@ floorplan was judged at global route and at the end of the flow. The
 overflow is the global route's gcell edges over capacity and the tracks
 that they lack. The last run got a whole sign-off run, recorded.
 
+The RTL freeze is declared again at commit ``696a525``, which set the
+default of two lanes, because the sizing rule sets the lane count within
+its accepted range to come nearest the planned size (Specification,
+section 1.1). The same commit holds the output window of review finding
+R3-1; a later RTL change needs a reason from a report, a review or a
+failing test.
+
 The cell counts of the synthesis at two lanes are listed below by unit,
 as for ``r06``, with scan not yet in and each SRAM counted as one cell.
 
