@@ -45,17 +45,17 @@ partition. It is set for the whole build by the package ``rbf_pkg`` (define
 ``RBF_LANES``, default 2), so that no level overrides a parameter of the
 hardened partition. A pixel slot takes 16/``LANES`` cycles, so the built
 value gives one output every eight cycles, and 2 to 4 lanes are accepted at
-that interval of 16/``LANES`` cycles. The RTL also elaborates at 4, with one
-output every four cycles, and is simulated there by a second testbench. A value of 3 is
-rejected at elaboration, because it would need 16/3 cycles a slot and an
+that interval of 16/``LANES`` cycles. The RTL also elaborates at 4, with
+one output every four cycles, and is simulated there by a second
+testbench. A value of 3 is rejected at elaboration, because it would need 16/3 cycles a slot and an
 uneven map of four banks onto three lanes.
 
-The first synthesis measured the partition at 36,651 cells at ``LANES`` = 4
-and about 29,300 at ``LANES`` = 2, against the estimate of 19,000. The
-exact path tracking (seven decision stages for each of eight channel-lines
-in each bank) and the four rotator lanes hold most of it. ``LANES`` = 2
-comes nearest the planned size and is therefore the built value, at half the
-planned output rate. The top measured 12,549 cells against 13,000.
+The first synthesis measured the partition at 36,651 cells at ``LANES`` = 4,
+against the estimate of 19,000. The exact path tracking (seven decision
+stages for each of eight channel-lines in each bank) and the rotator lanes
+hold most of it. ``LANES`` = 2 comes nearest the planned size and is
+therefore the built value, at half the planned output rate: the partition
+measured 29,410 cells and the top 12,697 against 13,000 (run r17).
 
 1.2 Size estimates
 ------------------
