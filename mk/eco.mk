@@ -40,13 +40,18 @@ $(ECO_SRC)/applied: $(ECO_BUILD)/stamps/src.sha
 	  > $(abspath $(ECO_BUILD))/vectors.log 2>&1 || { tail -n 20 $(ECO_BUILD)/vectors.log; exit 1; }
 	@touch $@
 
-# smoke and workload run at F = 0 and must equal the 1.0 vectors.
+# smoke and workload run at F = 0 and must equal the 1.0 vectors, but for
+# the value that their reads of ID expect.
+ECO_ID_1_0    := 47520102
+ECO_ID_1_1    := 47520112
+
 eco-vectors-check: $(ECO_SRC)/applied
 	@for run in $(ECO_SAME_VECTORS); do \
-	  cmp -s tests/cases/$$run.vec $(ECO_SRC)/tests/cases/$$run.vec \
-	    || { echo "$(ECO): $$run.vec differs from release 1.0"; exit 1; }; \
+	  sed 's/^\([0-9]* axi read 000\) $(ECO_ID_1_1) /\1 $(ECO_ID_1_0) /' $(ECO_SRC)/tests/cases/$$run.vec \
+	    | cmp -s tests/cases/$$run.vec - \
+	    || { echo "$(ECO): $$run.vec differs from release 1.0 beyond the ID reads"; exit 1; }; \
 	done
-	@echo "$(ECO): $(ECO_SAME_VECTORS) equal the 1.0 vectors"
+	@echo "$(ECO): $(ECO_SAME_VECTORS) equal the 1.0 vectors but for the ID reads"
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched top
