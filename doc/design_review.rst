@@ -9,9 +9,12 @@ The plan of Gomphrena-RBF was reviewed against the requirements before
 design work, by working concrete cases through it and recomputing its
 budgets. Findings DR-1 to DR-13 come from that review, R2-1 to R2-3 from a
 second set of cases worked through the plan later, and R3-1 to R3-9 from a
-reading of the implementation at four lanes (runs r15 and r16). All cases held for the plan as it then stood. The table below
-gives each failing case, its severity, the fix now in the specification or
-the reason for none, and the test or run that covers it. Bench runs are
+reading of the implementation at four lanes (runs r15 and r16). E-1 to E-5
+come from a review of the plan of release 1.1, the gain floor of
+Specification, section 19, made in the same way. All cases held for the
+plan as it then stood. The table below gives each failing case, its
+severity, the fix now in the specification or the reason for none, and the
+test or run that covers it. Bench runs are
 those of Specification, section 18, and their results are kept in the run
 records.
 
@@ -98,9 +101,9 @@ records.
        showed 4.00.
      - serious
      - The reload is part of the transmit dead time and the period is at
-       least 17 + F ``PIXELS`` frames. The specification takes 17 reload
-       frames, not the plan's 16, because the 128 reads start 3 cycles after
-       ``seq_start`` and the generators are loaded behind them. A shadow copy
+       least 17 + 4 ``PIXELS``/``LANES`` frames. The specification takes 17
+       reload frames, not the plan's 16, because the 128 reads start 3
+       cycles after ``seq_start`` and the generators are loaded behind them. A shadow copy
        of the generators' state (about 2,048 flops a partition) is not
        built.
      - Bench run ``workload`` prints ``FIGURE output_interval_cycles`` (goal
@@ -292,3 +295,69 @@ records.
      - ``make picture`` draws the routed partition with its banks, bands,
        column and clock trunk, and a readable crop of the top's strip.
      - Specification, sections 13.1 and 13.2.
+   * - E-1
+     - A floor in front of the scaler does not fit. The gain goes there
+       straight from the gain register into two 20 x 9 multipliers, whose
+       endpoint (``product_i``) was among the top's worst paths at about
+       +0.6 ns. An 8-bit compare and select adds 1.3 to 1.7 ns at the slow
+       corner, and the latency at two lanes has no spare cycle for a stage.
+     - serious
+     - G' is formed in the gain unit's last stage, ahead of the gain
+       register, from the registered quotient bits. Bits 7:1 are compared
+       beside the last quotient bit's compare, and bit 0 adds one gate after
+       the last bit (Specification, 19.1).
+     - Sign-off timing of the ECO, at the slack of the gain register's last
+       bit.
+   * - E-2
+     - The release's sign-off would never run the floor. The bench holds
+       its limit of twelve runs and extra runs do not count at a release,
+       so coverage and the mutants would see F = 0 alone, and a select
+       stuck at G would survive.
+     - serious
+     - The floor is folded into ``gain_range`` (a sweep of F),
+       ``out_shift`` (writes in the take window) and ``reset_cfg`` (a cfg
+       reset in mid-pair). ``smoke`` and ``workload`` stay at F = 0 and must
+       equal the 1.0 vectors (Specification, section 18).
+     - Bench and mutant check of the ECO, ``make eco-vectors-check``.
+   * - E-3
+     - Clocking each new flop from the nearest leaf gives it the wrong
+       clock. The register file's writable registers sit behind a gated
+       ``cfg_clk`` whose enable is the write hit, and on a plain leaf a
+       write to an unused address with the same low bits would load F. The
+       leaves are also at their fanout limit of 8.
+     - serious
+     - Each new flop takes the clock net that the patched synthesis gives
+       it, from a leaf of that subtree with free fanout or from a new leaf
+       buffer, and skew and insertion are measured again (Specification,
+       19.3).
+     - Sign-off equivalence (clock source of each register) and the flat
+       clock-tree check.
+   * - E-4
+     - The frozen exceptions did not cover the ECO. Synthesizing the gain's
+       cone again replaces and sweeps cells of the 1.0 database, which
+       fails the frozen placement check, and the repair's legalization
+       moves 1.0 cells that are not locked.
+     - serious
+     - The removed and moved 1.0 cells are listed by name, with reasons,
+       under the frozen exceptions of the sign-off configuration. The 1.0
+       cells are locked around legalization, and the ECO's goals include
+       the cells removed and moved (Specification, 19.3).
+     - Sign-off ``frozen``.
+   * - E-5
+     - The plan gave two rules for the gain at D = 0. G = 0 for D = 0, and a
+       select inside that branch would give G' = 0 where max(G, F) gives F.
+     - serious
+     - G' = max(G, F) with G = 0 at D = 0, so G' = F there, stated in the
+       specification and the model (Specification, section 9).
+     - Bench on quiet input with F > 0.
+
+The same review found four minor points, each now settled in the
+specification. The plan's latency table was at four lanes, where 4 cycles
+are spare, and the built two lanes have none (Specification, section 12).
+A ``cfg_clk`` flop stitched among core flops needs lockup latches
+(Specification, 19.3). ``ID`` now marks the revision in bits 7:4, and the
+lists of what a cfg reset clears include ``GAIN_FLOOR`` (Specification,
+section 3.2, and Interface, sections 7 and 9).
+
+2 Review of the change's specification
+======================================

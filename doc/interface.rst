@@ -65,7 +65,8 @@ Port                   Dir  Width  Clock        Function
 ``out_valid``          out  1      ``clk``      one output sample in this cycle
 ``out_i``              out  16     ``clk``      I, two's complement
 ``out_q``              out  16     ``clk``      Q, two's complement
-``out_gain``           out  8      ``clk``      Wiener gain, unsigned fraction of 256
+``out_gain``           out  8      ``clk``      gain G' of the output, unsigned fraction of
+                                                256 (Specification, section 9)
 ``out_line``           out  1      ``clk``      line of the pair, 0 or 1
 ``scan_en``            in   1                   scan enable, 0 in func and 1 in shift
 ``test_mode``          in   1                   test mode, 0 in func and 1 in shift
@@ -124,7 +125,9 @@ while ``out_valid`` is low are free. The cycle of each output is fixed by
 Specification, section 12. Within a pair the outputs alternate between line
 0 and line 1, pixel by pixel. The scale of ``out_i`` and ``out_q`` is set for
 each pair by ``OUT_SHIFT`` (section 7), and a clamped output sets
-``STATUS.SATURATE``.
+``STATUS.SATURATE``. In release 1.1 the gain of every output of a pair, on
+``out_gain`` and in ``out_i`` and ``out_q``, is at least that pair's
+``GAIN_FLOOR``.
 
 6 AXI4-Lite slave
 =================
@@ -155,12 +158,16 @@ follows these rules:
 ===========
 
 The register map is given below. The contents column also names what
-restores each reset value.
+restores each reset value. ``GAIN_FLOOR`` is a register of release 1.1
+alone, and in release 1.0 its address reads 0 and ignores writes.
 
 =======  ==============  ========  ============  ============================================
 Address  Name            Access    Reset value   Contents
 =======  ==============  ========  ============  ============================================
-0x000    ``ID``          RO        0x47520102    0x47520100 + ``LANES`` (2 as built)
+0x000    ``ID``          RO        0x47520102    [31:8] 0x475201, [7:4] minor release (0 or
+                                   (1.0),        1), [3:0] ``LANES`` (2 as built)
+                                   0x47520112
+                                   (1.1)
 0x004    ``CTRL``        RW        0x00000000    [0] ``ENABLE``. Cfg reset, and held 0 while
                                                  the core is in reset
 0x008    ``STATUS``      RO, W1C   0x00000000    fields below
@@ -173,6 +180,9 @@ Address  Name            Access    Reset value   Contents
                                                  2^16. Core reset, enabling
 0x020    ``OUT_SHIFT``   RW        0x00000000    [1:0] ``SHIFT``, the output shift k of each
                                                  pair (Specification, section 9). Cfg reset
+0x024    ``GAIN_FLOOR``  RW        0x00000000    [7:0] F, the gain floor of each pair
+                                                 (Specification, section 9). Cfg reset.
+                                                 Release 1.1
 =======  ==============  ========  ============  ============================================
 
 The fields of ``STATUS`` are given below. The five sticky bits are held in
@@ -193,9 +203,10 @@ Bit    Name            Access  Set by
 
 ``PIXELS``, ``TX_PERIOD`` and ``PHASE_STEP`` are latched by the sequencer at
 enabling, and writes while it runs take effect at the next enabling.
-``OUT_SHIFT`` is taken at the start of every pair instead, and a write takes
-effect from the next pair that starts after it (section 10). The
-lowest useful ``TX_PERIOD`` is derived in Specification, section 11.3.
+``OUT_SHIFT`` and ``GAIN_FLOOR`` are taken at the start of every pair
+instead, and a write takes effect from the next pair that starts after it
+(section 10). The lowest useful ``TX_PERIOD`` is derived in Specification,
+section 11.3.
 ``PIXELS`` = 0 gives pairs without output.
 
 8 Partition ports
@@ -313,13 +324,14 @@ a, r, A and R as in Specification, section 3.
 |                        | access offered in cycle R or later is taken at edge R+3 or later,  |
 |                        | and the cycle is free.                                             |
 +------------------------+--------------------------------------------------------------------+
-| Registers              | ``CTRL``, ``PIXELS``, ``TX_PERIOD``, ``PHASE_STEP`` and            |
-|                        | ``OUT_SHIFT`` read their reset values after the reset.             |
+| Registers              | ``CTRL``, ``PIXELS``, ``TX_PERIOD``, ``PHASE_STEP``,               |
+|                        | ``OUT_SHIFT`` and, in release 1.1, ``GAIN_FLOOR`` read their reset |
+|                        | values after the reset.                                            |
 +------------------------+--------------------------------------------------------------------+
 | ``desc_*``, ``out_*``  | Unchanged until the sequencer stops at the first frame decision    |
 |                        | that sees ``ENABLE`` at 0 (section 11). Then ``desc_ready`` is     |
-|                        | low, and pixels already read are still output with the shift of    |
-|                        | their pair.                                                        |
+|                        | low, and pixels already read are still output with the shift and,  |
+|                        | in release 1.1, the floor of their pair.                           |
 +------------------------+--------------------------------------------------------------------+
 | ``smpN_*``             | Unaffected.                                                        |
 +------------------------+--------------------------------------------------------------------+
@@ -396,6 +408,20 @@ in section 11.
 |                                          | the next pair has started. A skipped pair takes      |
 |                                          | none. A cfg reset counts as a write of 0 at the cfg  |
 |                                          | domain's first reset edge. There is no free window.  |
++------------------------------------------+------------------------------------------------------+
+| ``GAIN_FLOOR`` write and a pair start    | As for ``OUT_SHIFT``, at the same edges. The pair    |
+| (release 1.1)                            | whose start frame has beat 0 at ``smp0`` in cycle c  |
+|                                          | takes F at edge c+5 from its value in cycle c+4. A   |
+|                                          | write whose handshake is at edge c+4 or earlier is   |
+|                                          | used by this pair, and one at edge c+5 or later from |
+|                                          | the next pair that runs. Every output of the pair    |
+|                                          | uses its F. There is no free window.                 |
++------------------------------------------+------------------------------------------------------+
+| Cfg reset and a pair in flight           | Every output of the pair keeps the ``SHIFT`` and, in |
+|                                          | release 1.1, the F that the pair took. The next pair |
+|                                          | that starts takes ``SHIFT`` = 0 and F = 0, unless    |
+|                                          | either register is written after the reset and       |
+|                                          | before that pair's start, under the rules above.     |
 +------------------------------------------+------------------------------------------------------+
 | Last descriptor of a set and its start   | Window 3.                                            |
 | frame                                    |                                                      |

@@ -12,6 +12,10 @@ rotation per channel and pixel, and scales each output sample by a Wiener
 gain computed from the aperture statistics. It is built in IHP SG13G2 for a
 core clock of 117.5 MHz.
 
+This document specifies releases 1.0 and 1.1. Release 1.1 adds a
+programmable floor under the gain (section 19), and a rule without a
+release named applies to both.
+
 The design has two levels, listed below. Partition ``u_partN`` handles
 channels 16N to 16N+15. The four partitions share one abstract, one GDS and
 one set of timing models, and all are placed in orientation R0.
@@ -162,36 +166,38 @@ because the reset clears the valid bits of the pipeline.
 The table below lists the state that each reset clears and the state that
 it leaves.
 
-=============  ==============================================  ==============================
+=============  ==============================================  ==================================
 Reset          Clears                                          Leaves
-=============  ==============================================  ==============================
+=============  ==============================================  ==================================
 Core alone     sample writer framing and sample count (the     ``PIXELS``, ``TX_PERIOD``,
                bank clear follows), generator state, lane      ``PHASE_STEP``, ``OUT_SHIFT``,
-               and accumulator pipelines, the line sequencer   the AXI read path, parameter
-               (frame lock, descriptor count, sets, transmit   bank contents (the sets in
-               and pair indices), ``STATUS`` sticky bits,      them are dropped)
-               ``desc_ready`` and ``out_valid``. Through
+               and accumulator pipelines, the line sequencer   ``GAIN_FLOOR`` (release 1.1), the
+               (frame lock, descriptor count, sets, transmit   AXI read path, parameter bank
+               and pair indices), ``STATUS`` sticky bits,      contents (the sets in them are
+               ``desc_ready`` and ``out_valid``. Through       dropped)
                ``core_in_reset`` it clears ``CTRL.ENABLE``
                and holds off AXI writes.
 Cfg alone      ``CTRL``, ``PIXELS``, ``TX_PERIOD``,            all core-domain state,
-               ``PHASE_STEP``, ``OUT_SHIFT`` and the           ``STATUS`` sticky bits,
-               AXI4-Lite slave, including any response         ``DESC_COUNT``, ``PAIR_COUNT``, pixels already
-               still pending. The sequencer then stops at      read, which are output with
-               its next frame decision, as for a write of      the settings and the shift
-               ``ENABLE`` = 0.                                 they were read with
+               ``PHASE_STEP``, ``OUT_SHIFT``, ``GAIN_FLOOR``   ``STATUS`` sticky bits,
+               (release 1.1) and the AXI4-Lite slave,          ``DESC_COUNT``, ``PAIR_COUNT``,
+               including any response still pending. The       pixels already read, which are
+               sequencer then stops at its next frame          output with the settings, the
+               decision, as for a write of ``ENABLE`` = 0.     shift and the floor of their pair
 Both           everything above. The block then behaves as     SRAM contents other than the
                after power-up.                                 sample banks
-=============  ==============================================  ==============================
+=============  ==============================================  ==================================
 
 After a core reset alone, ``desc_ready`` stays low until the host writes
 ``ENABLE`` = 1 again, and the sequencer then starts from set 0 with
 ``DESC_COUNT`` at 0. A sender that was part-way through a set must then
-restart at descriptor 0 of set 0. Because the stream is ignored for 512 cycles after
-the release, no frame decision can occur before the cfg domain has cleared
-``ENABLE``, even at the minimum reset length. After a cfg reset alone the
-host must program ``PIXELS``, ``TX_PERIOD``, ``PHASE_STEP`` and
-``OUT_SHIFT`` again and then enable the sequencer. The port-level outcome of each reset is given in
-Interface, section 9.
+restart at descriptor 0 of set 0. Because the stream is ignored for 512
+cycles after the release, no frame decision can occur before the cfg domain
+has cleared ``ENABLE``, even at the minimum reset length. After a cfg reset
+alone the host must program ``PIXELS``, ``TX_PERIOD``, ``PHASE_STEP``,
+``OUT_SHIFT`` and, in release 1.1, ``GAIN_FLOOR`` again and then enable the
+sequencer. The sequencer's copies of the shift and the floor have no reset,
+and a pair that starts after either reset takes both from the registers.
+The port-level outcome of each reset is given in Interface, section 9.
 
 4 Data flow and units
 =====================
@@ -234,7 +240,7 @@ Unit                     Function
 ``line_sequencer``       frame lock, transmit schedule, descriptor loading, pixel schedule
 ``partial_combiner``     sum of the four partial sums and of the four partial powers
 ``axial_smoother``       sum over the current and two previous pixels of each line
-``wiener_gain``          two squarers and a pipelined divider
+``wiener_gain``          two squarers, a pipelined divider, the floor in release 1.1
 ``output_scaler``        scaling, rounding, saturation and the output register
 ``reset_sync``           reset synchronizer wrapper, used at both levels
 ``clock_gate``           wrapper of sg13g2_slgcp_1, used at both levels
@@ -245,8 +251,8 @@ sound travels in one sample period, 104.85 um at 1540 m/s and a sample rate
 of 14.6875 MHz (117.5 MHz over 8). A frame is one sample period of 8 core
 cycles. The pixel spacing along a line is h = 2/``LANES`` samples of path,
 which is 0.5 (52.4 um of depth) at ``LANES`` = 4 with one pixel a frame, and
-1.0 (104.85 um) at ``LANES`` = 2 with one pixel every two frames. F =
-4/``LANES`` is the number of frames a pixel takes.
+1.0 (104.85 um) at ``LANES`` = 2 with one pixel every two frames. A pixel
+takes 4/``LANES`` frames.
 
 5 Sample framing and history
 ============================
@@ -451,9 +457,10 @@ pixels. The gain and the output are then::
     D  = 63*A + 64*n*P3
     G  = 0                               if D = 0
          min(255, floor(16384*A / D))    otherwise
-    out_i    = sat16((S_I*G + 2^(7+k)) >>> (8+k))
-    out_q    = sat16((S_Q*G + 2^(7+k)) >>> (8+k))
-    out_gain = G
+    G' = max(G, F)
+    out_i    = sat16((S_I*G' + 2^(7+k)) >>> (8+k))
+    out_q    = sat16((S_Q*G' + 2^(7+k)) >>> (8+k))
+    out_gain = G'
     out_line = l
 
 ``sat16`` clamps to -32768 to 32767, and the output uses S of the current
@@ -462,13 +469,25 @@ sequencer takes it at the start of the pair, and every output of the pair
 uses it (Interface, section 10). Each step of k halves the output scale:
 k = 0 keeps the full resolution for weak echoes, and at k = 3 no sum in
 range is clamped (section 10). An output whose I or Q is clamped sets
-``STATUS.SATURATE``. The shift changes neither G nor the output cycle.
+``STATUS.SATURATE``.
+
+F is the gain floor, 0 to 255. In release 1.1 it is ``GAIN_FLOOR`` as the
+sequencer takes it at the start of the pair, at the same edge as k, and
+every output of the pair uses it. Release 1.0 has no floor, which is the
+same as F = 0, and F = 0 in release 1.1 gives exactly the outputs of
+release 1.0 in the same cycles. G is 0 for D = 0, so a pixel without
+signal or noise gets G' = F, and no separate rule for D = 0 overrides the
+maximum. A saturated quotient gives G' = 255 for every F. Neither the shift
+nor the floor changes the output cycle.
 
 With N = 64 channels, mean m = S/N and variance v = P/N - \|m\|^2, the
 Wiener gain \|m\|^2/(\|m\|^2 + v/N) equals 64A/(63A + 64nP3) for a window
-of n pixels, and G is that fraction times 256. The factor n keeps the gain of a fully coherent target at 255 from
-pixel 0. Because the gain lies from 0 to 1, the unsaturated quotient is at
-most 16384/63 = 260, and G saturates at 255.
+of n pixels, and G is that fraction times 256. The factor n keeps the gain
+of a fully coherent target at 255 from pixel 0. Because the gain lies from
+0 to 1, the unsaturated quotient is at most 16384/63 = 260, and G saturates
+at 255. The Wiener gain drives weakly coherent regions to black, which
+images show as holes in the speckle, and the floor lets the host hold a
+minimum gain there.
 
 10 Number formats and widths
 ============================
@@ -497,7 +516,7 @@ A                    2 x 554,496^2 = 6.15e11                   no        40
 D                    63 A + 192 P3 = 3.90e13                   no        46
 16384 A              1.01e16                                   no        54
 quotient             260 before saturation                     no        9
-S_I x G + 2^(7+k)    184,832 x 255 + 1,024 = 47,133,184        yes       27
+S_I x G' + 2^(7+k)   184,832 x 255 + 1,024 = 47,133,184        yes       27
 rounded, unclamped   184,110 at k = 0, 23,014 at k = 3         yes       19
 ``out_i``, ``_q``    saturated                                 yes       16
 ``R64``              65,535 + 64 x 2047 = 196,543              no        18
@@ -518,7 +537,7 @@ widths above hold for the component bound. A port or register may be wider
 than its width here. T64 - R64 is never negative because R(p) <= R0 + hp. The
 ranges of DELTA and E are those of ``LANES`` = 2, which are the wider.
 
-At G = 255 the output is clamped for S_I above 32,895, 65,791 and 131,583
+At G' = 255 the output is clamped for S_I above 32,895, 65,791 and 131,583
 at k = 0, 1 and 2, or below -32,897, -65,794 and -131,588, and Q likewise.
 A point target at one fifth of full scale on all 64 channels, in phase
 after rotation (S_I near 37,000), is therefore clamped at k = 0 but not at
@@ -559,12 +578,12 @@ or being loaded are dropped, and ``desc_ready`` goes low. ``DESC_COUNT`` and
 
 The effective transmit period, in frames, is::
 
-    TP = max(TX_PERIOD, 66, 17 + F*PIXELS)
+    TP = max(TX_PERIOD, 66, 17 + 4*PIXELS/LANES)
 
 Transmit n (n = 0, 1, ...) starts at frame n0 = e + (n+1) TP. The first
 transmit starts one period after enabling, so that set 0 can be loaded
 first. A pair that runs uses frames n0 to n0+16 to reload the generators and
-computes pixel p of both lines in frame n0 + 17 + F p, for p = 0 to
+computes pixel p of both lines in frame n0 + 17 + 4p/``LANES``, for p = 0 to
 ``PIXELS``-1. Line 0's output of a pixel comes first, then line 1's.
 
 The reload takes 17 frames. Each partition reads its 128 parameter words in
@@ -639,13 +658,15 @@ partition output register                            partition  1
 top input register                                   top        1
 four-way add and three-sample smoothing              top        2
 squarers and denominator                             top        3
-divider (8 quotient bits) and saturation             top        7
+divider (8 quotient bits), saturation and floor      top        7
 scaling, rounding, output register                   top        3
 total at ``LANES`` = 2                                          32
 ===================================================  =========  ======
 
 At ``LANES`` = 4 the last read of a line comes 3 cycles after its first
-instead of 7, which takes 4 cycles off the accumulation.
+instead of 7, which takes 4 cycles off the accumulation. Release 1.1 keeps
+every figure of this section, because its floor is formed inside the last
+divider stage (section 19.1).
 
 Inside a pair the block outputs one sample every 8 cycles at ``LANES`` = 2
 (4 at ``LANES`` = 4), alternating between the two lines. Over a whole run
@@ -1039,6 +1060,16 @@ Run              Content
                  after a core reset
 ===============  ==============================================================
 
+Release 1.1 folds the floor into three of these runs, because the sign-off
+bench holds its limit of twelve runs and the extra bench does not count at
+a release. ``gain_range`` sweeps F, with pixels at D = 0 included,
+``out_shift`` also writes ``GAIN_FLOOR`` in the take window of a pair
+(Interface, section 10), and ``reset_cfg`` resets it in mid-pair. The
+other runs keep F = 0, and the vectors of ``smoke`` and ``workload`` must
+equal those of release 1.0, which ``make eco-vectors-check`` compares. The
+model of release 1.1 forms G' = max(G, F) with G = 0 at D = 0, as in
+section 9, and writes the vectors of release 1.1 from the patched sources.
+
 Two more runs, ``lanes4_smoke`` and ``lanes4_near``, keep the build at
 ``LANES`` = 4 in use. Their testbench is built with ``RBF_LANES`` set to 4,
 and the second carries one near-field set and the two synthetic sets, so
@@ -1165,3 +1196,80 @@ counterexample.
        runs avoid.
      - Run ``release_phase``: at one release phase ``u_part0`` frames a
        burst that the others ignore, which sets ``ALIGN``.
+
+19 Release 1.1: gain floor
+==========================
+
+Release 1.1 adds a floor F under the gain, set by the host in the register
+``GAIN_FLOOR``, so that weakly coherent regions are not driven to black.
+Every output of a pair uses G' = max(G, F) in place of G, in the scaling of
+``out_i`` and ``out_q`` and on ``out_gain`` (section 9). The sequencer
+takes F at the start of each pair as it takes ``OUT_SHIFT``, and hands it to
+the gain unit with the pair's first pixel frame, as the shift is handed to
+the scaler. ``ID`` reads 0x47520112, where release 1.0 reads 0x47520102
+(Interface, section 7). The latency stays 32 cycles and the output interval
+8 cycles, and every output leaves in the cycle of section 12, because no
+pipeline stage is added.
+
+19.1 Place of the select
+------------------------
+
+G' is formed in the last stage of ``wiener_gain``, ahead of the gain
+register. Bits 7:1 of the quotient are registered, and their compare with
+F[7:1] runs beside the compare that resolves the last quotient bit. Bits
+7:1 of G' then select between the quotient bits and F[7:1]. When the upper
+bits are equal, bit 0 of G' is the last quotient bit ORed with F[0], which
+adds one gate after the last bit. The cases D = 0 (G' = F) and a
+saturated quotient (G' = 255) are selected first, as in release 1.0.
+
+The select cannot go in front of the scaler. There the gain goes straight
+from the gain register into two 20 x 9 multipliers, whose endpoint
+(``product_i``) was among the top's worst paths at about +0.6 ns of slack
+in release 1.0. An 8-bit compare and select takes 1.3 to 1.7 ns at the slow
+corner, and the latency at two lanes has no spare cycle for a stage of its
+own. The scaler is therefore unchanged.
+
+19.2 Registers added
+--------------------
+
+The release adds the registers below, 24 flops in all.
+
+==================  ==================  =====  ===========================================
+Unit                Register            Flops  Clock and load
+==================  ==================  =====  ===========================================
+``axi_regfile``     ``GAIN_FLOOR``      8      gated ``cfg_clk`` of the writable
+                                               registers, cfg reset to 0
+``line_sequencer``  start floor         8      ``clk``, loaded at the pair's start beside
+                                               the start shift, no reset
+``line_sequencer``  pair floor          8      ``clk``, loaded with the first pixel frame
+                                               beside the pair shift, no reset
+==================  ==================  =====  ===========================================
+
+19.3 ECO on the routed top
+--------------------------
+
+Release 1.1 is an ECO on the routed top database of release 1.0. The
+partitions and their views (abstract, GDS and timing models) are reused
+unchanged. The RTL of release 1.0 is held as released, so that release 1.0
+stays buildable. The change is a patch that make applies to a copy of the
+sources, and the patched top is synthesized from that copy. The cones of the
+changed registers replace their cells in the database, and cells left
+without a load are swept.
+
+The ECO follows the rules below.
+
+- Cells of the 1.0 database that the ECO removes or moves are listed by
+  name, each with its reason, under the frozen exceptions of the sign-off
+  configuration. The 1.0 cells are locked around legalization, so that only
+  new and resized cells move.
+- Each new flop takes the clock net that the patched synthesis gives it.
+  ``GAIN_FLOOR`` sits behind the register file's gated ``cfg_clk``, whose
+  enable is the write hit, because on an ungated clock a write to an unused
+  address with the same low address bits would load F. The leaf buffers
+  of the 1.0 top are at their fanout limit of 8, so a new flop is served
+  from a leaf of its own subtree with free fanout or from a new leaf buffer.
+  Insertion and skew are measured again (section 14).
+- A new ``cfg_clk`` flop stitched among core flops gets lockup latches, as
+  every change of clock tree in a chain does (section 17).
+- The timing sign-off of the ECO reports the slack at the last bit of the
+  gain register, the path that the select lengthens.
