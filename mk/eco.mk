@@ -59,3 +59,59 @@ eco-vectors-check: $(ECO_SRC)/applied
 eco-synth: $(ECO_SRC)/applied
 	@$(MAKE) --no-print-directory LEVEL=$(ECO_TOP) FLOW_BUILD=$(ECO_BUILD) \
 	  RTL_FILES="$(ECO_RTL)" $(ECO_BUILD)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Cones and the patch of the routed top
+# ----------------------------------------------------------------------------
+# The ECO's stages run in a make of their own, with the top's level and the
+# ECO's build folder, so that the flow's stamps and stage scripts serve.
+# The patch stage writes the ECO's 7_eco.odb from the routed 1.0 top, and
+# the top's finish and GDS stages then run on it as they stand.
+ECO_SETTINGS  := flow/eco/$(ECO).tcl
+ECO_START     := $(BUILD)/$(ECO_TOP)/8_final.odb
+ECO_START_NETLIST := $(BUILD)/$(ECO_TOP)/final.v
+ECO_MAKE      := $(MAKE) --no-print-directory LEVEL=$(ECO_TOP) FLOW_BUILD=$(ECO_BUILD) \
+                 RTL_FILES="$(ECO_RTL)"
+
+.PHONY: eco-cones eco-patch eco-views
+
+eco-cones: eco-synth
+	@$(ECO_MAKE) $(ECO_BUILD)/reports/eco_cones.tcl
+
+eco-patch: eco-cones
+	@$(MAKE) --no-print-directory LEVEL=$(ECO_TOP) $(ECO_START)
+	@$(ECO_MAKE) $(ECO_BUILD)/stamps/eco_patch.done
+
+eco-views: eco-patch
+	@$(ECO_MAKE) -o $(ECO_BUILD)/7_eco.odb gds views
+
+ifeq ($(FLOW_BUILD),$(ECO_BUILD))
+$(eval $(call stamp,eco_cones,$(FLOW_BUILD)/1_synth.v $(ECO_START_NETLIST) $(COMMON_TCL) flow/common/eco_cones.tcl \
+    $(ECO_SETTINGS),$(STAGE_WORDS)))
+$(eval $(call stamp,eco_patch,$(ECO_START) $(FLOW_BUILD)/reports/eco_cones.tcl $(BACKEND_TCL) \
+    $(SDC_FILES) flow/common/eco_patch.tcl flow/common/eco.tcl $(ECO_SETTINGS) $(RULE_TCL),$(BACKEND_WORDS)))
+
+$(FLOW_BUILD)/reports/eco_cones.tcl: $(FLOW_BUILD)/stamps/eco_cones.sha
+	$(call stage,eco_cones,6_eco_cones,ECO_SETTINGS=$(ECO_SETTINGS) ECO_START_NETLIST=$(ECO_START_NETLIST))
+
+$(FLOW_BUILD)/stamps/eco_patch.done: $(FLOW_BUILD)/stamps/eco_patch.sha
+	$(call stage,eco_patch,7_eco_patch,$(CORNER_LIBS) ECO_SETTINGS=$(ECO_SETTINGS) ECO_START=$(ECO_START))
+	@touch $@
+endif
+
+# ----------------------------------------------------------------------------
+# Frozen exceptions
+# ----------------------------------------------------------------------------
+# The sign-off configuration lists every start cell that the patch removed
+# or moved. eco-except writes that list from the patch stage's report, and
+# eco-except-check fails where the committed list is out of date.
+ECO_CONFIG    := signoff/$(ECO_TOP)_$(ECO).toml
+ECO_CELLS     := $(ECO_BUILD)/reports/7_eco_patch_cells.txt
+
+.PHONY: eco-except eco-except-check
+
+eco-except: eco-patch
+	@python3 flow/eco/frozen_except.py --report $(ECO_CELLS) --config $(ECO_CONFIG)
+
+eco-except-check: eco-patch
+	@python3 flow/eco/frozen_except.py --report $(ECO_CELLS) --config $(ECO_CONFIG) --check
