@@ -7,6 +7,7 @@ RULES_STAGE   ?= 5_place
 RULES_DB       = $(FLOW_BUILD)/$(RULES_STAGE).odb
 RULES_ABSTRACT = $(if $(filter $(BLOCK),$(LEVEL)),$(wildcard $(FLOW_BUILD)/$(BLOCK).lef))
 SELFTEST_DB    = $(FLOW_BUILD)/5_place.odb
+FLOORPLAN_STAGE ?= 5_place
 
 RULE_SCRIPTS  := flow/check/rule_report.tcl flow/check/floorplan_check.tcl \
                  tests/cases/rule_faults.tcl
@@ -37,11 +38,11 @@ $(CHECK_DIR)/rules_$(RULES_STAGE).txt: $(RULES_DB) $(RULES_ABSTRACT) flow/check/
 FLOORPLAN_INPUTS := flow/check/floorplan_check.tcl flow/common/floorplan_procs.tcl \
                     $(sort flow/$(LEVEL)/settings.tcl flow/$(BLOCK)/settings.tcl)
 
-$(CHECK_DIR)/floorplan.txt: $(FLOW_BUILD)/5_place.odb $(FLOORPLAN_INPUTS)
+$(CHECK_DIR)/floorplan.txt: $(FLOW_BUILD)/$(FLOORPLAN_STAGE).odb $(FLOORPLAN_INPUTS)
 	@mkdir -p $(@D)
 	@echo "$(LEVEL): floorplan check"
 	@$(call layout,flow/check/floorplan_check.tcl,$(@D)/floorplan.log,\
-	  CHECK_DB=$(FLOW_BUILD)/5_place.odb CHECK_REPORT=$@.next) \
+	  CHECK_DB=$(FLOW_BUILD)/$(FLOORPLAN_STAGE).odb CHECK_REPORT=$@.next) \
 	  || { tail -n 40 $(@D)/floorplan.log; exit 1; }
 	@mv $@.next $@
 

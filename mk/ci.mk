@@ -8,11 +8,14 @@ CI_GROUPS    ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early ci-synth-top
 
-# Sign-off groups that need only the sources, at both levels
+# Sign-off groups that need only the sources, at both levels and on the
+# release 1.1 top, whose sources are the 1.0 ones with the ECO's patches
 ci-function:
 	@mkdir -p $(CI_BUILD)
 	$(SIGNOFF) run signoff/rbf_partition.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_rbf_partition
 	$(SIGNOFF) run signoff/gomphrena_rbf.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_gomphrena_rbf
+	$(MAKE) --no-print-directory eco-src eco-vectors-check
+	$(SIGNOFF) run signoff/gomphrena_rbf_gain_floor.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_gomphrena_rbf_gain_floor
 
 # Top netlist for the early run, over the partition's views
 ci-synth-top:

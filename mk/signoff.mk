@@ -51,15 +51,37 @@ signoff:
 	  SCAN_NETLISTS="$(BLOCK_BUILD)/final.v"; \
 	step "scan shift $(TOP)"          scan-sim LEVEL=$(TOP) \
 	  SCAN_NETLISTS="$(BUILD)/$(TOP)/final.v $(BLOCK_BUILD)/final.v"; \
-	step "four-state reset check"     xcheck
+	step "four-state reset check"     xcheck; \
+	step "sign-off $(ECO_LEVEL)"      signoff-level SIGNOFF_LEVEL=$(ECO_LEVEL); \
+	step "flat timing, ECO"           flat-timing $(ECO_OWN); \
+	step "worst hold endpoints, ECO"  hold-paths $(ECO_OWN); \
+	step "utilization, ECO"           utilization LEVEL=$(TOP) $(ECO_OWN); \
+	step "IR drop, ECO"               ir-sum $(ECO_OWN); \
+	step "rule report, ECO"           check-rules $(ECO_CHECKS) RULES_STAGE=8_final; \
+	step "floorplan, ECO"             check-floorplan $(ECO_CHECKS) FLOORPLAN_STAGE=8_final; \
+	step "scan shift, ECO"            scan-sim LEVEL=$(TOP) SCAN_DIR=$(BUILD)/scan/$(ECO_LEVEL) \
+	  SCAN_NETLISTS="$(ECO_BUILD)/final.v $(BLOCK_BUILD)/final.v"; \
+	step "four-state reset check, ECO" xcheck XCHECK_DIR=$(BUILD)/xcheck/$(ECO) XCHECK_RTL="$(ECO_RTL)"
 	@$(MAKE) --no-print-directory own-figures > /dev/null
+	@$(MAKE) --no-print-directory own-figures $(ECO_OWN) > /dev/null
 	@echo "Sign-off summary"
-	@cat $(SIGNOFF_SUMMARY) $(OWN_FIGURES)
+	@cat $(SIGNOFF_SUMMARY) $(OWN_FIGURES) $(ECO_OWN_FIGURES)
 	@! grep -q 'FAIL$$' $(SIGNOFF_SUMMARY)
 
 signoff-build:
 	$(MAKE) --no-print-directory LEVEL=$(BLOCK) FLOW_THREADS=$(SIGNOFF_THREADS) gds views abstract
 	$(MAKE) --no-print-directory LEVEL=$(TOP) FLOW_THREADS=$(SIGNOFF_THREADS) gds views
+	$(MAKE) --no-print-directory FLOW_THREADS=$(SIGNOFF_THREADS) eco-views
+
+# The ECO top's own checks read its sign-off run and write beside the 1.0
+# top's reports
+ECO_LEVEL       := $(ECO_TOP)_$(ECO)
+ECO_OWN_FIGURES := $(OWN_DIR)/figures_$(ECO).txt
+ECO_OWN         := FLAT_TOP=$(SIGNOFF_OUT)/$(ECO_LEVEL) FLAT_DIR=$(OWN_DIR)/flat_$(ECO) \
+                   HOLD_REPORT=$(OWN_DIR)/hold_paths_$(ECO).txt UTIL_DIR=$(OWN_DIR)/utilization_$(ECO) \
+                   UTIL_LEVELS=$(TOP) IR_REPORT=$(OWN_DIR)/ir_sum_$(ECO).txt OWN_FIGURES=$(ECO_OWN_FIGURES)
+ECO_CHECKS      := LEVEL=$(TOP) FLOW_BUILD=$(ECO_BUILD) CHECK_DIR=$(BUILD)/checks/$(ECO_LEVEL) \
+                   -o $(ECO_BUILD)/7_eco.odb
 
 # One level at a time. A whole run takes most of the machine's memory, so
 # two never run at once. SIGNOFF_ARGS=--record renews the run record.
@@ -180,7 +202,8 @@ own-checks:
 # ----------------------------------------------------------------------------
 # The main figures of the reports above. A report that is missing shows as
 # such here, and its own check has failed already.
-OWN_FIGURES := $(OWN_DIR)/figures.txt
+OWN_FIGURES ?= $(OWN_DIR)/figures.txt
+UTIL_LEVELS ?= $(BLOCK) $(TOP)
 
 own-figures:
 	@mkdir -p $(OWN_DIR)
@@ -194,7 +217,7 @@ own-figures:
 	  echo "Worst hold endpoints"; sed -n '3,/^$$/{/./p}' $(HOLD_REPORT) | sed 's/^/    /'; \
 	  echo "Static IR drop"; sed -n '3,/^IR SUM/p' $(IR_REPORT) | sed 's/^/    /'; \
 	  echo "Utilization"; \
-	  for level in $(BLOCK) $(TOP); do \
+	  for level in $(UTIL_LEVELS); do \
 	    grep -H 'final utilization' $(UTIL_DIR)/$$level.txt | sed 's|^.*/||; s/\.txt:/: /; s/^/    /'; \
 	  done; } > $(OWN_FIGURES) 2>&1
 	@cat $(OWN_FIGURES)
