@@ -415,7 +415,13 @@ in section 11.
 |                                          | write whose handshake is at edge c+4 or earlier is   |
 |                                          | used by this pair, and one at edge c+5 or later from |
 |                                          | the next pair that runs. Every output of the pair    |
-|                                          | uses its F. There is no free window.                 |
+|                                          | uses its F, also one that leaves after the next pair |
+|                                          | has started. A skipped pair takes none. A cfg reset  |
+|                                          | counts as a write of 0 at the cfg domain's first     |
+|                                          | reset edge. There is no free window. A read returns  |
+|                                          | the register, not the F in use: every pair counted   |
+|                                          | in ``PAIR_COUNT`` after the write's response uses    |
+|                                          | the new F.                                           |
 +------------------------------------------+------------------------------------------------------+
 | Cfg reset and a pair in flight           | Every output of the pair keeps the ``SHIFT`` and, in |
 |                                          | release 1.1, the F that the pair took. The next pair |

@@ -972,7 +972,10 @@ records.
 
 The SRAMs are not scanned, and scan shift corrupts their contents. A core
 reset after scan clears the sample banks, and the parameter banks are
-written again by the next set before any pair uses them. In shift mode the
+written again by the next set before any pair uses them. Scan shift also
+leaves pattern data in the configuration registers, ``GAIN_FLOOR`` of
+release 1.1 among them, so a cfg reset must follow a test as well, or the
+host must write every configuration register again. In shift mode the
 clock gates pass the clock. The tester holds both reset pins high in shift,
 because with ``test_mode`` high they would drive the reset trees directly.
 Capture uses the shift clock, and the tester changes ``scan_en`` and
@@ -1206,8 +1209,8 @@ Every output of a pair uses G' = max(G, F) in place of G, in the scaling of
 ``out_i`` and ``out_q`` and on ``out_gain`` (section 9). The sequencer
 takes F at the start of each pair as it takes ``OUT_SHIFT``, and hands it to
 the gain unit with the pair's first pixel frame, as the shift is handed to
-the scaler. ``ID`` reads 0x47520112, where release 1.0 reads 0x47520102
-(Interface, section 7). The latency stays 32 cycles and the output interval
+the scaler. ``ID`` reads 0x47520110 + ``LANES`` (0x47520112 as built),
+where release 1.0 reads 0x47520100 + ``LANES`` (Interface, section 7). The latency stays 32 cycles and the output interval
 8 cycles, and every output leaves in the cycle of section 12, because no
 pipeline stage is added.
 
@@ -1217,10 +1220,14 @@ pipeline stage is added.
 G' is formed in the last stage of ``wiener_gain``, ahead of the gain
 register. Bits 7:1 of the quotient are registered, and their compare with
 F[7:1] runs beside the compare that resolves the last quotient bit. Bits
-7:1 of G' then select between the quotient bits and F[7:1]. When the upper
-bits are equal, bit 0 of G' is the last quotient bit ORed with F[0], which
-adds one gate after the last bit. The cases D = 0 (G' = F) and a
+7:1 of G' then select between the quotient bits and F[7:1], and never
+depend on the last bit. When the upper bits are equal, bit 0 of G' is the
+last quotient bit ORed with F[0], so the last bit reaches only bit 0,
+through an AND-OR term after its compare. The cases D = 0 (G' = F) and a
 saturated quotient (G' = 255) are selected first, as in release 1.0.
+Synthesis may merge these terms with the compare, so the measured slack at
+the gain register's bit 0 at the slow corner, on sign-off parasitics, is
+the acceptance figure of the select.
 
 The select cannot go in front of the scaler. There the gain goes straight
 from the gain register into two 20 x 9 multipliers, whose endpoint
@@ -1251,25 +1258,38 @@ Unit                Register            Flops  Clock and load
 Release 1.1 is an ECO on the routed top database of release 1.0. The
 partitions and their views (abstract, GDS and timing models) are reused
 unchanged. The RTL of release 1.0 is held as released, so that release 1.0
-stays buildable. The change is a patch that make applies to a copy of the
-sources, and the patched top is synthesized from that copy. The cones of the
-changed registers replace their cells in the database, and cells left
-without a load are swept.
+stays buildable. The change is a set of patches that make applies to a copy
+of the sources, and the patched top is synthesized from that copy. The
+fan-in cones of the registers whose next state changes (``GAIN_FLOOR``, the
+start and pair floor, the gain register and bits 7:0 of the read data) are
+taken from that synthesis into the database, and cells of the old cones
+left without a load are swept.
 
 The ECO follows the rules below.
 
 - Cells of the 1.0 database that the ECO removes or moves are listed by
-  name, each with its reason, under the frozen exceptions of the sign-off
-  configuration. The 1.0 cells are locked around legalization, so that only
-  new and resized cells move.
+  name, each group with its reason, under the frozen exceptions of the
+  sign-off configuration. The 1.0 cells are locked while the new cells are
+  placed and legalized, so that only new and resized cells move.
 - Each new flop takes the clock net that the patched synthesis gives it.
   ``GAIN_FLOOR`` sits behind the register file's gated ``cfg_clk``, whose
-  enable is the write hit, because on an ungated clock a write to an unused
-  address with the same low address bits would load F. The leaf buffers
-  of the 1.0 top are at their fanout limit of 8, so a new flop is served
-  from a leaf of its own subtree with free fanout or from a new leaf buffer.
-  Insertion and skew are measured again (section 14).
-- A new ``cfg_clk`` flop stitched among core flops gets lockup latches, as
-  every change of clock tree in a chain does (section 17).
-- The timing sign-off of the ECO reports the slack at the last bit of the
-  gain register, the path that the select lengthens.
+  enable is the write hit. Its data logic decodes only address bits 5:2 and
+  byte strobe 0, so on an ungated clock F would load at every ``cfg_clk``
+  edge with those address bits at 9, with or without a write. The leaf
+  buffers of the 1.0 top are at their fanout limit of 8, so a new flop is
+  served from a leaf of its own subtree with free fanout within 50 um, or
+  else from a new leaf buffer beside the nearest leaf's buffer. Insertion
+  and skew are measured again (section 14).
+- Each group of new flops enters its chain after a flop of the same clock
+  subtree (``GAIN_FLOOR`` after ``OUT_SHIFT`` bit 1, the start and pair
+  floor after the start and pair shift bit 1), so that no chain changes
+  clock tree at the new flops and no lockup latch is added. Chains 8 and 9
+  grow by 24 flops in all.
+- The timing sign-off of the ECO reports the paths that the change creates
+  or rebuilds, at the slow and fast corners in both modes: ``GAIN_FLOOR``
+  to the start floor (``cfg_clk`` to ``clk``), the start floor to the pair
+  floor, the pair floor to the gain register, the last-bit compare into
+  the gain register, and the read multiplexer into bits 7:0 of the read
+  data.
+- Five faults of the select, the take and the strobe are planted in the
+  patched RTL by the sign-off run, and each must fail the bench.

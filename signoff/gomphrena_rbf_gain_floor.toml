@@ -117,6 +117,36 @@ names  = ["axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "a
 reason = "no register holds a bit above 15, so the upper half-word and its strobes are ignored"
 
 # -----------------------------------------------------------------------------
+# Faults of the change
+# -----------------------------------------------------------------------------
+
+# Each fault is planted in the patched RTL copy and must fail the bench
+[[fault]]
+name  = "max_as_ge"  # bit 0 of G' from a compare of the upper bits that takes equal as above
+build = "sh tests/cases/floor_faults.sh max_as_ge"
+fails = "bench"
+
+[[fault]]
+name  = "select_stuck"  # the select stuck at G, so the floor is never applied
+build = "sh tests/cases/floor_faults.sh select_stuck"
+fails = "bench"
+
+[[fault]]
+name  = "quiet_gain_zero"  # G' = 0 at D = 0 in place of F
+build = "sh tests/cases/floor_faults.sh quiet_gain_zero"
+fails = "bench"
+
+[[fault]]
+name  = "take_bypass"  # the pair floor loaded from GAIN_FLOOR itself, skipping the take at the pair's start
+build = "sh tests/cases/floor_faults.sh take_bypass"
+fails = "bench"
+
+[[fault]]
+name  = "strobe_ignored"  # GAIN_FLOOR written without byte strobe 0
+build = "sh tests/cases/floor_faults.sh strobe_ignored"
+fails = "bench"
+
+# -----------------------------------------------------------------------------
 # Goals of the change
 # -----------------------------------------------------------------------------
 
