@@ -55,6 +55,12 @@ at each change of either pin, from entering test mode through a capture to
 leaving it, and fails on a tester program that drops ``scan_en`` one core
 period late.
 
+In shift the simulation drives ``scan_in`` 2 ns after each rising edge and
+reads ``scan_out`` where the shift output delay ends, 30 ns after the edge at
+the top and 28.45 ns at the partition (sections 3 and 4). It fails on any
+change of ``scan_in`` outside the shift input delay, and on a tester program
+that drives ``scan_in`` at the falling edge.
+
 The files are listed below.
 
 ================================  ==================================================

@@ -58,10 +58,11 @@ scan-sim:
 # ----------------------------------------------------------------------------
 # Self-test
 # ----------------------------------------------------------------------------
-# Two faults, each of which must make the simulation fail for its own
+# Three faults, each of which must make the simulation fail for its own
 # reason: one flop of the level's own netlist (the first in SCAN_NETLISTS)
-# with its scan enable tied low in a copy, and a tester program that drops
-# scan_en for the capture one core period late.
+# with its scan enable tied low in a copy, a tester program that drops
+# scan_en for the capture one core period late, and one that drives scan_in
+# at the falling edge, outside the shift input delay.
 SCAN_SELFTEST_DIR := $(BUILD)/scan/selftest/$(LEVEL)
 
 scan-selftest:
@@ -79,8 +80,16 @@ scan-selftest:
 	@if $(MAKE) --no-print-directory scan-sim SCAN_DIR=$(SCAN_SELFTEST_DIR)/late \
 	  SCAN_BENCH_DEFINES=+define+SCAN_BAD_PROTOCOL; then \
 	  echo "scan: $(LEVEL): the late scan_en was not found"; exit 1; \
-	elif ! grep -q '^SCAN PROTOCOL FAIL' $(SCAN_SELFTEST_DIR)/late/run.log; then \
+	elif ! grep -q '^SCAN PROTOCOL FAIL  scan_en' $(SCAN_SELFTEST_DIR)/late/run.log; then \
 	  echo "scan: $(LEVEL): the late scan_en stopped the simulation for another reason"; exit 1; \
 	else \
 	  echo "scan: $(LEVEL): the late scan_en fails the protocol check, as it must"; \
+	fi
+	@if $(MAKE) --no-print-directory scan-sim SCAN_DIR=$(SCAN_SELFTEST_DIR)/falling \
+	  SCAN_BENCH_DEFINES=+define+SCAN_BAD_SHIFT_TIMING; then \
+	  echo "scan: $(LEVEL): scan_in at the falling edge was not found"; exit 1; \
+	elif ! grep -q '^SCAN PROTOCOL FAIL  scan_in' $(SCAN_SELFTEST_DIR)/falling/run.log; then \
+	  echo "scan: $(LEVEL): scan_in at the falling edge stopped the simulation for another reason"; exit 1; \
+	else \
+	  echo "scan: $(LEVEL): scan_in at the falling edge fails the shift timing check, as it must"; \
 	fi

@@ -31,6 +31,30 @@ module scan_shift_tb;
   localparam real TestInputDelay = 4.95;
 `endif
 
+  // ---------------------------------------------------------------------------
+  // Shift pin timing
+  // ---------------------------------------------------------------------------
+  // The shift constraints give scan_in its input delay after a rising edge
+  // and scan_out its output delay before the next (Timing constraints,
+  // sections 3 and 4). The tester drives scan_in at the test pins' strobe
+  // and reads scan_out at the last time that the output delay leaves.
+  localparam real ShiftPeriod      = 2.0 * HalfPeriod;
+`ifdef SCAN_TOP_LEVEL
+  localparam real ShiftInputDelay  = 10.0;
+  localparam real ShiftOutputDelay = 10.0;
+`else
+  localparam real ShiftInputDelay  = 11.55;
+  localparam real ShiftOutputDelay = 11.55;
+`endif
+
+  // The bad shift timing drives scan_in at the falling edge.
+`ifdef SCAN_BAD_SHIFT_TIMING
+  localparam real ScanInStrobe     = HalfPeriod;
+`else
+  localparam real ScanInStrobe     = TestStrobe;
+`endif
+  localparam real ScanOutStrobe    = ShiftPeriod - ShiftOutputDelay;
+
   // The bad protocol drops scan_en for the capture one core period late.
 `ifdef SCAN_BAD_PROTOCOL
   localparam real CaptureStrobe  = TestStrobe + CorePeriod;
@@ -206,6 +230,24 @@ module scan_shift_tb;
   always @(scan_en)   if ($realtime > 0.0) test_pin_changed(0);
   always @(test_mode) if ($realtime > 0.0) test_pin_changed(1);
 
+  // scan_in may change once after each rising edge, within its input delay
+  realtime last_scan_in = -1.0;
+  int      scan_in_changes = 0;
+
+  // Bits of several chains that change in one time step count once.
+  always @(scan_in) begin
+    if ($realtime > 0.0 && $realtime != last_scan_in) begin
+      scan_in_changes++;
+      if (last_rise < 0.0 || $realtime - last_rise <= 0.0 || $realtime - last_rise > ShiftInputDelay) begin
+        protocol_fail($sformatf("scan_in changed at %0.2f ns, outside the input delay of 0 to %0.2f ns after a rising edge",
+                                $realtime, ShiftInputDelay));
+      end else if (last_scan_in > last_rise) begin
+        protocol_fail($sformatf("scan_in changed twice after the rising edge at %0.2f ns", last_rise));
+      end
+      last_scan_in = $realtime;
+    end
+  end
+
   always @(posedge clk or posedge cfg_clk) begin
     for (int pin = 0; pin < 2; pin++) begin
       if (pending[pin] && $realtime - launch[pin] < Multicycle * CorePeriod) begin
@@ -220,17 +262,23 @@ module scan_shift_tb;
   // ---------------------------------------------------------------------------
   // Shift and compare
   // ---------------------------------------------------------------------------
-  // Each falling edge reads scan_out and then drives the next bit, so the
-  // bit driven before rising edge k reaches scan_out after edge k+L-1 and
-  // is read at falling edge k+L. After the capture only the new load's bits
-  // are compared.
+  // Each shift cycle drives the next bit at ScanInStrobe after its rising
+  // edge and reads scan_out at ScanOutStrobe. The bit driven after rising
+  // edge k is taken in at edge k+1, reaches scan_out after edge k+L and is
+  // read in the cycle of that edge. After the capture only the new load's
+  // bits are compared.
   int mismatches  [Loads][ChainCount];
   int first_error [Loads][ChainCount];
   int compared    [Loads][ChainCount];
 
   task automatic shift_load(int load);
     for (int cycle = 0; cycle < ShiftCycles; cycle++) begin
-      @(negedge clk);
+      @(posedge clk);
+      #(ScanInStrobe);
+      for (int chain = 0; chain < ChainCount; chain++) begin
+        scan_in[ChainIndex[chain]] = sent[load][chain][cycle];
+      end
+      #(ScanOutStrobe - ScanInStrobe);
       for (int chain = 0; chain < ChainCount; chain++) begin
         int length;
         bit expected;
@@ -245,7 +293,6 @@ module scan_shift_tb;
             end
           end
         end
-        scan_in[ChainIndex[chain]] = sent[load][chain][cycle];
       end
     end
   endtask
@@ -300,6 +347,12 @@ module scan_shift_tb;
     end
     $display("SCAN PROTOCOL  %0d changes of scan_en and test_mode, each %0.2f to %0.2f ns after a rising edge and %0d core periods before the next",
              test_pin_changes, 0.0, TestInputDelay, Multicycle);
+    if (scan_in_changes == 0) begin
+      $display("SCAN FAIL  no change of scan_in was checked");
+      $fatal(1, "shift timing not checked");
+    end
+    $display("SCAN SHIFT TIMING  %0d changes of scan_in at %0.2f ns after a rising edge (input delay up to %0.2f ns), scan_out read at %0.2f ns (output delay %0.2f ns)",
+             scan_in_changes, ScanInStrobe, ShiftInputDelay, ScanOutStrobe, ShiftOutputDelay);
 
     if (failed_chains != 0) begin
       $display("SCAN FAIL  %0d of %0d chains and loads", failed_chains, Loads * ChainCount);
