@@ -40,18 +40,18 @@ $(ECO_SRC)/applied: $(ECO_BUILD)/stamps/src.sha
 	  > $(abspath $(ECO_BUILD))/vectors.log 2>&1 || { tail -n 20 $(ECO_BUILD)/vectors.log; exit 1; }
 	@touch $@
 
-# smoke and workload run at F = 0 and must equal the 1.0 vectors, but for
-# the value that their reads of ID expect.
-ECO_ID_1_0    := 47520102
-ECO_ID_1_1    := 47520112
+# The runs at F = 0 must equal the 1.0 vectors but for the value that their
+# reads of ID expect, whose minor release field is 1 in release 1.1.
+ECO_SAME_VECTORS := smoke workload reset_core reset_min underrun reset70 lag_limits \
+                    burst_reset near_field narrow_fall release_phase lanes4_smoke lanes4_near
 
 eco-vectors-check: $(ECO_SRC)/applied
 	@for run in $(ECO_SAME_VECTORS); do \
-	  sed 's/^\([0-9]* axi read 000\) $(ECO_ID_1_1) /\1 $(ECO_ID_1_0) /' $(ECO_SRC)/tests/cases/$$run.vec \
+	  sed 's/^\([0-9]* axi read 000\) 4752011\([0-9a-f]\) /\1 4752010\2 /' $(ECO_SRC)/tests/cases/$$run.vec \
 	    | cmp -s tests/cases/$$run.vec - \
 	    || { echo "$(ECO): $$run.vec differs from release 1.0 beyond the ID reads"; exit 1; }; \
 	done
-	@echo "$(ECO): $(ECO_SAME_VECTORS) equal the 1.0 vectors but for the ID reads"
+	@echo "$(ECO): $(words $(ECO_SAME_VECTORS)) runs at F = 0 equal the 1.0 vectors but for the ID reads"
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched top
