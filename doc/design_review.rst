@@ -11,7 +11,8 @@ budgets. Findings DR-1 to DR-13 come from that review, R2-1 to R2-3 from a
 second set of cases worked through the plan later, and R3-1 to R3-9 from a
 reading of the implementation at four lanes (runs r15 and r16). E-1 to E-5
 come from a review of the plan of release 1.1, the gain floor of
-Specification, section 19, made in the same way. All cases held for the
+Specification, section 19, made in the same way, and S-1 to S-12 from a
+second reading of the change's specification (section 2). All cases held for the
 plan as it then stood. The table below gives each failing case, its
 severity, the fix now in the specification or the reason for none, and the
 test or run that covers it. Bench runs are
@@ -361,3 +362,117 @@ section 3.2, and Interface, sections 7 and 9).
 
 2 Review of the change's specification
 ======================================
+
+The specification of the change, its RTL patch and the ECO's scripts were
+read once more, by a reader who had no part in writing them, and the patched
+select was simulated for every input. The select gives max(G, F) in every
+case, and the take follows Interface, section 10. The findings below were
+made on the specification as it then stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S-1
+     - The planned runs would not catch the likely faults of the select. A
+       compare that takes equal as above, or a dropped F[0] term, changes
+       G' only where G = F - 1 with F odd, and a pair floor loaded straight
+       from the register differs only for a write during the pair's reload.
+       The sign-off's 30 mutants, drawn over the whole top, seldom land in
+       the new lines.
+     - serious
+     - ``gain_range`` produces G = F, G = F + 1 and G = F - 1 at both
+       parities of G, F = 1 over G = 0, and quiet lines at F = 0 and 255.
+       ``out_shift`` writes ``GAIN_FLOOR`` in the cycles around a pair's
+       take. Five faults of the select, the take and the strobe are planted
+       by the sign-off run (Specification, 19.3).
+     - ECO bench runs ``gain_range`` and ``out_shift``, sign-off ``faults``
+       (5 of 5 caught).
+   * - S-2
+     - No run checked a core reset with F above 0, and the mid-pair cfg
+       reset could pass without showing the F in flight.
+     - serious
+     - ``out_shift`` reads ``GAIN_FLOOR`` back after a cfg reset (0) and
+       after a core reset (kept). ``reset_cfg`` runs F = 100 in flight and
+       checks the outputs after the reset and the next pair at F = 0.
+     - ECO bench runs ``out_shift`` and ``reset_cfg``.
+   * - S-3
+     - The ECO's timing sign-off named only the gain register's last bit,
+       while the ECO rebuilds the last-bit compare and the read multiplexer
+       and adds a ``cfg_clk`` to ``clk`` path into the start floor.
+     - serious
+     - Specification, 19.3 lists every path that the change creates or
+       rebuilds, and the run record of the ECO gives their slacks at both
+       corners.
+     - ECO sign-off ``slack``, run record r19.
+   * - S-4
+     - The claim that F = 0 gives the 1.0 output was checked on two runs
+       alone, and the specification asked for equal vectors although
+       ``smoke`` reads ``ID``.
+     - serious
+     - Every run at F = 0, the four-lane and extra runs included, must
+       equal its 1.0 vectors but for the expected ``ID`` values
+       (Specification, section 18).
+     - ``make eco-vectors-check`` (13 runs). Not done: a proof of the
+       patched gain unit at F = 0 against the 1.0 unit.
+   * - S-5
+     - The proof behind a 1.0 mutant survivor (``gain_saturate``) reads the
+       1.0 gain unit, so it says nothing of release 1.1.
+     - minor
+     - None for now. The ECO's bench reaches the mutant bar without it (27
+       of 30 and 19 of 20). Its two survivors are the ones of release 1.0,
+       and neither lies in the new logic.
+     - Open: the proof is not run on the patched gain unit.
+   * - S-6
+     - Scan shift leaves pattern data in ``GAIN_FLOOR``, so a 1.0 driver
+       that never writes it images with an arbitrary floor after a test.
+     - minor
+     - A cfg reset must follow a test as well as a core reset
+       (Specification, section 17).
+     - Open: no simulation reads the register after shift and both resets.
+   * - S-7
+     - ``out_gain`` reports G', so a scan converter cannot see a G below F,
+       and the floor raises the clamp rate.
+     - minor
+     - Stated in Specification, section 9 and Interface, section 2.
+     - Not covered by a run of its own.
+   * - S-8
+     - The wording of one gate after the last bit overstated what synthesis
+       keeps.
+     - minor
+     - The specification states that bits 7:1 never depend on the last bit,
+       and takes the slack at the gain register's bit 0 as the acceptance
+       figure (Specification, 19.1).
+     - ECO sign-off ``slack``, run record r19.
+   * - S-9
+     - ``ID`` was given only at two lanes.
+     - minor
+     - ``ID`` is 0x47520110 + ``LANES`` in release 1.1 (Interface, section
+       7).
+     - ECO bench reads of ``ID``, ``make eco-vectors-check`` at four lanes.
+   * - S-10
+     - The reason for the gated clock of ``GAIN_FLOOR`` understated the
+       hazard. The data logic decodes only address bits 5:2 and strobe 0.
+     - minor
+     - Reworded in Specification, 19.3.
+     - ``out_shift`` writes address 0x064, sign-off ``equiv`` (clock source
+       of each register).
+   * - S-11
+     - The take-window row of ``GAIN_FLOOR`` left out the skipped pair, the
+       cfg reset and how the host can tell which pair took F.
+     - minor
+     - Completed in Interface, section 10.
+     - ``out_shift``. The exact edges c+4 and c+5 at both cycle parities
+       are checked only in the model's unit tests.
+   * - S-12
+     - The specification asked for lockup latches that the ECO script
+       avoids by stitching each group after a flop of its own clock
+       subtree.
+     - minor
+     - The specification states the script's rule (Specification, 19.3).
+     - Scan shift simulation of the ECO top in ``make signoff``.

@@ -1068,8 +1068,10 @@ bench holds its limit of twelve runs and the extra bench does not count at
 a release. ``gain_range`` sweeps F, with pixels at D = 0 included,
 ``out_shift`` also writes ``GAIN_FLOOR`` in the take window of a pair
 (Interface, section 10), and ``reset_cfg`` resets it in mid-pair. The
-other runs keep F = 0, and the vectors of ``smoke`` and ``workload`` must
-equal those of release 1.0, which ``make eco-vectors-check`` compares. The
+other runs keep F = 0, and their vectors, the four-lane and extra runs
+included, must equal those of release 1.0 but for the value that their
+reads of ``ID`` expect, which ``make eco-vectors-check`` compares. Five
+faults planted in the patched RTL must each fail the bench (section 19.3). The
 model of release 1.1 forms G' = max(G, F) with G = 0 at D = 0, as in
 section 9, and writes the vectors of release 1.1 from the patched sources.
 
