@@ -42,7 +42,8 @@ $(CHECK_DIR)/floorplan.txt: $(FLOW_BUILD)/$(FLOORPLAN_STAGE).odb $(FLOORPLAN_INP
 	@mkdir -p $(@D)
 	@echo "$(LEVEL): floorplan check"
 	@$(call layout,flow/check/floorplan_check.tcl,$(@D)/floorplan.log,\
-	  CHECK_DB=$(FLOW_BUILD)/$(FLOORPLAN_STAGE).odb CHECK_REPORT=$@.next) \
+	  CHECK_DB=$(FLOW_BUILD)/$(FLOORPLAN_STAGE).odb CHECK_REPORT=$@.next \
+	  CHECK_UTILIZATION=$(if $(filter 5_place,$(FLOORPLAN_STAGE)),1,0)) \
 	  || { tail -n 40 $(@D)/floorplan.log; exit 1; }
 	@mv $@.next $@
 

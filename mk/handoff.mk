@@ -3,6 +3,9 @@
 # ============================================================================
 
 HANDOFF_TOP       := gomphrena_rbf
+# The top's views are those of release 1.1, the ECO top, unless HANDOFF_ECO
+# is given empty, which hands off the release 1.0 top
+HANDOFF_ECO       ?= $(ECO)
 HANDOFF_LEVELS    := $(BLOCK) $(HANDOFF_TOP)
 HANDOFF_DIR       := $(BUILD)/handoff
 HANDOFF_MODES     := func shift
@@ -39,11 +42,12 @@ endif
 endif
 
 HANDOFF_IN    := $(abspath $(BUILD))
-handoff_db     = $(HANDOFF_IN)/$(1)/8_final.odb
+handoff_folder = $(if $(and $(filter $(HANDOFF_TOP),$(1)),$(HANDOFF_ECO)),$(1)_$(HANDOFF_ECO),$(1))
+handoff_db     = $(HANDOFF_IN)/$(call handoff_folder,$(1))/8_final.odb
 block_view_in  = $(HANDOFF_IN)/$(BLOCK)/$(BLOCK)$(1)
 HANDOFF_SETUP := flow/common/setup.tcl flow/$(BLOCK)/settings.tcl flow/$(HANDOFF_TOP)/settings.tcl
 
-HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_db,$(level)) $(HANDOFF_IN)/$(level)/final.gds) \
+HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_db,$(level)) $(HANDOFF_IN)/$(call handoff_folder,$(level))/final.gds) \
                   $(call block_view_in,.lef) $(foreach corner,$(CORNERS),$(call block_view_in,_$(corner).lib))
 
 # Names every missing input at once, ahead of make's own message
@@ -58,7 +62,7 @@ handoff_lefs   = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_
                  $(if $(filter $(HANDOFF_TOP),$(1)),$(BUILD)/$(BLOCK)/$(BLOCK).lef)
 handoff_libs   = $(call kit_libs,$(2)) \
                  $(if $(filter $(HANDOFF_TOP),$(1)),$(BUILD)/$(BLOCK)/$(BLOCK)_$(2).lib)
-handoff_env    = LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) CORNER=$(2) ALLOW_MISSING=0 SKIP_RULES= \
+handoff_env    = LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(call handoff_folder,$(1)) CORNER=$(2) ALLOW_MISSING=0 SKIP_RULES= \
                  LEF_FILES="$(call handoff_lefs,$(1))" LIB_FILES="$(call handoff_libs,$(1),$(2))"
 
 # $(call handoff_run,script,log,environment words) runs one hand-off script
@@ -80,13 +84,16 @@ HANDOFF_BLOCKS_$(HANDOFF_TOP) := $(BLOCK)=$(HANDOFF_PARTITIONS)
 
 handoff-gds: handoff-inputs $(HANDOFF_GDS)
 
-$(HANDOFF_DIR)/gds/%.gds: $(HANDOFF_IN)/%/final.gds flow/handoff/gds_check.py
-	@mkdir -p $(@D) $(HANDOFF_DIR)/logs
-	@echo "handoff: gds_$*"
-	@python3 flow/handoff/gds_check.py --gds $< --top $* --blocks $(HANDOFF_BLOCKS_$*) \
-	  --libraries $(CELL_GDS) > $(HANDOFF_DIR)/logs/gds_$*.log 2>&1 \
-	  || { cat $(HANDOFF_DIR)/logs/gds_$*.log; exit 1; }
-	@cp $< $@.next && mv $@.next $@
+define handoff_gds
+$(HANDOFF_DIR)/gds/$(1).gds: $(HANDOFF_IN)/$(call handoff_folder,$(1))/final.gds flow/handoff/gds_check.py
+	@mkdir -p $$(@D) $(HANDOFF_DIR)/logs
+	@echo "handoff: gds_$(1)"
+	@python3 flow/handoff/gds_check.py --gds $$< --top $(1) --blocks $(HANDOFF_BLOCKS_$(1)) \
+	  --libraries $(CELL_GDS) > $(HANDOFF_DIR)/logs/gds_$(1).log 2>&1 \
+	  || { cat $(HANDOFF_DIR)/logs/gds_$(1).log; exit 1; }
+	@cp $$< $$@.next && mv $$@.next $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_gds,$(level))))
 
 # ----------------------------------------------------------------------------
 # Abstract

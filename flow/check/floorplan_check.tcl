@@ -190,7 +190,16 @@ if {$free <= 0} {
       [expr {$target_utilization + $below}] [expr {$target_utilization + $above}]]
   }
 }
-verdict [format "utilization (target %.1f%%)" $target_utilization] [format "%.1f%%" $measured] $faults
+# The target holds for the placed database. A later database, such as the
+# final one of an ECO, carries the tree and the repairs, and its figure is
+# only reported.
+if {[info exists ::env(CHECK_UTILIZATION)] && !$::env(CHECK_UTILIZATION)} {
+  note [format "%-34s %-42s %s" [format "utilization (target %.1f%%)" $target_utilization] \
+    [format "%.1f%%" $measured] "NOT JUDGED"]
+  note "    judged on the placed database only; this one is after the tree and the repairs"
+} else {
+  verdict [format "utilization (target %.1f%%)" $target_utilization] [format "%.1f%%" $measured] $faults
+}
 
 # -----------------------------------------------------------------------------
 # Macros: orientation, keep-outs, offsets

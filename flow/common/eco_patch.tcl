@@ -24,6 +24,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 source $build/reports/eco_cones.tcl
+source $::env(ROUTE_HOOK)
 
 set reports $build/reports
 set figures [open $reports/7_eco_patch_figures.txt w]
@@ -609,9 +610,24 @@ proc reroute {stage} {
         }
     }
     puts $figures "$stage: nets routed again: [dict size $touched]"
+
+    # A non-leaf clock net that gains a leaf buffer is held to the clock
+    # layers through the router's hook, as in the route stage, because the
+    # global layer range does not reach into a pin's gcell
+    set trunks {}
+    dict for {name net} $touched {
+        if {[$net getSigType] eq "CLOCK" && ![leaf_clock_net $net]} {
+            lappend trunks $name
+        }
+    }
+    if {[llength $trunks]} {
+        route_nets_on_layers $trunks $::clock_layers
+    }
+    puts $figures "$stage: non-leaf clock nets routed again on $::clock_layers: [llength $trunks]"
     source_rules flow/common/rules_clock_layers.tcl
     global_route -end_incremental -congestion_report_file $reports/7_eco_patch_congestion.rpt
     route_open_nets $reports/7_eco_patch_drc.rpt
+    close_clock_jogs $trunks $reports/7_eco_patch_drc.rpt
     check_antennas -report_file $reports/7_eco_patch_antennas.rpt
     connect_supplies
 }
