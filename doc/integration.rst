@@ -13,11 +13,19 @@ converter, which connect to its south edge. The figures of the block that
 are measured after routing, and whether it is signed off, are stated in the
 README.
 
+Release 1.1 adds the gain floor of Specification, section 19, as an ECO on
+the routed top of release 1.0. Its pins, outline, partitions and supplies
+are those of release 1.0, and its register map gains ``GAIN_FLOOR`` at
+0x024. Software tells the releases apart by ``ID``, which reads 0x47520112
+in release 1.1 and 0x47520102 in release 1.0. The views of section 2 are
+those of release 1.1, written again from its own database.
+
 2 Hand-off views
 ================
 
 ``make handoff`` builds the views listed below from the final databases of
-a build, into ``handoff/`` of the build folder (``BUILD``, ``build`` unless
+a build, the top's from the ECO top of release 1.1 (``make handoff
+HANDOFF_ECO=`` hands off the release 1.0 top instead), into ``handoff/`` of the build folder (``BUILD``, ``build`` unless
 make is given another), and ends with a summary of its parts. Each part
 has a target of its own and writes its logs to ``handoff/logs``. The
 hand-off runs no flow stage. It reads the final database, GDS and views of
@@ -295,22 +303,28 @@ figure is taken without the uncertainty and the reconvergence credit, and
 the delays to the outputs without the derates, to match what the model
 holds. The check fails on any difference beyond 10 ps and on any routed
 figure without an arc in the model, and ``check/model_CORNER.txt`` lists
-the worst port of each group. The results of release 1.0 are listed below.
+the worst port of each group. The results of release 1.1 are listed below,
+with release 1.0's largest difference beside them.
 
-======  =================  ==================  ==========================
-Corner  Figures compared   Beyond 10 ps        Largest difference
-======  =================  ==================  ==========================
-slow    1,208              1                   +10.3 ps (``scan_out[9]``)
-typ     1,208              0                   -2.9 ps (``out_gain[7]``)
-fast    1,208              0                   +2.1 ps (``axi_arready``)
-======  =================  ==================  ==========================
+======  ==========  ============  ==============================  ======================
+Corner  Compared    Beyond 10 ps  Largest difference, 1.1         Largest, 1.0
+======  ==========  ============  ==============================  ======================
+slow    1,208       0             +6.1 ps (``scan_out[9]``)       +10.3 ps (``scan_out[9]``)
+typ     1,208       0             +4.4 ps (``axi_awaddr[2]``)     -2.9 ps (``out_gain[7]``)
+fast    1,208       0             +3.0 ps (``axi_awaddr[3]``)     +2.1 ps (``axi_arready``)
+======  ==========  ============  ==============================  ======================
 
-At the slow corner the model's clock to output of ``scan_out[9]`` is 10.3
-ps later than the routed top's, so the check fails there and ``make
-handoff`` reports the part as failed. The model is on the safe side for
-setup at the chip and the same for hold (its earliest figure agrees within
-4 ps). A fast model written on the slow corner's parasitics failed the same
-check with 1,164 of the 1,208 figures beyond the tolerance (run r16).
+The model writer adds a margin to its late clock-to-output arcs that the
+timer of the same session does not have. It is the same at every slew and
+load of an arc's table and grows with the arc's arrival, clock insertion
+included: at release 1.0 the median over the 180 late output arcs was
++3.0 ps at slow, +2.3 ps at typ and +1.5 ps at fast, and the latest arc,
+``scan_out[9]``, had +10.9 ps at an ideal edge and no load. At release 1.1
+that arc ends 6.1 ps later in the model. The margin lies on the safe side
+for setup at the chip. It was not removed, because it lies in the writer,
+and the writer of the open timer cannot read this flow's database. A fast
+model written on the slow corner's parasitics failed the same check with
+1,164 of the 1,208 figures beyond the tolerance (run r16).
 
 8 Routing over the block
 ========================
@@ -405,21 +419,25 @@ shifted at 25 MHz with both clocks in phase and with ``scan_en`` and
 ``test_mode`` high (Specification, section 17). Chains 2N and 2N+1 run
 through ``u_partN`` and chains 8 and 9 through the top. A lockup latch
 joins a chain wherever it passes from one clock tree to another and adds
-no shift cycle. The chain lengths of release 1.0 are listed below.
+no shift cycle. The chain lengths are listed below. Release 1.1 adds the
+eight ``GAIN_FLOOR`` flops to chain 8 and the sixteen start and pair floor
+flops to chain 9, with no lockup latch.
 
-=============  ==========  ==============
-Chains         Flops       Lockup latches
-=============  ==========  ==============
-0, 2, 4, 6     2,296       4
-1, 3, 5, 7     2,295       9
-8              1,345       15
-9              1,344       8
-=============  ==========  ==============
+=============  ==========  ==========  ==============
+Chains         Flops, 1.0  Flops, 1.1  Lockup latches
+=============  ==========  ==========  ==============
+0, 2, 4, 6     2,296       2,296       4
+1, 3, 5, 7     2,295       2,295       9
+8              1,345       1,353       15
+9              1,344       1,360       8
+=============  ==========  ==========  ==============
 
 A test holds both reset pins high, because with ``test_mode`` high they
 drive the reset trees directly. A core reset must follow any test before
 operation, because the SRAMs are not scanned and lose their contents in
-shift.
+shift. A cfg reset must follow as well, or the host must write every
+configuration register again, because shift leaves pattern data in them,
+``GAIN_FLOOR`` of release 1.1 among them.
 
 12 Open items
 =============

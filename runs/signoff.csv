@@ -15,6 +15,22 @@ gomphrena_rbf,setup_slack_ns,0.630354
 gomphrena_rbf,synth_cells,12697
 gomphrena_rbf,timed_endpoints,12155
 gomphrena_rbf,wire_length_um,1.41228e+06
+gomphrena_rbf_gain_floor,bench_latency_cycles,32
+gomphrena_rbf_gain_floor,bench_output_interval_cycles,8
+gomphrena_rbf_gain_floor,bench_transmit_interval_cycles,9.417
+gomphrena_rbf_gain_floor,cell_area_um2,313628
+gomphrena_rbf_gain_floor,core_area_um2,7.64319e+06
+gomphrena_rbf_gain_floor,die_area_um2,7.67536e+06
+gomphrena_rbf_gain_floor,excepted_endpoints,10
+gomphrena_rbf_gain_floor,exceptions,9
+gomphrena_rbf_gain_floor,hold_slack_ns,0.142203
+gomphrena_rbf_gain_floor,max_delays_ns,65.5318
+gomphrena_rbf_gain_floor,period_ns,8.5106
+gomphrena_rbf_gain_floor,power_mw,180.753
+gomphrena_rbf_gain_floor,setup_slack_ns,0.323859
+gomphrena_rbf_gain_floor,synth_cells,12863
+gomphrena_rbf_gain_floor,timed_endpoints,12252
+gomphrena_rbf_gain_floor,wire_length_um,1.43745e+06
 rbf_partition,bench_latency_cycles,32
 rbf_partition,bench_output_interval_cycles,8
 rbf_partition,bench_transmit_interval_cycles,9.417
