@@ -442,19 +442,22 @@ configuration register again, because shift leaves pattern data in them,
 12 Open items
 =============
 
-Release 1.0 was built and signed off from a clean checkout of commit
-``a3d943d``: ``make signoff`` gave SIGNOFF PASS at both levels with the
-release bars, and every own check passed (``runs/release_1_0.rst``). The
-items below remain.
+Release 1.1 was built and signed off from a clean checkout of commit
+``9d7ce24``: ``make signoff`` gave SIGNOFF PASS at the partition, the 1.0
+top and the 1.1 top with the release bars, and every own check passed
+(``runs/r19_gain_floor_eco.rst``). Its hand-off passed every part, the
+model check at every corner. The items below remain.
 
 =====================================  ============================================
 Item                                   State
 =====================================  ============================================
-Timing model check, slow corner        ``scan_out[9]`` clock to output 10.3 ps
-                                       later in the model than in the routed top,
-                                       against a tolerance of 10 ps (section 7.1).
+Timing model margin                    The model writer's late clock-to-output
+                                       arcs lie up to about 6 ps after the routed
+                                       top's at release 1.1 (section 7.1).
 Antenna figures of the pins            The abstract carries no antenna areas; the
                                        chip must treat every pin as a gate.
+Clock skew of release 1.1              0.581 ns at slow across the block (limit
+                                       0.7 ns), up from 0.453 ns in release 1.0.
 Global routing before detailed         17 tracks short in the partition and 363
 routing                                in the top, cleared by the detailed router.
 =====================================  ============================================

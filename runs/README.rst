@@ -51,6 +51,7 @@ Run                   Stage        Setup WNS (ns)    TNS (ns)   Hold     Overflo
 ``r16`` top           GDS          +0.451 (+0.542)   0          +0.010   1237 / 1447   0      299,365
 ``r17`` partition     GDS          +0.451 (+0.600)   0          +0.139   13 / 17       0      593,151
 ``r18`` top           GDS          +0.630 (+0.719)   0          +0.142   233 / 363     0      309,558
+``r19`` top ECO       GDS          +0.324 (+0.473)   0          +0.142   --            0      313,630
 ====================  ===========  ================  =========  =======  ============  =====  ==========
 
 The records are:
@@ -95,6 +96,10 @@ The records are:
   faults that the sign-off groups showed before the whole run (a pin
   window, a scan input, hold between the clock domains, cut-off rails),
   the whole run and the project's own checks on its outputs.
+- ``r19_gain_floor_eco.rst``: release 1.1, the gain-floor ECO on the
+  routed 1.0 top, its release run at all three levels, and a before-and-after
+  table. Overflow is not given, because the ECO routes only its touched
+  nets incrementally.
 - ``release_1_0.rst``: release 1.0, ``make signoff`` from a clean
   checkout with the release bars, its sign-off summaries, the own checks
   and the hand-off.
