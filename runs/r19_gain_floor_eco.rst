@@ -70,6 +70,12 @@ byte for byte. The ECO's own lines::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS gomphrena_rbf_gain_floor: 33 passed; not applicable: rebuilt
 
+``make handoff`` in the same build folder then passed every part: both
+GDS, the abstract, netlists and SPEF, the constraints of each mode, the
+timing model with its check (0 of 1,208 figures beyond 10 ps at each
+corner, largest +6.1 ps at slow), the rule reports (0 / 0 / 0) and the pin
+map.
+
 The change's figures against the goals set from the plan:
 
 ===============  =====  =====
