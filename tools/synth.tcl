@@ -31,7 +31,11 @@ unset_dont_use sg13g2_slgcp_1
 # Design
 # -----------------------------------------------------------------------------
 set_thread_count $::env(FLOW_THREADS)
-read_rtl -top $top {*}$::env(RTL_FILES)
+set defines {}
+foreach define [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : ""}] {
+    lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$::env(RTL_FILES)
 
 # Registers keep their names, polarity and count from the RTL, so that the
 # sign-off RTL check and the equivalence check pair them one to one.

@@ -38,7 +38,7 @@ EQ_BLACKBOX_gomphrena_rbf  = --blackbox $(BLOCK)
 
 define check_equivalence
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	@gatesyn ref --top $(LEVEL) $(addprefix --lib ,$(EQ_LIBS)) \
+	@gatesyn ref --top $(LEVEL) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix -D,$(RTL_DEFINES)) \
 	  --remove-port scan_out $(EQ_BLACKBOX_$(LEVEL)) --threads $(FLOW_THREADS) \
 	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) \
 	  > $(EQ_DIR)/ref.log 2>&1 || { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
