@@ -11,7 +11,7 @@
 # at once, so each script reads both sets of Liberty itself.
 CORNER_LIBS   := LIB_FILES= SLOW_LIB_FILES="$(call libs,slow)" FAST_LIB_FILES="$(call libs,fast)"
 BACKEND_WORDS := $(STAGE_WORDS) $(call libs,fast)
-BACKEND_TCL   := $(COMMON_TCL) flow/$(LEVEL)/backend.tcl
+BACKEND_TCL   := $(COMMON_TCL) $(call level_file,backend.tcl)
 RULE_TCL      := $(wildcard flow/common/rules_padding.tcl flow/common/rules_clock_layers.tcl)
 
 KLAYOUT_TECH  := $(PLATFORM_DIR)/sg13g2.lyt
@@ -105,10 +105,10 @@ SIGNOFF_FILES := 1_synth.v final.def final.gds
 .PHONY: signoff-files
 
 ifeq ($(LEVEL),gomphrena_rbf)
-ifneq ($(FLOW_BUILD),build/$(LEVEL))
-signoff-files: $(addprefix build/$(LEVEL)/,$(SIGNOFF_FILES))
+ifneq ($(FLOW_BUILD),build/$(LEVEL)$(GRADE_SUFFIX))
+signoff-files: $(addprefix build/$(LEVEL)$(GRADE_SUFFIX)/,$(SIGNOFF_FILES))
 
-$(addprefix build/$(LEVEL)/,$(SIGNOFF_FILES)): build/$(LEVEL)/%: $(FLOW_BUILD)/%
+$(addprefix build/$(LEVEL)$(GRADE_SUFFIX)/,$(SIGNOFF_FILES)): build/$(LEVEL)$(GRADE_SUFFIX)/%: $(FLOW_BUILD)/%
 	@mkdir -p $(@D)
 	cp $< $@
 else

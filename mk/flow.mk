@@ -3,15 +3,23 @@
 # ============================================================================
 
 LEVEL         ?= rbf_partition
+GRADE         ?=
 FLOW_THREADS  ?= 8
 ALLOW_MISSING ?= 0
 SKIP_RULES    ?=
 CORNER        ?= slow
 
+# A grade other than the released two-lane one has build folders and flow
+# settings of its own, named LEVEL_GRADE, and takes its sources from the
+# grade's patched copy (see mk/grade.mk).
 BUILD         ?= build
-FLOW_BUILD    := $(BUILD)/$(LEVEL)
+GRADE_SUFFIX  := $(if $(GRADE),_$(GRADE))
+FLOW_BUILD    := $(BUILD)/$(LEVEL)$(GRADE_SUFFIX)
 BLOCK         := rbf_partition
-BLOCK_BUILD   := $(BUILD)/$(BLOCK)
+BLOCK_BUILD   := $(BUILD)/$(BLOCK)$(GRADE_SUFFIX)
+GRADE_ROOT    := $(if $(GRADE),$(BUILD)/$(GRADE)/src/)
+RTL_DEFINES_lanes4 := RBF_LANES=4
+RTL_DEFINES   := $(RTL_DEFINES_$(GRADE))
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS        := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
@@ -55,7 +63,11 @@ PARTITION_RTL := $(addprefix rtl/,$(addsuffix .sv,sample_writer sample_bank \
                  rbf_partition clock_gate reset_sync))
 RTL_rbf_partition := $(RTL_PKG) $(PARTITION_RTL)
 RTL_gomphrena_rbf := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
-RTL_FILES     := $(RTL_$(LEVEL))
+RTL_FILES     := $(addprefix $(GRADE_ROOT),$(RTL_$(LEVEL)))
+
+# Settings, floorplan and back-end scripts of a grade's level come from its
+# own folder where it has them, else from the level's.
+level_file     = $(firstword $(wildcard flow/$(LEVEL)$(GRADE_SUFFIX)/$(1) flow/$(LEVEL)/$(1)))
 
 # The SDC files source each other, so all of them count in the stamps.
 FLOW_SDC      := constraints/$(LEVEL).sdc
@@ -66,8 +78,8 @@ FLOW_CLOCKS_rbf_partition := clk
 FLOW_CLOCKS_gomphrena_rbf := clk cfg_clk
 FLOW_CLOCKS   := $(FLOW_CLOCKS_$(LEVEL))
 
-export LEVEL FLOW_BUILD FLOW_THREADS ALLOW_MISSING SKIP_RULES CORNER PLATFORM_DIR \
-       LEF_FILES LIB_FILES RTL_FILES FLOW_SDC
+export LEVEL GRADE FLOW_BUILD FLOW_THREADS ALLOW_MISSING SKIP_RULES CORNER PLATFORM_DIR \
+       LEF_FILES LIB_FILES RTL_FILES RTL_DEFINES FLOW_SDC
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -84,14 +96,14 @@ endef
 
 FORCE:
 
-KIT_WORDS     := $(LEF_FILES) $(call libs,slow) $(TOOL_VERSIONS)
+KIT_WORDS     := $(LEF_FILES) $(call libs,slow) $(TOOL_VERSIONS)$(if $(RTL_DEFINES), $(RTL_DEFINES))
 STAGE_WORDS   := $(KIT_WORDS) skip:$(SKIP_RULES) missing:$(ALLOW_MISSING)
 BLOCK_INPUTS  := $(filter $(BLOCK_BUILD)/%,$(LEF_FILES) $(call libs,slow))
-COMMON_TCL    := flow/common/setup.tcl $(wildcard flow/$(LEVEL)/settings.tcl) $(BLOCK_INPUTS)
+COMMON_TCL    := flow/common/setup.tcl $(call level_file,settings.tcl) $(BLOCK_INPUTS)
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(BLOCK_INPUTS),$(KIT_WORDS)))
 $(eval $(call stamp,floorplan,$(FLOW_BUILD)/1_synth.v $(COMMON_TCL) \
-    flow/common/floorplan.tcl flow/common/floorplan_procs.tcl flow/$(LEVEL)/floorplan.tcl \
+    flow/common/floorplan.tcl flow/common/floorplan_procs.tcl $(call level_file,floorplan.tcl) \
     $(wildcard flow/common/rules_tracks.tcl flow/common/rules_clock_layers.tcl),$(STAGE_WORDS)))
 $(eval $(call stamp,scan,$(FLOW_BUILD)/2_floorplan.odb $(COMMON_TCL) \
     flow/common/scan_swap.tcl flow/common/floorplan_procs.tcl,$(STAGE_WORDS)))

@@ -5,7 +5,7 @@
 source flow/common/setup.tcl
 
 load_stage 5_place
-source flow/$level/backend.tcl
+source [level_file backend.tcl]
 
 set_routing_layers -signal $signal_layers
 source_rules flow/common/rules_clock_layers.tcl

@@ -10,7 +10,7 @@ foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 
 load_stage 5_place
 read_constraints
-source flow/$level/backend.tcl
+source [level_file backend.tcl]
 
 set_routing_layers -signal $signal_layers
 source_rules flow/common/rules_clock_layers.tcl

@@ -12,7 +12,7 @@ load_stage 7_route
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-source flow/$level/backend.tcl
+source [level_file backend.tcl]
 
 set_routing_layers -signal $signal_layers
 source_rules flow/common/rules_clock_layers.tcl

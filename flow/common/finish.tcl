@@ -12,7 +12,7 @@ load_stage 7_eco
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-source flow/$level/backend.tcl
+source [level_file backend.tcl]
 
 # -----------------------------------------------------------------------------
 # Fill

@@ -8,7 +8,7 @@ source flow/common/floorplan_procs.tcl
 read_verilog $build/1_synth.v
 link_design $level
 
-source flow/$level/floorplan.tcl
+source [level_file floorplan.tcl]
 connect_supplies
 
 source_rules flow/common/rules_tracks.tcl

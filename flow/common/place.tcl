@@ -42,6 +42,22 @@ connect_supplies
 
 global_placement -incremental -density $place_density
 
+# Regions named in guide_regions only steer the placer. Port and repair
+# buffers join no region, and a fence would push them out of the units
+# that they serve, so these regions go before the repair.
+if {[info exists guide_regions]} {
+    foreach name $guide_regions {
+        set region [[block] findRegion $name]
+        if {$region eq "NULL"} {
+            error "FLOW: no region $name"
+        }
+        foreach group [$region getGroups] {
+            odb::dbGroup_destroy $group
+        }
+        odb::dbRegion_destroy $region
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Ports and repair
 # -----------------------------------------------------------------------------

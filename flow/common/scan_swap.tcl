@@ -18,6 +18,9 @@ if {$scan_net eq "NULL"} {
 # -----------------------------------------------------------------------------
 # The twin takes over the connections and then the name of the flop. SCD
 # stays open until the chains are stitched after placement.
+# The released two-lane partition lets its scan flops leave their unit's
+# region and seed. A level that sets scan_keeps_regions keeps both.
+set keep_regions [expr {[info exists scan_keeps_regions] && $scan_keeps_regions}]
 set swapped 0
 foreach inst [$block getInsts] {
     set twin [scan_twin [$inst getMaster]]
@@ -33,6 +36,16 @@ foreach inst [$block getInsts] {
         }
     }
     [$scan_flop findITerm SCE] connect $scan_net
+    if {$keep_regions} {
+        set group [$inst getGroup]
+        if {$group ne "NULL"} {
+            $group addInst $scan_flop
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $scan_flop setLocation {*}[$inst getLocation]
+            $scan_flop setPlacementStatus PLACED
+        }
+    }
     odb::dbInst_destroy $inst
     $scan_flop rename $name
     incr swapped

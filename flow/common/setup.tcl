@@ -8,7 +8,22 @@ set platform $::env(PLATFORM_DIR)
 set corner   $::env(CORNER)
 set allow_missing [expr {$::env(ALLOW_MISSING) eq "1"}]
 
-source flow/$level/settings.tcl
+# A grade's level reads its own settings and scripts where it has them
+set level_dirs [list flow/$level]
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    set level_dirs [linsert $level_dirs 0 flow/${level}_$::env(GRADE)]
+}
+
+proc level_file {name} {
+    foreach dir $::level_dirs {
+        if {[file exists $dir/$name]} {
+            return $dir/$name
+        }
+    }
+    error "FLOW: no $name in $::level_dirs"
+}
+
+source [level_file settings.tcl]
 
 # -----------------------------------------------------------------------------
 # Libraries

@@ -149,6 +149,46 @@ set writer_rows  [expr {int(ceil($north_area / $utilization / $column_width_core
 set writer_y0    [expr {$core_y1 - $writer_rows * $row_height}]
 set writer_cells [unit_region writer [list [list $column_x0 $writer_y0 $core_x1 $core_y1]] $writer_units]
 
+# At four lanes the placer scattered the generators, whose own ties are
+# few, across other bands, and their wires crowded the band mouths. Units
+# named in band_regions are held to a region of their band: generator and
+# bank logic to the band's rows, and a lane also to the column beside its
+# bank.
+set band_cells {}
+if {[info exists band_regions] && [llength $band_regions]} {
+    if {[llength $slots] != [llength $bands]} {
+        error "FLOW: band regions need one bank a lane"
+    }
+    foreach band $bands slot $slots {
+        lassign $band lane band_y0 band_y1
+        lassign $slot slot_y0 slot_y1
+        set units {}
+        set boxes [list [list $core_x0 $band_y0 $core_x1 $band_y1]]
+        if {"lane" in $band_regions} {
+            lappend units [format $lane_unit $lane]
+            lappend boxes [list $column_x0 $slot_y0 $core_x1 [expr {min($slot_y1, $writer_y0)}]]
+        }
+        foreach kind {generator bank} {
+            if {$kind in $band_regions} {
+                lappend units [format [set ${kind}_unit] $lane]
+            }
+        }
+        lappend band_cells [unit_region band$lane $boxes $units]
+    }
+}
+
+# The strip under the parameter bank has no way north but past the bank's
+# east side, so other units' cells there crowd it with wires running east.
+# Where the settings give param_region_width, the parameter bank's logic is
+# held to that strip and to a block of that width east of the bank.
+set param_cells 0
+if {[info exists param_region_width]} {
+    set param_x1 [expr {$core_x0 + $param_width + $halo_east}]
+    set param_cells [unit_region params [list \
+        [list $core_x0 $core_y0 $param_x1 $slot_bottom] \
+        [list $param_x1 $core_y0 [expr {$param_x1 + $param_region_width}] $y]] $param_units]
+}
+
 # Placement may start from seeds: each generator over its own half of its
 # lane's band, each lane over the band's middle, and every other cell over
 # the core.
@@ -240,6 +280,12 @@ puts $report [format "%-28s %10.2f um" "column" [expr {$core_x1 - $column_x0}]]
 puts $report [format "%-28s %10d rows" "north strip" $north_rows]
 puts $report [format "%-28s %10d rows, %d cells" "writer at the column head" $writer_rows $writer_cells]
 puts $report [format "%-28s %s" "cells seeded by unit" $seeded]
+if {$param_cells} {
+    puts $report [format "%-28s %10d cells" "parameter bank region" $param_cells]
+}
+if {[llength $band_cells]} {
+    puts $report [format "%-28s %s" "cells held to each band" $band_cells]
+}
 puts $report [format "%-28s %10d rows" "bank slot" $bank_rows]
 puts $report [format "%-28s %10d rows" "band" $band_rows]
 puts $report [format "%-28s %10d rows" "parameter slot" $param_rows]

@@ -1,0 +1,87 @@
+{
+  "top": "rbf_partition",
+  "files": [
+    "build/lanes4/src/rtl/rbf_pkg.sv",
+    "build/lanes4/src/rtl/rbf_sine_pkg.sv",
+    "build/lanes4/src/rtl/sample_writer.sv",
+    "build/lanes4/src/rtl/sample_bank.sv",
+    "build/lanes4/src/rtl/delay_phase_gen.sv",
+    "build/lanes4/src/rtl/param_bank.sv",
+    "build/lanes4/src/rtl/rotator_lane.sv",
+    "build/lanes4/src/rtl/partial_accumulator.sv",
+    "build/lanes4/src/rtl/clock_gate.sv",
+    "build/lanes4/src/rtl/rbf_partition.sv"
+  ],
+  "inc": [],
+  "defines": [
+    "RBF_LANES=4"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.5106,
+      "target_ns": 8.5106
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "gomphrena_rbf_tb",
+    "files": [
+      "build/lanes4/src/rtl/reset_sync.sv",
+      "build/lanes4/src/rtl/axi_regfile.sv",
+      "build/lanes4/src/rtl/line_sequencer.sv",
+      "build/lanes4/src/rtl/partial_combiner.sv",
+      "build/lanes4/src/rtl/axial_smoother.sv",
+      "build/lanes4/src/rtl/wiener_gain.sv",
+      "build/lanes4/src/rtl/output_scaler.sv",
+      "build/lanes4/src/rtl/gomphrena_rbf.sv",
+      "build/lanes4/src/tb/rbf_vector_player.sv",
+      "build/lanes4/src/tb/gomphrena_rbf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/lanes4/src/tests/cases/*.vec"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=smoke",
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_min",
+      "+test=underrun",
+      "+test=reset70",
+      "+test=lag_limits",
+      "+test=burst_reset",
+      "+test=gain_range",
+      "+test=near_field",
+      "+test=out_shift"
+    ],
+    "instance": "dut.u_part0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/lanes4/src/model/rbf/system.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/rbf_partition.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

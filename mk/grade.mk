@@ -1,0 +1,43 @@
+# ============================================================================
+# mk/grade.mk    Release 1.2: sources of the four-lane grade
+# ============================================================================
+
+# The grade is the 1.1 function at four lanes. Its sources are a copy of
+# rtl/, tb/, model/ and tests/ with the 1.1 patches and then the grade's own
+# patches applied in name order. The design is built from the copy with
+# RBF_LANES = 4, and the grade's vectors are written by the copy's model.
+GRADE_LANES4_DIR     := grade/lanes4
+GRADE_LANES4_BUILD   := $(BUILD)/lanes4
+GRADE_LANES4_SRC     := $(GRADE_LANES4_BUILD)/src
+GRADE_LANES4_PATCHES := $(ECO_PATCHES) $(sort $(wildcard $(GRADE_LANES4_DIR)/*.patch))
+GRADE_LANES4_INPUTS  := $(GRADE_LANES4_PATCHES) $(sort $(shell find $(ECO_TREES) -type f -not -path '*/__pycache__/*'))
+GRADE_LANES4_VECTOR_ARGS := --lanes 4
+
+.PHONY: lanes4-src lanes4-vectors
+
+lanes4-src: $(GRADE_LANES4_SRC)/applied
+lanes4-vectors: $(GRADE_LANES4_SRC)/vectors.done
+
+$(GRADE_LANES4_BUILD)/stamps/src.sha: $(GRADE_LANES4_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(GRADE_LANES4_INPUTS) | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+$(GRADE_LANES4_SRC)/applied: $(GRADE_LANES4_BUILD)/stamps/src.sha
+	@echo "lanes4: sources"
+	@rm -rf $(GRADE_LANES4_SRC) && mkdir -p $(GRADE_LANES4_SRC)
+	@cp -r $(ECO_TREES) $(GRADE_LANES4_SRC)/
+	@for p in $(GRADE_LANES4_PATCHES); do \
+	  patch -d $(GRADE_LANES4_SRC) -p1 -s --no-backup-if-mismatch < $$p \
+	    || { echo "lanes4: $$p does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+$(addprefix $(GRADE_LANES4_SRC)/,$(RTL_gomphrena_rbf)): $(GRADE_LANES4_SRC)/applied ;
+
+$(GRADE_LANES4_SRC)/vectors.done: $(GRADE_LANES4_SRC)/applied
+	@echo "lanes4: vectors"
+	@cd $(GRADE_LANES4_SRC) && $(MODEL_ENV) $(MODEL_PYTHON) model/make_vectors.py --out tests/cases \
+	  $(GRADE_LANES4_VECTOR_ARGS) > $(abspath $(GRADE_LANES4_BUILD))/vectors.log 2>&1 \
+	  || { tail -n 20 $(GRADE_LANES4_BUILD)/vectors.log; exit 1; }
+	@touch $@
