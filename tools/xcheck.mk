@@ -4,6 +4,7 @@
 
 XCHECK_DIR     ?= $(BUILD)/xcheck
 XCHECK_RTL     ?= $(RTL_gomphrena_rbf)
+XCHECK_DEFINES ?=
 XCHECK_BENCH   := tests/xcheck/xcheck_tb.sv
 XCHECK_FIRST   := both core cfg
 XCHECK_THREADS := 4
@@ -26,7 +27,7 @@ xcheck:
 	for first in $(XCHECK_FIRST); do \
 	  log=$(XCHECK_DIR)/first_$$first.log; \
 	  start=$$(date +%s%N); \
-	  poppy sim $(addprefix -v ,$(XCHECK_MODELS)) $(XCHECK_RTL) $(XCHECK_BENCH) \
+	  poppy sim $(addprefix -v ,$(XCHECK_MODELS)) $(addprefix -D ,$(XCHECK_DEFINES)) $(XCHECK_RTL) $(XCHECK_BENCH) \
 	    --top xcheck_tb --seed 1 -nospecify --threads $(XCHECK_THREADS) \
 	    --build-threads $(XCHECK_THREADS) --cache $(XCHECK_DIR)/cache +first=$$first \
 	    > $$log 2>&1; \
