@@ -2,7 +2,7 @@
 # mk/checks.mk    Product rule report and floorplan check
 # ============================================================================
 
-CHECK_DIR      = $(BUILD)/checks/$(LEVEL)
+CHECK_DIR      = $(BUILD)/checks/$(LEVEL)$(GRADE_SUFFIX)
 RULES_STAGE   ?= 5_place
 RULES_DB       = $(FLOW_BUILD)/$(RULES_STAGE).odb
 RULES_ABSTRACT = $(if $(filter $(BLOCK),$(LEVEL)),$(wildcard $(FLOW_BUILD)/$(BLOCK).lef))
@@ -36,7 +36,7 @@ $(CHECK_DIR)/rules_$(RULES_STAGE).txt: $(RULES_DB) $(RULES_ABSTRACT) flow/check/
 	@sed -n '3,6p' $@
 
 FLOORPLAN_INPUTS := flow/check/floorplan_check.tcl flow/common/floorplan_procs.tcl \
-                    $(sort flow/$(LEVEL)/settings.tcl flow/$(BLOCK)/settings.tcl)
+                    $(sort $(call level_file,settings.tcl) $(firstword $(wildcard flow/$(BLOCK)$(GRADE_SUFFIX)/settings.tcl flow/$(BLOCK)/settings.tcl)))
 
 $(CHECK_DIR)/floorplan.txt: $(FLOW_BUILD)/$(FLOORPLAN_STAGE).odb $(FLOORPLAN_INPUTS)
 	@mkdir -p $(@D)

@@ -12,6 +12,7 @@ GRADE_LANES4_SRC     := $(GRADE_LANES4_BUILD)/src
 GRADE_LANES4_PATCHES := $(ECO_PATCHES) $(sort $(wildcard $(GRADE_LANES4_DIR)/*.patch))
 GRADE_LANES4_INPUTS  := $(GRADE_LANES4_PATCHES) $(sort $(shell find $(ECO_TREES) -type f -not -path '*/__pycache__/*'))
 GRADE_LANES4_VECTOR_ARGS := --lanes 4
+GRADE_LANES4_RTL     := $(addprefix $(GRADE_LANES4_SRC)/,$(RTL_gomphrena_rbf))
 
 .PHONY: lanes4-src lanes4-vectors
 
@@ -33,7 +34,7 @@ $(GRADE_LANES4_SRC)/applied: $(GRADE_LANES4_BUILD)/stamps/src.sha
 	done
 	@touch $@
 
-$(addprefix $(GRADE_LANES4_SRC)/,$(RTL_gomphrena_rbf)): $(GRADE_LANES4_SRC)/applied ;
+$(GRADE_LANES4_RTL): $(GRADE_LANES4_SRC)/applied ;
 
 $(GRADE_LANES4_SRC)/vectors.done: $(GRADE_LANES4_SRC)/applied
 	@echo "lanes4: vectors"

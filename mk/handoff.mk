@@ -3,11 +3,13 @@
 # ============================================================================
 
 HANDOFF_TOP       := gomphrena_rbf
-# The top's views are those of release 1.1, the ECO top, unless HANDOFF_ECO
-# is given empty, which hands off the release 1.0 top
-HANDOFF_ECO       ?= $(ECO)
+# The two-lane top's views are those of release 1.1, the ECO top, unless
+# HANDOFF_ECO is given empty, which hands off the release 1.0 top. With
+# GRADE=lanes4 both levels of the four-lane grade are handed off into a
+# folder of their own.
+HANDOFF_ECO       ?= $(if $(GRADE),,$(ECO))
 HANDOFF_LEVELS    := $(BLOCK) $(HANDOFF_TOP)
-HANDOFF_DIR       := $(BUILD)/handoff
+HANDOFF_DIR       := $(BUILD)/handoff$(GRADE_SUFFIX)
 HANDOFF_MODES     := func shift
 HANDOFF_THREADS   ?= 3
 
@@ -42,10 +44,11 @@ endif
 endif
 
 HANDOFF_IN    := $(abspath $(BUILD))
-handoff_folder = $(if $(and $(filter $(HANDOFF_TOP),$(1)),$(HANDOFF_ECO)),$(1)_$(HANDOFF_ECO),$(1))
+handoff_folder = $(if $(and $(filter $(HANDOFF_TOP),$(1)),$(HANDOFF_ECO)),$(1)_$(HANDOFF_ECO),$(1)$(GRADE_SUFFIX))
 handoff_db     = $(HANDOFF_IN)/$(call handoff_folder,$(1))/8_final.odb
-block_view_in  = $(HANDOFF_IN)/$(BLOCK)/$(BLOCK)$(1)
-HANDOFF_SETUP := flow/common/setup.tcl flow/$(BLOCK)/settings.tcl flow/$(HANDOFF_TOP)/settings.tcl
+block_view_in  = $(HANDOFF_IN)/$(BLOCK)$(GRADE_SUFFIX)/$(BLOCK)$(1)
+HANDOFF_SETUP := flow/common/setup.tcl $(foreach level,$(HANDOFF_LEVELS),\
+                 $(firstword $(wildcard flow/$(level)$(GRADE_SUFFIX)/settings.tcl flow/$(level)/settings.tcl)))
 
 HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_db,$(level)) $(HANDOFF_IN)/$(call handoff_folder,$(level))/final.gds) \
                   $(call block_view_in,.lef) $(foreach corner,$(CORNERS),$(call block_view_in,_$(corner).lib))
@@ -59,9 +62,9 @@ handoff-inputs:
 # $(call handoff_env,level,corner) sets up the layout scripts for one level
 handoff_lefs   = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                  $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
-                 $(if $(filter $(HANDOFF_TOP),$(1)),$(BUILD)/$(BLOCK)/$(BLOCK).lef)
+                 $(if $(filter $(HANDOFF_TOP),$(1)),$(BUILD)/$(BLOCK)$(GRADE_SUFFIX)/$(BLOCK).lef)
 handoff_libs   = $(call kit_libs,$(2)) \
-                 $(if $(filter $(HANDOFF_TOP),$(1)),$(BUILD)/$(BLOCK)/$(BLOCK)_$(2).lib)
+                 $(if $(filter $(HANDOFF_TOP),$(1)),$(BUILD)/$(BLOCK)$(GRADE_SUFFIX)/$(BLOCK)_$(2).lib)
 handoff_env    = LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(call handoff_folder,$(1)) CORNER=$(2) ALLOW_MISSING=0 SKIP_RULES= \
                  LEF_FILES="$(call handoff_lefs,$(1))" LIB_FILES="$(call handoff_libs,$(1),$(2))"
 
@@ -228,7 +231,7 @@ $(HANDOFF_DIR)/pin_map.rst: $(HANDOFF_LEF) flow/handoff/pin_map.py flow/handoff/
 # Every part runs to its end, and the summary lists them all.
 HANDOFF_SUMMARY := $(HANDOFF_DIR)/summary.txt
 
-handoff: handoff-inputs
+handoff-one: handoff-inputs
 	@mkdir -p $(HANDOFF_DIR) && : > $(HANDOFF_SUMMARY)
 	@step() { \
 	  label=$$1; shift; \
@@ -245,6 +248,17 @@ handoff: handoff-inputs
 	@echo "Hand-off summary ($(HANDOFF_DIR))"
 	@cat $(HANDOFF_SUMMARY)
 	@! grep -q 'FAIL$$' $(HANDOFF_SUMMARY)
+
+# Without a grade both grades are handed off, each into its own folder
+.PHONY: handoff-one
+ifeq ($(GRADE),)
+handoff:
+	@$(MAKE) --no-print-directory handoff-one; first=$$?; \
+	$(MAKE) --no-print-directory handoff-one GRADE=lanes4; second=$$?; \
+	test $$first = 0 && test $$second = 0
+else
+handoff: handoff-one
+endif
 
 # ----------------------------------------------------------------------------
 # Self-test

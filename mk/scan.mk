@@ -2,7 +2,7 @@
 # mk/scan.mk    Scan shift simulation of the placed netlists
 # ============================================================================
 
-SCAN_DIR      ?= $(BUILD)/scan/$(LEVEL)
+SCAN_DIR      ?= $(BUILD)/scan/$(LEVEL)$(GRADE_SUFFIX)
 SCAN_SEED     ?= 1
 SCAN_JOBS     := 4
 SCAN_LIB      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib

@@ -22,10 +22,11 @@ kit_libs    = $(PLATFORM_DIR)/lib/$(STDCELL_$(1)).lib \
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# Both levels are rebuilt to GDS, the partition first because the top is
-# built on its views. The two sign-off runs and every own check then run
-# one after the other, each to its end, and the summary lists them all
-# with the main figures of the own checks.
+# Both levels of each grade are rebuilt to GDS, the partition first because
+# the top is built on its views, and the release 1.1 top by its ECO. The
+# five sign-off runs and every own check then run one after the other, each
+# to its end, and the summary lists them all with the main figures of the
+# own checks.
 SIGNOFF_SUMMARY := $(OWN_DIR)/summary.txt
 
 signoff:
@@ -61,17 +62,45 @@ signoff:
 	step "floorplan, ECO"             check-floorplan $(ECO_CHECKS) FLOORPLAN_STAGE=8_final; \
 	step "scan shift, ECO"            scan-sim LEVEL=$(TOP) SCAN_DIR=$(BUILD)/scan/$(ECO_LEVEL) \
 	  SCAN_NETLISTS="$(ECO_BUILD)/final.v $(BLOCK_BUILD)/final.v"; \
-	step "four-state reset check, ECO" xcheck XCHECK_DIR=$(BUILD)/xcheck/$(ECO) XCHECK_RTL="$(ECO_RTL)"
+	step "four-state reset check, ECO" xcheck XCHECK_DIR=$(BUILD)/xcheck/$(ECO) XCHECK_RTL="$(ECO_RTL)"; \
+	step "sign-off $(BLOCK)_lanes4"   signoff-level SIGNOFF_LEVEL=$(BLOCK)_lanes4; \
+	step "sign-off $(TOP)_lanes4"     signoff-level SIGNOFF_LEVEL=$(TOP)_lanes4; \
+	step "flat timing, lanes4"        flat-timing $(LANES4_OWN); \
+	step "worst hold endpoints, lanes4" hold-paths $(LANES4_OWN); \
+	step "utilization $(BLOCK), lanes4" utilization LEVEL=$(BLOCK) $(LANES4_OWN); \
+	step "utilization $(TOP), lanes4" utilization LEVEL=$(TOP) $(LANES4_OWN); \
+	step "IR drop, lanes4"            ir-sum $(LANES4_OWN); \
+	step "rule report $(BLOCK), lanes4" check-rules LEVEL=$(BLOCK) GRADE=lanes4 RULES_STAGE=8_final; \
+	step "rule report $(TOP), lanes4" check-rules LEVEL=$(TOP) GRADE=lanes4 RULES_STAGE=8_final; \
+	step "floorplan $(BLOCK), lanes4" check-floorplan LEVEL=$(BLOCK) GRADE=lanes4; \
+	step "floorplan $(TOP), lanes4"   check-floorplan LEVEL=$(TOP) GRADE=lanes4; \
+	step "scan shift $(BLOCK), lanes4" scan-sim LEVEL=$(BLOCK) GRADE=lanes4 \
+	  SCAN_NETLISTS="$(BUILD)/$(BLOCK)_lanes4/final.v"; \
+	step "scan shift $(TOP), lanes4"  scan-sim LEVEL=$(TOP) GRADE=lanes4 \
+	  SCAN_NETLISTS="$(BUILD)/$(TOP)_lanes4/final.v $(BUILD)/$(BLOCK)_lanes4/final.v"; \
+	step "four-state reset check, lanes4" xcheck XCHECK_DIR=$(BUILD)/xcheck/lanes4 \
+	  XCHECK_RTL="$(GRADE_LANES4_RTL)" XCHECK_DEFINES=RBF_LANES=4
 	@$(MAKE) --no-print-directory own-figures > /dev/null
 	@$(MAKE) --no-print-directory own-figures $(ECO_OWN) > /dev/null
+	@$(MAKE) --no-print-directory own-figures $(LANES4_OWN) > /dev/null
 	@echo "Sign-off summary"
-	@cat $(SIGNOFF_SUMMARY) $(OWN_FIGURES) $(ECO_OWN_FIGURES)
+	@cat $(SIGNOFF_SUMMARY) $(OWN_FIGURES) $(ECO_OWN_FIGURES) $(LANES4_OWN_FIGURES)
 	@! grep -q 'FAIL$$' $(SIGNOFF_SUMMARY)
 
 signoff-build:
 	$(MAKE) --no-print-directory LEVEL=$(BLOCK) FLOW_THREADS=$(SIGNOFF_THREADS) gds views abstract
 	$(MAKE) --no-print-directory LEVEL=$(TOP) FLOW_THREADS=$(SIGNOFF_THREADS) gds views
 	$(MAKE) --no-print-directory FLOW_THREADS=$(SIGNOFF_THREADS) eco-views
+	$(MAKE) --no-print-directory lanes4-vectors
+	$(MAKE) --no-print-directory LEVEL=$(BLOCK) GRADE=lanes4 FLOW_THREADS=$(SIGNOFF_THREADS) gds views abstract
+	$(MAKE) --no-print-directory LEVEL=$(TOP) GRADE=lanes4 FLOW_THREADS=$(SIGNOFF_THREADS) gds views
+
+# The four-lane grade's own checks read its two sign-off runs
+LANES4_OWN_FIGURES := $(OWN_DIR)/figures_lanes4.txt
+LANES4_OWN      := GRADE=lanes4 FLAT_TOP=$(SIGNOFF_OUT)/$(TOP)_lanes4 FLAT_PARTITION=$(SIGNOFF_OUT)/$(BLOCK)_lanes4 \
+                   FLAT_DIR=$(OWN_DIR)/flat_lanes4 HOLD_REPORT=$(OWN_DIR)/hold_paths_lanes4.txt \
+                   UTIL_DIR=$(OWN_DIR)/utilization_lanes4 IR_REPORT=$(OWN_DIR)/ir_sum_lanes4.txt \
+                   OWN_FIGURES=$(LANES4_OWN_FIGURES)
 
 # The ECO top's own checks read its sign-off run and write beside the 1.0
 # top's reports

@@ -36,7 +36,16 @@ foreach file [concat $libs [list $sdc $top_v $part_v $top_spef $part_spef]] {
   }
 }
 
-source flow/gomphrena_rbf/settings.tcl
+# A grade's level has settings of its own
+proc settings_of {level} {
+  set grade [env_or GRADE {}]
+  if {$grade ne "" && [file exists flow/${level}_$grade/settings.tcl]} {
+    return flow/${level}_$grade/settings.tcl
+  }
+  return flow/$level/settings.tcl
+}
+
+source [settings_of gomphrena_rbf]
 
 # Limits of the core clock tree
 set insertion_limit 5.1

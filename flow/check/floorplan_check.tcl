@@ -13,7 +13,16 @@ proc env_or {name default} {
 }
 
 set level [env_or LEVEL rbf_partition]
-source flow/$level/settings.tcl
+# A grade's level has settings of its own
+proc settings_of {level} {
+  set grade [env_or GRADE {}]
+  if {$grade ne "" && [file exists flow/${level}_$grade/settings.tcl]} {
+    return flow/${level}_$grade/settings.tcl
+  }
+  return flow/$level/settings.tcl
+}
+
+source [settings_of $level]
 source flow/common/floorplan_procs.tcl
 
 set database [env_or CHECK_DB {}]
@@ -118,7 +127,7 @@ set track_pitch        [dbu $track_pattern]
 set chains_expected    [llength $scan_chains]
 if {$level eq "gomphrena_rbf"} {
   set partition_settings [interp create]
-  $partition_settings eval [list source flow/$partition/settings.tcl]
+  $partition_settings eval [list source [settings_of $partition]]
   set partition_chains [llength [$partition_settings eval {set scan_chains}]]
   interp delete $partition_settings
   incr chains_expected [expr {[llength $partitions] * $partition_chains}]
@@ -168,6 +177,17 @@ if {$level eq "rbf_partition"} {
     set strip_top [expr {min($strip_top, [[$partition getBBox] yMin])}]
   }
   set free [expr {double([$core dx]) * ($strip_top - [$core yMin])}]
+
+  # Rows added for routing lower the starting figure in proportion
+  if {[info exists strip_routing_rows]} {
+    set strip_rows 0
+    foreach row [$block getRows] {
+      if {[[$row getBBox] yMax] <= $strip_top} {
+        incr strip_rows
+      }
+    }
+    set target_utilization [expr {$target_utilization * ($strip_rows - $strip_routing_rows) / double($strip_rows)}]
+  }
   foreach inst [$block getInsts] {
     if {![is_logic_cell $inst]} {
       continue

@@ -18,7 +18,16 @@ proc give_up {message} {
 }
 
 set level [env_or LEVEL rbf_partition]
-source flow/$level/settings.tcl
+# A grade's level has settings of its own
+proc settings_of {level} {
+  set grade [env_or GRADE {}]
+  if {$grade ne "" && [file exists flow/${level}_$grade/settings.tcl]} {
+    return flow/${level}_$grade/settings.tcl
+  }
+  return flow/$level/settings.tcl
+}
+
+source [settings_of $level]
 
 set database [env_or UTIL_DB {}]
 if {$database eq "" || ![file readable $database]} {

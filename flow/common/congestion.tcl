@@ -24,11 +24,17 @@ puts $out [format "%-12s %6d edges over capacity" Horizontal [dict get $figures 
 puts $out [format "%-12s %6d edges over capacity" Vertical [dict get $figures Vertical]]
 puts $out [format "%-12s %6d tracks short" Total [dict get $figures tracks]]
 
+# The router writes no report where nothing overflows
 set squares [dict create]
-set file [open $report]
+set lines {}
+if {[file exists $report]} {
+    set file [open $report]
+    set lines [split [read $file] \n]
+    close $file
+}
 set direction {}
 set tracks 0
-foreach line [split [read $file] \n] {
+foreach line $lines {
     if {[regexp {violation type: (\w+) congestion} $line -> direction]} {
         continue
     }
@@ -41,7 +47,6 @@ foreach line [split [read $file] \n] {
         dict incr squares $key $tracks
     }
 }
-close $file
 set ranked [lsort -integer -decreasing -stride 2 -index 1 $squares]
 puts $out "Worst 50 um squares (direction, x, y, tracks short):"
 foreach {key tracks} [lrange $ranked 0 39] {

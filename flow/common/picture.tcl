@@ -39,7 +39,16 @@ if {$area ne "" && [llength $area] != 4} {
   give_up "PICTURE_AREA '$area' is not x0 y0 x1 y1 in microns"
 }
 
-source flow/$level/settings.tcl
+# A grade's level has settings of its own
+proc settings_of {level} {
+  set grade [env_or GRADE {}]
+  if {$grade ne "" && [file exists flow/${level}_$grade/settings.tcl]} {
+    return flow/${level}_$grade/settings.tcl
+  }
+  return flow/$level/settings.tcl
+}
+
+source [settings_of $level]
 
 foreach lef $::env(LEF_FILES) {
   read_lef $lef

@@ -58,6 +58,23 @@ if {[info exists guide_regions]} {
     }
 }
 
+# A blockage that guards rows until the port buffers are placed goes too
+set guard [odb::dbStringProperty_find [block] flow_guard_box]
+if {$guard ne "NULL"} {
+    set box [lmap value [$guard getValue] {dbu $value}]
+    set removed 0
+    foreach blockage [[block] getBlockages] {
+        set bbox [$blockage getBBox]
+        if {[list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] eq $box} {
+            odb::dbBlockage_destroy $blockage
+            incr removed
+        }
+    }
+    if {$removed != 1} {
+        error "FLOW: guard blockage not found"
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Ports and repair
 # -----------------------------------------------------------------------------

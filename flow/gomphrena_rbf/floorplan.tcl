@@ -25,6 +25,12 @@ set core_y0    $margin_south
 
 set cell_area  [scan_cell_area]
 set strip_rows [expr {int(ceil($cell_area / $utilization / $core_width / $row_height))}]
+
+# Rows beyond the starting utilization, for routing over the divider and
+# the scaler, where the tree and the repair crowd the strip
+if {[info exists strip_routing_rows]} {
+    incr strip_rows $strip_routing_rows
+}
 set strip_top  [expr {$core_y0 + $strip_rows * $row_height}]
 set part_y     [snap_up [expr {$strip_top + $south_gap}] $track_pattern]
 set part_top   [expr {$part_y + $part_height}]
@@ -62,6 +68,15 @@ foreach row [[block] getRows] {
     if {[$box yMax] > [dbu $strip_top] && [$box yMin] < [dbu $north_y0]} {
         odb::dbRow_destroy $row
     }
+}
+
+# The north rows are for the stream ports' buffers. At four lanes the
+# placer spread strip registers into them, with wires down a channel across
+# the whole die, so where the settings ask for it the rows are blocked until
+# the port buffers are placed.
+if {[info exists north_rows_guarded] && $north_rows_guarded} {
+    create_blockage -region [list $core_x0 $north_y0 $core_x1 $core_y1]
+    odb::dbStringProperty_create [block] flow_guard_box [list $core_x0 $north_y0 $core_x1 $core_y1]
 }
 
 # -----------------------------------------------------------------------------
@@ -108,8 +123,12 @@ spread_pins [ports {
     axi_arready axi_araddr axi_arprot axi_rvalid axi_rready axi_rdata axi_rresp
 }] south $pin_layer 200 560
 spread_pins [ports {desc_valid desc_data desc_ready}] south $pin_layer 600 960
+set output_span {-900 -500}
+if {[info exists output_pin_span]} {
+    set output_span $output_pin_span
+}
 spread_pins [ports {out_valid out_i out_q out_gain out_line}] south $pin_layer \
-    [expr {$centre - 900}] [expr {$centre - 500}]
+    [expr {$centre + [lindex $output_span 0]}] [expr {$centre + [lindex $output_span 1]}]
 
 # -----------------------------------------------------------------------------
 # Record

@@ -1,5 +1,5 @@
 # =============================================================================
-# settings.tcl  Top-level settings
+# settings.tcl  Four-lane top-level settings
 # =============================================================================
 
 # -----------------------------------------------------------------------------
@@ -7,6 +7,7 @@
 # -----------------------------------------------------------------------------
 set partition      rbf_partition
 set utilization    0.56
+set strip_routing_rows 3
 
 # Placed utilization accepted around the starting figure, in points
 set utilization_band {-1.0 3.0}
@@ -28,6 +29,7 @@ set track_pattern  1.68
 # needs 5.04 um below the partitions for its jogged stack: with 4.20 um
 # (33 rows) the grid left the two top rails of the strip unfed.
 set north_rows     2
+set north_rows_guarded 1
 set north_gap      0.5
 set south_gap      5.04
 

@@ -163,7 +163,11 @@ if {[info exists band_regions] && [llength $band_regions]} {
         lassign $band lane band_y0 band_y1
         lassign $slot slot_y0 slot_y1
         set units {}
-        set boxes [list [list $core_x0 $band_y0 $core_x1 $band_y1]]
+        set band_x1 $core_x1
+        if {[info exists band_region_reach]} {
+            set band_x1 [expr {min($core_x1, $column_x0 + $band_region_reach)}]
+        }
+        set boxes [list [list $core_x0 $band_y0 $band_x1 $band_y1]]
         if {"lane" in $band_regions} {
             lappend units [format $lane_unit $lane]
             lappend boxes [list $column_x0 $slot_y0 $core_x1 [expr {min($slot_y1, $writer_y0)}]]

@@ -37,6 +37,7 @@ set generator_unit  {g_bank[%d].u_gen}
 set lane_unit       {g_lane[%d].u_lane}
 set bank_unit       {g_bank[%d].u_bank}
 set band_regions    {generator bank}
+set band_region_reach 90.0
 set scan_keeps_regions 1
 set param_units     {u_params}
 set param_region_width 100.0
@@ -64,6 +65,7 @@ set supply_layer   TopMetal1
 # -----------------------------------------------------------------------------
 set place_density  0.62
 set place_seeded   1
+set clock_buffer_padding 2
 set guide_regions  {band0 band1 band2 band3 params}
 
 # -----------------------------------------------------------------------------
