@@ -2,14 +2,34 @@
 # mk/proofs.mk    Formal proofs of mutants that no run can catch
 # ============================================================================
 
-PROOF_DIR     ?= $(BUILD)/proofs
 PROOF_SECONDS := 3000
 
-# name:task of each proof, and of the weakened task that must fail
-PROOFS        := gain_saturate:bounded out_gate:sampled
-PROOF_FAULTS  := gain_saturate:unbounded out_gate:every_cycle
+# The proofs read the RTL of one source tree: the 1.0 sources (release), the
+# patched copy of release 1.1 (gain_floor) or that of the four-lane grade
+# (lanes4). sby takes the tree's folder from PROOF_SRC.
+PROOF_TREE    ?= release
+PROOF_SRC_release    := .
+PROOF_SRC_gain_floor := $(ECO_SRC)
+PROOF_SRC_lanes4     := $(GRADE_LANES4_SRC)
+PROOF_SRC     := $(PROOF_SRC_$(PROOF_TREE))
+PROOF_DIR     ?= $(BUILD)/proofs$(if $(filter-out release,$(PROOF_TREE)),/$(PROOF_TREE))
+export PROOF_SRC
 
-.PHONY: proofs proofs-selftest
+# name:task of each proof, and of the weakened task that must fail
+PROOFS_release        := gain_saturate:bounded out_gate:sampled
+PROOF_FAULTS_release  := gain_saturate:unbounded out_gate:every_cycle
+PROOFS_gain_floor     := gain_saturate:floor_bounded out_gate:sampled
+PROOF_FAULTS_gain_floor := gain_saturate:floor_unbounded out_gate:every_cycle
+PROOFS_lanes4         := gain_saturate:floor_bounded out_gate:lanes4_sampled
+PROOF_FAULTS_lanes4   := gain_saturate:floor_unbounded out_gate:lanes4_every_cycle
+PROOFS        := $(PROOFS_$(PROOF_TREE))
+PROOF_FAULTS  := $(PROOF_FAULTS_$(PROOF_TREE))
+
+PROOF_SOURCES_release    :=
+PROOF_SOURCES_gain_floor := $(ECO_SRC)/applied
+PROOF_SOURCES_lanes4     := $(GRADE_LANES4_SRC)/applied
+
+.PHONY: proofs proofs-selftest proofs-patched proofs-patched-selftest
 
 # One sby task: prints its verdict and leaves it in $$verdict
 define proof_run
@@ -19,10 +39,11 @@ define proof_run
 	timeout $(PROOF_SECONDS) sby -f -d $(PROOF_DIR)/$$name-$$task \
 	  tests/formal/$$name.sby $$task > $(PROOF_DIR)/$$name-$$task.log 2>&1; \
 	verdict=$$(grep -o 'DONE ([A-Z]*' $(PROOF_DIR)/$$name-$$task.log | tail -n 1 | cut -c7-); \
-	printf '%-14s %-12s %5d s  %s\n' $$name $$task $$(( $$(date +%s) - start )) "$${verdict:-no verdict}"
+	printf '%-10s %-14s %-18s %5d s  %s\n' $(PROOF_TREE) $$name $$task $$(( $$(date +%s) - start )) "$${verdict:-no verdict}"
 endef
 
-proofs:
+proofs: $(PROOF_SOURCES_$(PROOF_TREE))
+	@test -n "$(PROOFS)" || { echo "proofs: no tree $(PROOF_TREE)"; exit 1; }
 	@failed=0; \
 	for item in $(PROOFS); do \
 	  $(proof_run); \
@@ -33,7 +54,8 @@ proofs:
 # Each weakened task drops what its proof rests on (the range of the window
 # sums, or the top's sampling of the partial sums only with psum_valid) and
 # must end with a failed assertion.
-proofs-selftest:
+proofs-selftest: $(PROOF_SOURCES_$(PROOF_TREE))
+	@test -n "$(PROOF_FAULTS)" || { echo "proofs: no tree $(PROOF_TREE)"; exit 1; }
 	@failed=0; \
 	for item in $(PROOF_FAULTS); do \
 	  $(proof_run); \
@@ -42,3 +64,26 @@ proofs-selftest:
 	  fi; \
 	done; \
 	test $$failed -eq 0 || exit 1
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+# The gain-saturate proof reads the gain unit with the floor of release 1.1
+# in both trees. The output-gate proof reads the partition's accumulator,
+# which the patches leave unchanged, at two lanes in the 1.1 tree and at
+# four in the grade's.
+PROOF_PATCHED_TREES := gain_floor lanes4
+
+proofs-patched:
+	@failed=0; \
+	for tree in $(PROOF_PATCHED_TREES); do \
+	  $(MAKE) --no-print-directory proofs PROOF_TREE=$$tree || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+proofs-patched-selftest:
+	@failed=0; \
+	for tree in $(PROOF_PATCHED_TREES); do \
+	  $(MAKE) --no-print-directory proofs-selftest PROOF_TREE=$$tree || failed=1; \
+	done; \
+	test $$failed -eq 0

@@ -12,8 +12,15 @@ module gain_saturate_tb (
   input  logic        [31:0] in_power3,
   input  logic         [1:0] in_window,
   input  logic signed [19:0] in_sum_i,
+`ifdef GAIN_SATURATE_FLOOR
+  input  logic         [7:0] in_floor,
+`endif
   input  logic signed [19:0] in_sum_q
 );
+
+  // The gain unit of release 1.1 takes the floor F. It is free in every
+  // cycle and the same for both copies, which covers any pair floor that the
+  // sequencer can hand over.
 
   // Window sums of the specification's worst case (Specification, section 10)
   localparam int SumLimit = 554496;
@@ -61,6 +68,9 @@ module gain_saturate_tb (
     .in_window               (in_window),
     .in_sum_i                (in_sum_i),
     .in_sum_q                (in_sum_q),
+`ifdef GAIN_SATURATE_FLOOR
+    .in_floor                (in_floor),
+`endif
     .out_valid               (valid[0]),
     .out_line                (line[0]),
     .out_gain                (gain[0]),
@@ -122,6 +132,9 @@ module gain_saturate_tb (
     .in_window (in_window),
     .in_sum_i  (in_sum_i),
     .in_sum_q  (in_sum_q),
+`ifdef GAIN_SATURATE_FLOOR
+    .in_floor  (in_floor),
+`endif
     .out_valid (valid[1]),
     .out_line  (line[1]),
     .out_gain  (gain[1]),
