@@ -78,3 +78,16 @@ ROUTE_HOOK    := tools/route_hook.tcl
 # Four-state simulation
 # ----------------------------------------------------------------------------
 include tools/xcheck.mk
+
+# ----------------------------------------------------------------------------
+# Netlist simulation
+# ----------------------------------------------------------------------------
+# $(call floor_simulate,folder,defines,log): the GAIN_FLOOR testbench on
+# folder/netlist.v with the chain include of that folder. The netlist runs
+# in four states from X with the kit's models and no timing.
+NETLIST_SIM_THREADS := 4
+
+floor_simulate = poppy sim $(addprefix -v ,$(XCHECK_MODELS)) $(1)/netlist.v $(FLOOR_BENCH) \
+                 -I $(1) $(addprefix -D,$(2)) --top floor_reset_tb --seed 1 -nospecify \
+                 --threads $(NETLIST_SIM_THREADS) --build-threads $(NETLIST_SIM_THREADS) \
+                 --cache $(1)/cache > $(3) 2>&1
