@@ -195,11 +195,13 @@ class Design:
         self.drivers[name] = drivers
         return drivers
 
-    def trace(self, name, bit):
+    def trace(self, name, bit, visit=None):
         """Walk back from a net to an input port of the module.
 
         Returns the port bit, the flop count, the lockup count and whether
-        the path inverts."""
+        the path inverts. visit, if given, is called for each flop of this
+        module with its instance, the flops after it and whether the path
+        from its output inverts."""
         module = self.modules[name]
         drivers = self.driver_map(name)
         flops = 0
@@ -221,6 +223,8 @@ class Design:
             _, instance, cell, pins, out_bit = driver
             master = self.modules[cell]
             if SCAN_DATA_PIN in master.ports and "SCE" in master.ports:
+                if visit:
+                    visit(instance, flops, inverted)
                 flops += 1
                 scan_data = module.bits(pins.get(SCAN_DATA_PIN, ""))
                 if not scan_data:
@@ -259,7 +263,19 @@ def main():
     parser.add_argument("--netlist", nargs="+", required=True)
     parser.add_argument("--include", required=True, help="SystemVerilog include to write")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--find", action="append", default=[], metavar="LABEL=REGEX",
+                        help="place flops of the top whose names match, by the number in the group")
     arguments = parser.parse_args()
+
+    finds = []
+    for entry in arguments.find:
+        label, _, pattern = entry.partition("=")
+        if not re.fullmatch(r"[A-Z]\w*", label) or not pattern:
+            sys.exit(f"scan: --find needs LABEL=REGEX, got {entry}")
+        expression = re.compile(pattern)
+        if expression.groups != 1:
+            sys.exit(f"scan: --find {label}: the pattern needs one group for the bit number")
+        finds.append((label, expression))
 
     modules = {}
     for path in arguments.cells + arguments.netlist:
@@ -275,23 +291,52 @@ def main():
     if not outputs or len(outputs) != len(inputs):
         sys.exit(f"scan: {arguments.top} has no matching scan_in and scan_out buses")
 
-    # Chain k runs from scan_in[k] to scan_out[k], lowest first
+    # Chain k runs from scan_in[k] to scan_out[k], lowest first. Position 0
+    # of a chain is the flop next to scan_in, which holds the last bit
+    # shifted in.
     chains = []
+    placed = {}
     failed = False
     for out_bit in reversed(outputs):
         index = int(re.search(r"\[(\d+)\]$", out_bit).group(1))
+        visited = []
         try:
-            port, flops, lockups, inverted = design.trace(arguments.top, out_bit)
+            port, flops, lockups, inverted = design.trace(
+                arguments.top, out_bit, lambda *flop: visited.append(flop))
             if port != f"scan_in[{index}]":
                 raise ChainError(f"starts at {port}")
             if flops == 0:
                 raise ChainError("holds no flop")
-            chains.append((index, flops, lockups, inverted))
         except ChainError as error:
             print(f"scan: chain {index}: {error}")
             failed = True
+            continue
+        for instance, after, inverted_after in visited:
+            placed[instance] = (len(chains), flops - 1 - after, inverted ^ inverted_after)
+        chains.append((index, flops, lockups, inverted))
     if failed:
         sys.exit(1)
+
+    # Flops to place, by label and bit number
+    found = {}
+    for label, expression in finds:
+        bits = {}
+        for cell, instance, _ in top.instances:
+            match = expression.search(instance)
+            master = modules.get(cell)
+            if not match or master is None or SCAN_DATA_PIN not in master.ports:
+                continue
+            bit = int(match.group(1))
+            if bit in bits:
+                sys.exit(f"scan: --find {label}: two flops for bit {bit}")
+            if instance not in placed:
+                sys.exit(f"scan: --find {label}: {instance} is on no chain")
+            bits[bit] = placed[instance]
+        if not bits:
+            sys.exit(f"scan: --find {label}: no scan flop of {arguments.top} matches")
+        if sorted(bits) != list(range(min(bits), min(bits) + len(bits))):
+            sys.exit(f"scan: --find {label}: bits {sorted(bits)} leave a gap")
+        found[label] = [bits[bit] for bit in sorted(bits)]
 
     with open(arguments.report, "w") as report:
         report.write(f"{'Chain':<6} {'Flops':>6} {'Lockups':>8} {'Inverts':>8}\n")
@@ -308,6 +353,14 @@ def main():
                       + ", ".join(str(chain[1]) for chain in chains) + "};\n")
         include.write("localparam bit ChainInverts [ChainCount] = '{"
                       + ", ".join("1'b1" if chain[3] else "1'b0" for chain in chains) + "};\n")
+        for label, flops in found.items():
+            include.write(f"localparam int {label}Count = {len(flops)};\n")
+            include.write(f"localparam int {label}Chain [{label}Count] = '{{"
+                          + ", ".join(str(flop[0]) for flop in flops) + "};\n")
+            include.write(f"localparam int {label}Position [{label}Count] = '{{"
+                          + ", ".join(str(flop[1]) for flop in flops) + "};\n")
+            include.write(f"localparam bit {label}Inverts [{label}Count] = '{{"
+                          + ", ".join("1'b1" if flop[2] else "1'b0" for flop in flops) + "};\n")
 
 
 if __name__ == "__main__":
