@@ -8,9 +8,9 @@ FLOOR_DIR     ?= $(BUILD)/floor_reset/$(FLOOR_GRADE)
 FLOOR_BENCH   := tests/scan/floor_reset_tb.sv
 
 # The 1.1 top is the ECO's routed netlist over the 1.0 partition's. The
-# four-lane top is the placed netlist over its own partition's.
+# four-lane top is the routed netlist over its own partition's.
 FLOOR_NETLISTS_gain_floor = $(ECO_BUILD)/final.v $(BUILD)/$(BLOCK)/final.v
-FLOOR_NETLISTS_lanes4     = $(BUILD)/$(ECO_TOP)_lanes4/5_place.v $(BUILD)/$(BLOCK)_lanes4/5_place.v
+FLOOR_NETLISTS_lanes4     = $(BUILD)/$(ECO_TOP)_lanes4/final.v $(BUILD)/$(BLOCK)_lanes4/final.v
 FLOOR_NETLISTS ?= $(FLOOR_NETLISTS_$(FLOOR_GRADE))
 FLOOR_LANES_gain_floor := 2
 FLOOR_LANES_lanes4     := 4
