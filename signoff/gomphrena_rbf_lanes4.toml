@@ -40,6 +40,44 @@ defines  = ["RBF_LANES=4"]
 plusargs = ["+test=narrow_fall", "+test=release_phase"]
 
 # -----------------------------------------------------------------------------
+# Faults of the grade
+# -----------------------------------------------------------------------------
+
+# Each fault is planted in the grade's patched RTL copy and must fail the
+# bench. The first five are those of release 1.1. The last loads the pair's
+# SHIFT and F at the take edge, which only outputs that leave after the next
+# pair's take edge can show (Specification, section 20).
+[[fault]]
+name  = "max_as_ge"  # bit 0 of G' from a compare of the upper bits that takes equal as above
+build = "sh tests/cases/floor_faults.sh max_as_ge build/lanes4/src"
+fails = "bench"
+
+[[fault]]
+name  = "select_stuck"  # the select stuck at G, so the floor is never applied
+build = "sh tests/cases/floor_faults.sh select_stuck build/lanes4/src"
+fails = "bench"
+
+[[fault]]
+name  = "quiet_gain_zero"  # G' = 0 at D = 0 in place of F
+build = "sh tests/cases/floor_faults.sh quiet_gain_zero build/lanes4/src"
+fails = "bench"
+
+[[fault]]
+name  = "take_bypass"  # the pair floor loaded from GAIN_FLOOR itself, skipping the take at the pair's start
+build = "sh tests/cases/floor_faults.sh take_bypass build/lanes4/src"
+fails = "bench"
+
+[[fault]]
+name  = "strobe_ignored"  # GAIN_FLOOR written without byte strobe 0
+build = "sh tests/cases/floor_faults.sh strobe_ignored build/lanes4/src"
+fails = "bench"
+
+[[fault]]
+name  = "take_at_run"  # the pair's SHIFT and F loaded at the take edge, not with its first pixel frame
+build = "sh tests/cases/floor_faults.sh take_at_run build/lanes4/src"
+fails = "bench"
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 

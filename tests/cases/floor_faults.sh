@@ -1,10 +1,11 @@
 #!/bin/sh
 # -----------------------------------------------------------------------------
-# floor_faults.sh  Planted faults in the gain-floor ECO's RTL copy
+# floor_faults.sh  Planted faults in a patched RTL copy
 # -----------------------------------------------------------------------------
 set -eu
 
-src=build/gomphrena_rbf_gain_floor/src/rtl
+# the ECO's copy unless a second argument names another
+src=${2:-build/gomphrena_rbf_gain_floor/src}/rtl
 
 # $1 file, $2 sed expression, which must change the file
 plant() {
@@ -29,6 +30,10 @@ case $FAULT in
         plant line_sequencer.sv 's/pair_floor <= start_floor;/pair_floor <= cfg_gain_floor;/' ;;
     strobe_ignored)
         plant axi_regfile.sv '/AddrGainFloor: begin/,/end/s/if (axi_wstrb\[0\])/if (1'"'"'b1)/' ;;
+    take_at_run)
+        plant line_sequencer.sv 's/if (decision_first) begin/if (pair_run) begin/
+            s/pair_shift <= start_shift;/pair_shift <= cfg_out_shift;/
+            s/pair_floor <= start_floor;/pair_floor <= cfg_gain_floor;/' ;;
     *)
         echo "floor_faults: unknown fault $FAULT"
         exit 1 ;;
