@@ -8,14 +8,18 @@ CI_GROUPS    ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early ci-synth-top
 
-# Sign-off groups that need only the sources, at both levels and on the
-# release 1.1 top, whose sources are the 1.0 ones with the ECO's patches
+# Sign-off groups that need only the sources, at both levels, on the
+# release 1.1 top, whose sources are the 1.0 ones with the ECO's patches,
+# and at both levels of the four-lane grade, whose copy adds its own patches
 ci-function:
 	@mkdir -p $(CI_BUILD)
 	$(SIGNOFF) run signoff/rbf_partition.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_rbf_partition
 	$(SIGNOFF) run signoff/gomphrena_rbf.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_gomphrena_rbf
 	$(MAKE) --no-print-directory eco-src eco-vectors-check
 	$(SIGNOFF) run signoff/gomphrena_rbf_gain_floor.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_gomphrena_rbf_gain_floor
+	$(MAKE) --no-print-directory lanes4-vectors-check lanes4-model-test
+	$(SIGNOFF) run signoff/rbf_partition_lanes4.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_rbf_partition_lanes4
+	$(SIGNOFF) run signoff/gomphrena_rbf_lanes4.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_gomphrena_rbf_lanes4
 
 # Top netlist for the early run, over the partition's views
 ci-synth-top:

@@ -14,7 +14,7 @@ GRADE_LANES4_INPUTS  := $(GRADE_LANES4_PATCHES) $(sort $(shell find $(ECO_TREES)
 GRADE_LANES4_VECTOR_ARGS := --lanes 4
 GRADE_LANES4_RTL     := $(addprefix $(GRADE_LANES4_SRC)/,$(RTL_gomphrena_rbf))
 
-.PHONY: lanes4-src lanes4-vectors
+.PHONY: lanes4-src lanes4-vectors lanes4-vectors-check lanes4-model-test
 
 lanes4-src: $(GRADE_LANES4_SRC)/applied
 lanes4-vectors: $(GRADE_LANES4_SRC)/vectors.done
@@ -40,5 +40,31 @@ $(GRADE_LANES4_SRC)/vectors.done: $(GRADE_LANES4_SRC)/applied
 	@echo "lanes4: vectors"
 	@cd $(GRADE_LANES4_SRC) && $(MODEL_ENV) $(MODEL_PYTHON) model/make_vectors.py --out tests/cases \
 	  $(GRADE_LANES4_VECTOR_ARGS) > $(abspath $(GRADE_LANES4_BUILD))/vectors.log 2>&1 \
-	  || { tail -n 20 $(GRADE_LANES4_BUILD)/vectors.log; exit 1; }
+	  || { tail -n 20 $(abspath $(GRADE_LANES4_BUILD))/vectors.log; exit 1; }
 	@touch $@
+
+# ----------------------------------------------------------------------------
+# Checks of the grade's vectors and model
+# ----------------------------------------------------------------------------
+# Runs that the grade's bench and extra bench name by their plusargs
+GRADE_LANES4_RUNS = $(sort $(patsubst +test=%,%,$(shell grep -oh '+test=[a-z0-9_]*' \
+                      designs/gomphrena_rbf_lanes4.json signoff/gomphrena_rbf_lanes4.toml)))
+
+# The copy's vectors must equal a fresh write of its patched model, which
+# also fails a run that should cross a take edge and does not. A run that
+# the model does not write would keep the copied file of release 1.0, whose
+# lane count is 2, so every named run must declare four lanes.
+lanes4-vectors-check: $(GRADE_LANES4_SRC)/vectors.done
+	@cd $(GRADE_LANES4_SRC) && $(MODEL_ENV) $(MODEL_PYTHON) model/make_vectors.py --out tests/cases --check \
+	  $(GRADE_LANES4_VECTOR_ARGS) > $(abspath $(GRADE_LANES4_BUILD))/vectors-check.log 2>&1 \
+	  || { grep FAIL $(abspath $(GRADE_LANES4_BUILD))/vectors-check.log; exit 1; }
+	@for run in $(GRADE_LANES4_RUNS); do \
+	  sed -n 2p $(GRADE_LANES4_SRC)/tests/cases/$$run.vec 2>/dev/null | grep -qx '0 lanes 4' \
+	    || { echo "lanes4: $$run.vec is not written at four lanes"; exit 1; }; \
+	done
+	@echo "lanes4: $(words $(GRADE_LANES4_RUNS)) bench runs at four lanes, all vectors equal to the patched model's"
+
+lanes4-model-test: $(GRADE_LANES4_SRC)/applied
+	@cd $(GRADE_LANES4_SRC) && $(MODEL_ENV) $(MODEL_PYTHON) -m unittest discover \
+	    -s model -t model -p 'test_grade.py' -v > $(abspath $(GRADE_LANES4_BUILD))/model-test.log 2>&1; \
+	status=$$?; cat $(abspath $(GRADE_LANES4_BUILD))/model-test.log; exit $$status
