@@ -80,7 +80,8 @@ signoff:
 	  SCAN_NETLISTS="$(BUILD)/$(TOP)_lanes4/final.v $(BUILD)/$(BLOCK)_lanes4/final.v"; \
 	step "four-state reset check, lanes4" xcheck XCHECK_DIR=$(BUILD)/xcheck/lanes4 \
 	  XCHECK_RTL="$(GRADE_LANES4_RTL)" XCHECK_DEFINES=RBF_LANES=4; \
-	step "GAIN_FLOOR after scan and resets" floor-reset-sim
+	step "GAIN_FLOOR after scan and resets" floor-reset-sim; \
+	step "proofs of the 1.0 survivors, 1.1 and lanes4" proofs-patched
 	@$(MAKE) --no-print-directory own-figures > /dev/null
 	@$(MAKE) --no-print-directory own-figures $(ECO_OWN) > /dev/null
 	@$(MAKE) --no-print-directory own-figures $(LANES4_OWN) > /dev/null
