@@ -12,7 +12,9 @@ second set of cases worked through the plan later, and R3-1 to R3-9 from a
 reading of the implementation at four lanes (runs r15 and r16). E-1 to E-5
 come from a review of the plan of release 1.1, the gain floor of
 Specification, section 19, made in the same way, and S-1 to S-12 from a
-second reading of the change's specification (section 2). All cases held for the
+second reading of the change's specification (section 2). L-1 to L-4 come
+from a review of the plan of release 1.2, the four-lane grade of
+Specification, section 20, made in the same way. All cases held for the
 plan as it then stood. The table below gives each failing case, its
 severity, the fix now in the specification or the reason for none, and the
 test or run that covers it. Bench runs are
@@ -351,6 +353,50 @@ records.
      - G' = max(G, F) with G = 0 at D = 0, so G' = F there, stated in the
        specification and the model (Specification, section 9).
      - Bench on quiet input with F > 0.
+   * - L-1
+     - The four-lane bench never reaches the boundary between pairs. At
+       four lanes pixel p of a pair is in frame n0 + 17 + p, so a pair of
+       24 pixels at a period of 66 frames ends about 21 frames before the
+       next take edge. The pair's shift and floor could be loaded in the
+       pair's run instead of at its first decision and pass all twelve
+       runs, while in use (256 pixels, period 273, k stepped every pair)
+       the last eight outputs of each pair would take the next pair's k and
+       F. The workload also idled 18 of every 66 frames, so its activity was
+       not that of the full rate.
+     - serious
+     - The grade's runs are re-sized: ``workload`` runs abutting pairs at
+       the full rate (period 17 + ``PIXELS``), and ``out_shift`` runs pairs
+       of at least 50 pixels at the shortest period with k and F changed
+       every pair. The vector writer fails a run that is meant to cross a
+       take edge and does not (Specification, section 20.3).
+     - The grade's bench and mutants, and the failing case planted as a
+       fault of the grade's configuration.
+   * - L-2
+     - The D = 1 decision stage loses its only test. Its step-down mutant
+       is caught only by ``narrow_fall``, an extra run of the two-lane
+       configurations.
+     - minor
+     - ``narrow_fall`` and ``release_phase`` are written at four lanes and
+       run as the grade's extra bench.
+     - Extra bench of both four-lane configurations.
+   * - L-3
+     - Zero overflow before detailed routing was a gate with nothing behind
+       it. Release 1.0 never reached it (17 tracks short at the partition's
+       band mouths, 363 in the strip's divider and scaler region), and four
+       lanes give four band mouths and a strip of 32 rows.
+     - minor
+     - Zero overflow stays the aim, reached by cause from the congestion
+       map, with strip rows for routing allowed within the die-area goal.
+       After three well-founded attempts the best figure, its place and its
+       cause are recorded, and the detailed route must be clean.
+     - Runs r20 and r21.
+   * - L-4
+     - ``ID`` cannot mark a patch of the grade. 0x47520114 is already what
+       the 1.1 sources read at four lanes.
+     - minor
+     - A patch of the grade that changes the RTL sets the minor field to 2.
+       The grade has none, so ``ID`` reads 0x47520114.
+     - The grade's ``smoke`` run, which reads ``ID``.
 
 The same review found four minor points, each now settled in the
 specification. The plan's latency table was at four lanes, where 4 cycles
@@ -424,17 +470,25 @@ made on the specification as it then stood.
      - The proof behind a 1.0 mutant survivor (``gain_saturate``) reads the
        1.0 gain unit, so it says nothing of release 1.1.
      - minor
-     - None for now. The ECO's bench reaches the mutant bar without it (27
-       of 30 and 19 of 20). Its two survivors are the ones of release 1.0,
-       and neither lies in the new logic.
-     - Open: the proof is not run on the patched gain unit.
+     - The proofs of both 1.0 survivors run on the patched copies of
+       release 1.1 and of the four-lane grade, the gain unit with a floor
+       that is free in every cycle.
+     - ``make proofs-patched``: the gain proof passed by induction in 30 s
+       on each copy, the output-gate proof in 3 s (1.1) and 126 s (four
+       lanes). Each weakened task ends in a failed assertion (``make
+       proofs-patched-selftest``).
    * - S-6
      - Scan shift leaves pattern data in ``GAIN_FLOOR``, so a 1.0 driver
        that never writes it images with an arbitrary floor after a test.
      - minor
      - A cfg reset must follow a test as well as a core reset
        (Specification, section 17).
-     - Open: no simulation reads the register after shift and both resets.
+     - ``make floor-reset-sim`` on the routed 1.1 and four-lane tops. A
+       scanned-in 0xA5 survives a core reset alone and a cfg reset clears
+       it, also after a load of 0xFF. A floor bit that no reset reaches
+       and a cfg domain that the core reset also clears each fail their
+       read (``make floor-reset-selftest``). The simulation has no timing,
+       and it loads the cfg reset synchronizer as released.
    * - S-7
      - ``out_gain`` reports G', so a scan converter cannot see a G below F,
        and the floor raises the clamp rate.

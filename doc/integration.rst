@@ -20,13 +20,22 @@ are those of release 1.0, and its register map gains ``GAIN_FLOOR`` at
 in release 1.1 and 0x47520102 in release 1.0. The views of section 2 are
 those of release 1.1, written again from its own database.
 
+Release 1.2 adds a four-lane grade of the block (Specification, section
+20). It has the function, pins, pin order, clocks, supplies and port
+budgets of release 1.1, on an outline of 4,108.80 um by 2,081.52 um, and
+gives an output every 4 cycles inside a pair. ``ID`` reads 0x47520114.
+Section 13 lists what differs for the chip.
+
 2 Hand-off views
 ================
 
 ``make handoff`` builds the views listed below from the final databases of
-a build, the top's from the ECO top of release 1.1 (``make handoff
-HANDOFF_ECO=`` hands off the release 1.0 top instead), into ``handoff/`` of the build folder (``BUILD``, ``build`` unless
-make is given another), and ends with a summary of its parts. Each part
+a build for both grades, and ends with a summary of each. The two-lane
+grade's views go into ``handoff/`` of the build folder (``BUILD``,
+``build`` unless make is given another), the top's from the ECO top of
+release 1.1 (``make handoff HANDOFF_ECO=`` hands off the release 1.0 top
+instead). The four-lane grade's views go into ``handoff_lanes4/``, with
+the same file names (``make handoff GRADE=lanes4`` builds only these). Each part
 has a target of its own and writes its logs to ``handoff/logs``. The
 hand-off runs no flow stage. It reads the final database, GDS and views of
 each level as they are, and a missing one stops it.
@@ -461,3 +470,38 @@ Clock skew of release 1.1              0.581 ns at slow across the block (limit
 Global routing before detailed         17 tracks short in the partition and 363
 routing                                in the top, cleared by the detailed router.
 =====================================  ============================================
+
+13 Four-lane grade
+==================
+
+The four-lane grade of release 1.2 is a block of its own for the chip. Its
+views are in ``handoff_lanes4/`` and are never mixed with those of the
+two-lane grade, whose partitions and top have other outlines and pin
+positions. The table below lists what differs from sections 1 to 11.
+
+=============================  ===========================================
+Item                           Four-lane grade
+=============================  ===========================================
+Outline                        4,108.80 x 2,081.52 um, partitions of
+                               1,007.04 x 1,927.80 um with 20.16 um channels
+Pin positions                  same order and layers, at the positions of
+                               ``handoff_lanes4/pin_map.rst``
+Output timing                  the output of line l in cycle c+38+4l, 28
+                               cycles after the pixel's first read, and one
+                               output every 4 cycles inside a pair
+``ID``                         0x47520114
+Timing model                   ``handoff_lanes4/lib``, checked against the
+                               routed top at every corner
+=============================  ===========================================
+
+The scan chains keep their pins and order. Their lengths are listed below.
+
+=============  ======  ==============
+Chains         Flops   Lockup latches
+=============  ======  ==============
+0, 2, 4, 6     2,572   3
+1, 3, 5, 7     2,571   12
+8              1,357   15
+9              1,356   8
+=============  ======  ==============
+

@@ -1295,3 +1295,154 @@ The ECO follows the rules below.
   data.
 - Five faults of the select, the take and the strobe are planted in the
   patched RTL by the sign-off run, and each must fail the bench.
+
+20 Release 1.2: four-lane grade
+===============================
+
+Release 1.2 adds a second grade of the same block at ``LANES`` = 4. It has
+the function of release 1.1, gain floor included, and gives one output
+every 4 cycles inside a pair, which is two receive lines for each transmit
+at the full pixel rate. The latency is 28 cycles, 4 of 32 spare (section
+12). ``ID`` reads 0x47520114. The clocks, modes, ports, port budgets and
+the ten scan chains are those of release 1.0. The two-lane grade of
+releases 1.0 and 1.1 stays as released, and ``make signoff`` rebuilds both
+grades.
+
+20.1 Levels and sources
+-----------------------
+
+The grade has two levels of its own, ``rbf_partition_lanes4`` and
+``gomphrena_rbf_lanes4``. The modules stay ``rbf_partition`` (instances
+``u_part0`` to ``u_part3``) and ``gomphrena_rbf``. Each level has its own
+sign-off configuration, design file, build folder and flow settings, and
+the flow builds it when make is given ``GRADE=lanes4``.
+
+The sources are a copy of the 1.0 sources with the 1.1 patches and then the
+grade's own patches applied, built with ``RBF_LANES`` = 4. The grade's
+patch holds only what its runs need in the model and the vector writer
+(section 20.3). It changes no RTL, so ``ID`` keeps the minor field 1. A
+later patch of the grade that changes the RTL sets that field to 2.
+
+20.2 Floorplan
+--------------
+
+The partition follows section 13.1 with one bank for each lane. Every
+bank is in R0 with its pins facing south onto the band of its lane, and the
+parameter bank and the south strip stay at the south end. The width and
+height budgets are given below.
+
+===========================================  ==============
+Width, west to east                          um
+===========================================  ==============
+core margin                                  1.92
+sample bank                                  685.49
+east halo                                    20.00
+east column                                  297.71
+core margin                                  1.92
+total                                        1,007.04
+===========================================  ==============
+
+=============================================  ==============
+Height, north to south, in 3.78 um rows        rows
+=============================================  ==============
+north strip                                    2
+four bank slots of 61                          244
+four bands of 54                               216
+parameter bank slot                            39
+south strip                                    7
+total (1,920.24 um of core, 3.78 um margins)   508
+=============================================  ==============
+
+The standard cells take 629,190 um2 after scan, which gives 52.0% over
+the core less the SRAM slots. The die is 1,007.04 um by 1,927.80 um (1.941
+mm2). The east halo is 20 um where the two-lane partition has 10 um,
+because the band mouths beside the column carry the vertical traffic of
+four bands, and a halo free of cells leaves those tracks to the router.
+
+At four lanes the placer, left to the seeds alone, drew all four lanes
+south to the parameter bank and the accumulator and scattered the
+generators over other bands, whose wires then crowded the band mouths.
+Each band's generator and bank logic are therefore held to a region of
+the band's rows that ends 90 um into the column, and the parameter bank's
+logic to the strip under that bank and a block 100 um wide east of it.
+These regions guide the first placement only. They are removed before the
+port buffers and the repair, which would otherwise be pushed out of the
+units that they serve. The lanes are left free, and the placer puts each
+one in the column beside its band. The tree's buffers keep two sites
+apart, because two abutting buffers left the router a stub on Metal2 and
+Metal3 from one buffer's output to the next one's input, which breaks the
+clock layer rule of section 16.
+
+The routed partition of run ``r20`` is shown below at 1.25 um to the
+pixel, in the colours of section 13.1, with its four bands and the clock
+trunk's four taps. The picture is drawn by ``make picture
+LEVEL=rbf_partition GRADE=lanes4 PICTURE_DIR=doc/images``.
+
+.. image:: images/rbf_partition_lanes4_routed.png
+   :width: 420
+
+The top follows section 13.2 with the wider partitions. The partitions
+stand in a row with 20.16 um channels and 10.08 um side margins, for a die
+4,108.80 um wide. The strip is 35 rows (132.30 um). Of these, 32 rows
+follow from the 270,019 um2 of the top's cells after scan at 56%, and three
+more are kept for routing over the divider and the scaler (section 20.4).
+The die is 4,108.80 um by 2,081.52 um (8.553 mm2, 1.97 to 1). The north
+rows are blocked during the first placement, which had spread strip
+registers into them with wires down a channel across the whole die, and
+opened again for the buffers of the ``smp`` ports.
+
+===============================  ==========================================
+Item                             Figure
+===============================  ==========================================
+Partition outline                1,007.04 x 1,927.80 um, 508 rows
+Top outline                      4,108.80 x 2,081.52 um
+Partition origins (x, y)         (10.08 + 1,027.20 N, 141.12) um
+Channels between partitions      20.16 um (limit 30 um)
+Strip                            35 rows, of which 3 for routing
+===============================  ==========================================
+
+20.3 Verification
+-----------------
+
+The grade runs the twelve counted runs of release 1.1 at ``LANES`` = 4,
+under the same names, with the released testbench files. The model writes
+their vectors at four lanes into the grade's copy (``make
+lanes4-vectors``), and the grade's patch changes only the model and the
+vector writer. At four lanes pixel p of a pair is in frame n0 + 17 + p, so
+a pair of 24 pixels at a period of 66 frames ends long before the next
+pair's take edge. Two runs are therefore sized again for the grade, as
+listed below.
+
+============  ==========================================================
+Run           At four lanes
+============  ==========================================================
+workload      16 abutting pairs of 64 pixels at a transmit period of 81
+              frames (17 + ``PIXELS``), the full rate: 4 cycles an output
+              inside a pair and 5.06 over the run
+out_shift     the sweep of k and F in pairs of 50 pixels at the shortest
+              period (67 frames), with k and F changed at every pair
+narrow_fall   paths near 240 samples, the farthest that B allows at four
+              lanes, whose fall reaches 127/64 sample one pixel before the
+              last
+============  ==========================================================
+
+A run that is meant to cross a take edge must leave, at every pair
+boundary, at least two outputs of the earlier pair one frame or more
+after the later pair's take edge (edge c+5 of its start frame) that the
+later pair's ``OUT_SHIFT`` would change, and two that its ``GAIN_FLOOR``
+would change. The vector writer fails the run otherwise. ``narrow_fall``
+and ``release_phase`` at four lanes form the grade's extra bench.
+
+The sign-off run of the grade's top plants the five faults of release 1.1
+and ``take_at_run``, which loads the pair's k and F at the take edge in
+place of the first pixel frame. Each must fail the bench. With the runs of
+release 1.1 at four lanes ``take_at_run`` passes the bench, which is the
+case that the re-sized runs close. Coverage and the mutants meet the bars
+of section 18 with the grade's runs alone.
+
+20.4 Routing
+------------
+
+Zero overflow before detailed routing is the aim, reached by cause from the
+congestion map. The attempts, each with its cause, are recorded in runs
+r20 and r21. The detailed route must be clean in any case.

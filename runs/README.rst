@@ -23,7 +23,8 @@ the sign-off command's worst slacks in the functional mode at slow and at
 fast (setup in brackets: the flow's last figure at slow). Overflow is the
 global route that the detailed router started from, DRC the count after
 the last detailed route, and area the standard-cell area of the final
-database. Runs ``r17`` and ``r18`` are at two lanes.
+database. Runs ``r17`` and ``r18`` are at two lanes, ``r20`` and ``r21``
+(4L) at four lanes.
 
 The runs are listed below, with the record that each decision rests on.
 
@@ -52,6 +53,8 @@ Run                   Stage        Setup WNS (ns)    TNS (ns)   Hold     Overflo
 ``r17`` partition     GDS          +0.451 (+0.600)   0          +0.139   13 / 17       0      593,151
 ``r18`` top           GDS          +0.630 (+0.719)   0          +0.142   233 / 363     0      309,558
 ``r19`` top ECO       GDS          +0.324 (+0.473)   0          +0.142   --            0      313,630
+``r20`` partition 4L  GDS          +0.488 (+0.489)   0          +0.140   21 / 24       0      700,754
+``r21`` top 4L        GDS          +0.858 (+0.942)   0          +0.135   8 / 8         0      310,331
 ====================  ===========  ================  =========  =======  ============  =====  ==========
 
 The records are:
@@ -100,6 +103,12 @@ The records are:
   routed 1.0 top, its release run at all three levels, and a before-and-after
   table. Overflow is not given, because the ECO routes only its touched
   nets incrementally.
+- ``r20_partition_four_lanes.rst``: release 1.2, the four-lane
+  partition, the causes of its global-route overflow with each attempt,
+  the clock stubs between abutting tree buffers, and its sign-off.
+- ``r21_top_four_lanes.rst``: release 1.2, the four-lane top, its
+  overflow in the north rows and the divider's region, its sign-off and
+  own checks beside the two-lane figures, and its hand-off.
 - ``release_1_0.rst``: release 1.0, ``make signoff`` from a clean
   checkout with the release bars, its sign-off summaries, the own checks
   and the hand-off.
