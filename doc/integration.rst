@@ -455,7 +455,10 @@ Release 1.1 was built and signed off from a clean checkout of commit
 ``9d7ce24``: ``make signoff`` gave SIGNOFF PASS at the partition, the 1.0
 top and the 1.1 top with the release bars, and every own check passed
 (``runs/r19_gain_floor_eco.rst``). Its hand-off passed every part, the
-model check at every corner. The items below remain.
+model check at every corner. Release 1.2 was built and signed off from a
+clean checkout of commit ``97e32f8``, with SIGNOFF PASS at all five
+levels of both grades, every own check passing, and both hand-offs passing
+every part (``runs/r21_top_four_lanes.rst``). The items below remain.
 
 =====================================  ============================================
 Item                                   State
@@ -469,6 +472,12 @@ Clock skew of release 1.1              0.581 ns at slow across the block (limit
                                        0.7 ns), up from 0.453 ns in release 1.0.
 Global routing before detailed         17 tracks short in the partition and 363
 routing                                in the top, cleared by the detailed router.
+Four-lane grade, routing               24 tracks short in the partition and 8 in
+                                       the top, cleared by the detailed router.
+Four-lane grade, skew and model        0.608 ns of skew at slow across the block
+                                       (limit 0.7 ns), and the slow model's
+                                       largest difference +9.1 ps at
+                                       ``desc_ready`` (tolerance 10 ps).
 =====================================  ============================================
 
 13 Four-lane grade

@@ -1446,3 +1446,11 @@ of section 18 with the grade's runs alone.
 Zero overflow before detailed routing is the aim, reached by cause from the
 congestion map. The attempts, each with its cause, are recorded in runs
 r20 and r21. The detailed route must be clean in any case.
+
+The partition enters detailed routing 24 tracks short (1,281 with the
+floorplan of release 1.0 at four lanes), at the band mouths beside the
+column, where the traffic of four bands meets the gcells beside the SRAMs'
+east edges. The top routes its placed design with no overflow and enters
+detailed routing 8 tracks short (146 before the strip's routing rows), in
+the divider's region, where the tree and the repair add wires. Both
+detailed routes end with no violation.

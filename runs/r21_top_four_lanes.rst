@@ -114,3 +114,32 @@ The lines of the sign-off run read::
     PASS  faults       6 of 6 items passed, 50 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS gomphrena_rbf_lanes4: 32 passed; not applicable: frozen, rebuilt
+
+4 Release run
+=============
+
+A clean checkout of commit ``97e32f8``, with an empty build folder, ran
+``make signoff SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release`` and then ``make
+handoff``, in 60 minutes in all. The five final DEF files equal those of the
+working build above, and the three of the two-lane grade equal those of the
+release 1.1 build. The sign-off lines and the summary's four-lane part
+read::
+
+    SIGNOFF PASS rbf_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS gomphrena_rbf: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS gomphrena_rbf_gain_floor: 33 passed; not applicable: rebuilt
+    SIGNOFF PASS rbf_partition_lanes4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS gomphrena_rbf_lanes4: 32 passed; not applicable: frozen, rebuilt
+    flat timing, lanes4                PASS
+    IR drop, lanes4                    PASS
+    rule report gomphrena_rbf, lanes4  PASS
+    floorplan gomphrena_rbf, lanes4    PASS
+    scan shift gomphrena_rbf, lanes4   PASS
+    four-state reset check, lanes4     PASS
+    GAIN_FLOOR after scan and resets   PASS
+    proofs of the 1.0 survivors, 1.1 and lanes4 PASS
+
+Every one of the 39 steps of the summary passed. Both hand-offs passed
+every part; the four-lane model check's largest differences are +9.1 ps
+(slow), +3.9 ps (typical) and +2.3 ps (fast), and the two-lane ones +6.1,
++4.4 and +3.0 ps.
