@@ -127,7 +127,8 @@ Specification, section 12. Within a pair the outputs alternate between line
 each pair by ``OUT_SHIFT`` (section 7), and a clamped output sets
 ``STATUS.SATURATE``. In release 1.1 the gain of every output of a pair, on
 ``out_gain`` and in ``out_i`` and ``out_q``, is at least that pair's
-``GAIN_FLOOR``.
+``GAIN_FLOOR``. In the four-lane grade of release 1.2 the
+outputs inside a pair come every 4 cycles in place of 8.
 
 6 AXI4-Lite slave
 =================
@@ -159,15 +160,18 @@ follows these rules:
 
 The register map is given below. The contents column also names what
 restores each reset value. ``GAIN_FLOOR`` is a register of release 1.1
-alone, and in release 1.0 its address reads 0 and ignores writes.
+and later, and in release 1.0 its address reads 0 and ignores writes.
+The four-lane grade of release 1.2 has the registers of release 1.1.
 
 =======  ==============  ========  ============  ============================================
 Address  Name            Access    Reset value   Contents
 =======  ==============  ========  ============  ============================================
 0x000    ``ID``          RO        0x47520102    [31:8] 0x475201, [7:4] minor release (0 or
-                                   (1.0),        1), [3:0] ``LANES`` (2 as built)
-                                   0x47520112
-                                   (1.1)
+                                   (1.0),        1), [3:0] ``LANES`` (2 as built, 4 in the
+                                   0x47520112    four-lane grade)
+                                   (1.1),
+                                   0x47520114
+                                   (1.2)
 0x004    ``CTRL``        RW        0x00000000    [0] ``ENABLE``. Cfg reset, and held 0 while
                                                  the core is in reset
 0x008    ``STATUS``      RO, W1C   0x00000000    fields below
