@@ -143,3 +143,11 @@ Every one of the 39 steps of the summary passed. Both hand-offs passed
 every part; the four-lane model check's largest differences are +9.1 ps
 (slow), +3.9 ps (typical) and +2.3 ps (fast), and the two-lane ones +6.1,
 +4.4 and +3.0 ps.
+
+The release bars leave out the kit's extra DRC rules above 10,000 cells.
+They were run on the grade's databases in runs of their own (``signoff run
+... --only drc`` without ``--release``): the partition passed them in 846 s
+and the top in 1,150 s, with density not checked in either run::
+
+    PASS  drc          3 of 3 items passed, 846 s
+    PASS  drc          3 of 3 items passed, 1150 s
