@@ -111,7 +111,7 @@ $(eval $(call stamp,pdn,$(FLOW_BUILD)/3_scan.odb $(COMMON_TCL) flow/common/power
     $(wildcard flow/common/pdn.tcl),$(STAGE_WORDS)))
 $(eval $(call stamp,place,$(FLOW_BUILD)/4_pdn.odb $(COMMON_TCL) $(SDC_FILES) \
     flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/floorplan_procs.tcl \
-    $(wildcard flow/common/rules_padding.tcl flow/common/rules_clock_layers.tcl),$(STAGE_WORDS)))
+    $(wildcard flow/common/rules_padding.tcl flow/common/rules_clock_layers.tcl flow/common/spares.tcl),$(STAGE_WORDS)))
 $(foreach mode,$(TIMING_MODES),$(eval $(call stamp,timing_$(mode),$(FLOW_BUILD)/5_place.odb \
     $(COMMON_TCL) $(SDC_FILES) flow/common/timing.tcl,$(STAGE_WORDS))))
 $(eval $(call stamp,check,$(FLOW_BUILD)/5_place.odb $(COMMON_TCL) $(SDC_FILES) \

@@ -76,6 +76,15 @@ if {$guard ne "NULL"} {
 }
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# A level whose settings give spare_reach gains islands of spare cells here,
+# after global placement and ahead of the port buffers and the repair.
+if {[info exists spare_reach]} {
+    source flow/common/spares.tcl
+}
+
+# -----------------------------------------------------------------------------
 # Ports and repair
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement

@@ -73,3 +73,22 @@ set scan_chains {
 }
 set sync_first_stages {*_reset/stage1_n*}
 set lockup_latch   sg13g2_dllrq_1
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Islands serve the strip below the partitions, with extras beside the gain
+# register, the sequencer's sticky bits, the register file's clear mask and
+# read data, and the scaler. None stands in the divider's hot spot at x =
+# 1,600 to 1,800 um or in the rows above the partitions (Specification,
+# section 21).
+set spare_reach    150.0
+set spare_area     {0 0 4108.80 138.0}
+set spare_keepouts {{1600 0 1800 138.0} {0 138.0 4108.80 2081.52}}
+set spare_extras {
+    u_gain/out_gain*             4
+    u_sequencer/status_sticky*   1
+    u_regfile/cfg_clear_mask*    1
+    u_regfile/axi_rdata*         1
+    u_scaler/*                   1
+}

@@ -77,3 +77,14 @@ set scan_chains {
 }
 set sync_first_stages {}
 set lockup_latch   sg13g2_dllrq_1
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Islands serve every placed cell of the core within the reach. None stands
+# in the band mouths beside the SRAMs' east edges (x = 687 um, halo to
+# 707 um), where the bands' traffic enters the column (Specification,
+# section 21).
+set spare_reach    150.0
+set spare_area     {0 0 1007.04 1927.80}
+set spare_keepouts {{590 0 740 1927.80}}
