@@ -36,8 +36,8 @@ set spare_island {
     oai   sg13g2_o21ai_1
     dly   sg13g2_dlygate4sd3_1
     buf   sg13g2_buf_8
-    hi    sg13g2_tiehi
-    lo    sg13g2_tielo
+    tiehi sg13g2_tiehi
+    tielo sg13g2_tielo
 }
 
 # Inputs on the tie-high; every other input goes to the tie-low. Half of
@@ -274,7 +274,7 @@ foreach place $spare_places {
         dict set insts $suffix [odb::dbInst_create [block] [spare_master $name] ${prefix}_$suffix]
         incr spare_made
     }
-    set rows [list [list ff0 hi ff1 lo] [list nand0 nand1 nor inv0 inv1 mux xor xnor aoi oai dly buf]]
+    set rows [list [list ff0 tiehi ff1 tielo] [list nand0 nand1 nor inv0 inv1 mux xor xnor aoi oai dly buf]]
     set row_y [expr {round($py * $spare_units)}]
     foreach members $rows {
         set width 0
@@ -290,10 +290,10 @@ foreach place $spare_places {
         }
         incr row_y [expr {round(3.78 * $spare_units)}]
     }
-    [[dict get $insts hi] findITerm L_HI] connect $hi_net
-    [[dict get $insts lo] findITerm L_LO] connect $lo_net
+    [[dict get $insts tiehi] findITerm L_HI] connect $hi_net
+    [[dict get $insts tielo] findITerm L_LO] connect $lo_net
     foreach {suffix name} $spare_island {
-        if {$suffix in {hi lo}} {
+        if {$suffix in {tiehi tielo}} {
             continue
         }
         set inst [dict get $insts $suffix]
@@ -312,11 +312,10 @@ foreach place $spare_places {
             $inst setDoNotTouch 1
         }
     }
-    foreach suffix {hi lo} {
+    # The tie nets stay free: the router leaves a dont_touch net unrouted
+    foreach suffix {tiehi tielo} {
         [dict get $insts $suffix] setDoNotTouch 1
     }
-    $hi_net setDoNotTouch 1
-    $lo_net setDoNotTouch 1
     lappend spare_report [format "%-10s %9.1f %9.1f  %s" $prefix $px $py $why]
 }
 
