@@ -65,6 +65,9 @@ foreach inst [$block getInsts] {
             dict lappend entry ties {*}$driven
         }
     }
+    if {$inputs > 0 && [llength $driven]} {
+        lappend faults "[$inst getName]: output on the tie net [lindex $driven 0]"
+    }
     dict update types $master entry {
         dict incr entry cells
         dict incr entry $state
