@@ -68,3 +68,10 @@ lanes4-model-test: $(GRADE_LANES4_SRC)/applied
 	@cd $(GRADE_LANES4_SRC) && $(MODEL_ENV) $(MODEL_PYTHON) -m unittest discover \
 	    -s model -t model -p 'test_grade.py' -v > $(abspath $(GRADE_LANES4_BUILD))/model-test.log 2>&1; \
 	status=$$?; cat $(abspath $(GRADE_LANES4_BUILD))/model-test.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Release 1.3
+# ----------------------------------------------------------------------------
+# The grade's metal-only change on its routed top, built as the level
+# gomphrena_rbf in BUILD/gomphrena_rbf_<name> over the grade's partition
+ECO_lanes4 := floor_status

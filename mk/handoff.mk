@@ -5,9 +5,10 @@
 HANDOFF_TOP       := gomphrena_rbf
 # The two-lane top's views are those of release 1.1, the ECO top, unless
 # HANDOFF_ECO is given empty, which hands off the release 1.0 top. With
-# GRADE=lanes4 both levels of the four-lane grade are handed off into a
-# folder of their own.
-HANDOFF_ECO       ?= $(if $(GRADE),,$(ECO))
+# GRADE=lanes4 the views of release 1.3 go into a folder of their own: the
+# grade's partition and its top after the metal change, or the grade's
+# top as routed where HANDOFF_ECO is given empty.
+HANDOFF_ECO       ?= $(if $(GRADE),$(ECO_$(GRADE)),$(ECO))
 HANDOFF_LEVELS    := $(BLOCK) $(HANDOFF_TOP)
 HANDOFF_DIR       := $(BUILD)/handoff$(GRADE_SUFFIX)
 HANDOFF_MODES     := func shift
@@ -22,7 +23,8 @@ HANDOFF_LOAD      := 0.020
 HANDOFF_TOLERANCE := 0.010
 
 .PHONY: handoff handoff-inputs handoff-gds handoff-abstract handoff-netlists handoff-sdc \
-        handoff-model handoff-rules handoff-pinmap handoff-selftest
+        handoff-model handoff-rules handoff-pinmap handoff-spares handoff-selftest \
+        handoff-spares-selftest
 
 handoff: FLOW_THREADS = $(HANDOFF_THREADS)
 handoff-%: FLOW_THREADS = $(HANDOFF_THREADS)
@@ -226,6 +228,27 @@ $(HANDOFF_DIR)/pin_map.rst: $(HANDOFF_LEF) flow/handoff/pin_map.py flow/handoff/
 	@mv $@.next $@
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The levels of the four-lane grade hold islands of spare cells. Each map
+# lists every spare as used or free, for the next metal change to choose
+# from, and fails on a level without spares or with an island left untied.
+HANDOFF_SPARES_lanes4 := $(HANDOFF_LEVELS)
+HANDOFF_SPARE_MAPS    := $(foreach level,$(HANDOFF_SPARES_$(GRADE)),$(HANDOFF_DIR)/spares/$(level).csv)
+
+handoff-spares: handoff-inputs $(HANDOFF_SPARE_MAPS)
+
+define handoff_spares
+$(HANDOFF_DIR)/spares/$(1).csv $(HANDOFF_DIR)/spares/$(1).txt &: $(call handoff_db,$(1)) flow/handoff/spare_map.tcl
+	$$(call handoff_run,spare_map,spares_$(1),SPARE_DB=$(call handoff_db,$(1)) \
+	  SPARE_CSV=$(HANDOFF_DIR)/spares/$(1).csv.next SPARE_SUMMARY=$(HANDOFF_DIR)/spares/$(1).txt.next)
+	@mv $(HANDOFF_DIR)/spares/$(1).csv.next $(HANDOFF_DIR)/spares/$(1).csv
+	@mv $(HANDOFF_DIR)/spares/$(1).txt.next $(HANDOFF_DIR)/spares/$(1).txt
+	@sed -n 2p $(HANDOFF_DIR)/spares/$(1).txt | sed 's/^/    /'
+endef
+$(foreach level,$(HANDOFF_SPARES_$(GRADE)),$(eval $(call handoff_spares,$(level))))
+
+# ----------------------------------------------------------------------------
 # Whole hand-off
 # ----------------------------------------------------------------------------
 # Every part runs to its end, and the summary lists them all.
@@ -244,6 +267,7 @@ handoff-one: handoff-inputs
 	step "constraints of each mode"            handoff-sdc; \
 	step "timing model of each corner, checked" handoff-model; \
 	step "rule reports with both abstracts"    handoff-rules; \
+	$(if $(HANDOFF_SPARE_MAPS),step "spare-cell maps of both levels"      handoff-spares;) \
 	step "pin map"                             handoff-pinmap
 	@echo "Hand-off summary ($(HANDOFF_DIR))"
 	@cat $(HANDOFF_SUMMARY)
@@ -276,7 +300,7 @@ selftest_model    = $(call layout,flow/handoff/timing_model.tcl,$(SELFTEST_HANDO
 selftest_rules    = RULE_DB=$(call handoff_db,$(HANDOFF_TOP)) RULE_LIBS="$(call handoff_libs,$(HANDOFF_TOP),slow)"
 
 handoff-selftest: handoff-inputs $(HANDOFF_DIR)/check/figures_fast.tsv $(SELFTEST_SPEF) $(HANDOFF_LEF) $(HANDOFF_VIEWS_SDC) \
-                  $(HANDOFF_DIR)/gds/$(HANDOFF_TOP).gds
+                  $(HANDOFF_DIR)/gds/$(HANDOFF_TOP).gds $(if $(HANDOFF_SPARE_MAPS),handoff-spares-selftest)
 	@rm -rf $(SELFTEST_HANDOFF) && mkdir -p $(SELFTEST_HANDOFF)
 	@$(call selftest_model,mixed,fast,$(SELFTEST_SPEF)) || { tail -n 20 $(SELFTEST_HANDOFF)/mixed.log; exit 1; }
 	@python3 flow/handoff/model_check.py --model $(SELFTEST_HANDOFF)/mixed.lib \
@@ -323,3 +347,35 @@ handoff-selftest: handoff-inputs $(HANDOFF_DIR)/check/figures_fast.tsv $(SELFTES
 	  test $$? = 1 || { echo "self-test: the GDS check passed the top without the partition's layout"; exit 1; }
 	@echo "  top GDS without the partition's layout: $$(grep -m1 'placed' $(SELFTEST_HANDOFF)/hollow.log | sed 's/^ *//')"
 	@echo "self-test: every hand-off check failed on its fault"
+
+# Each fault of tests/cases/spare_faults.tcl goes into a copy of the
+# partition's database and must fail the spare map with its own line. The
+# change named used is no fault: the map must pass with that one gate used.
+SPARE_SELFTEST    := $(HANDOFF_DIR)/selftest_spares
+SPARE_SELFTEST_DB := $(call handoff_db,$(BLOCK))
+SPARE_FAULTS      := none:no+spare+cell tie:0+tie+cells+drive+spare_00_hi open:spare_01_nand0:+input+A+is+open
+spare_fault        = $(call layout,tests/cases/spare_faults.tcl,$(SPARE_SELFTEST)/$(1).fault.log,\
+                     FAULT=$(1) FAULT_IN=$(SPARE_SELFTEST_DB) FAULT_OUT=$(SPARE_SELFTEST)/$(1).odb)
+spare_map_on       = $(call layout,flow/handoff/spare_map.tcl,$(SPARE_SELFTEST)/$(1).log,\
+                     SPARE_DB=$(SPARE_SELFTEST)/$(1).odb SPARE_CSV=$(SPARE_SELFTEST)/$(1).csv \
+                     SPARE_SUMMARY=$(SPARE_SELFTEST)/$(1).txt)
+
+handoff-spares-selftest: $(SPARE_SELFTEST_DB) flow/handoff/spare_map.tcl tests/cases/spare_faults.tcl
+	@rm -rf $(SPARE_SELFTEST) && mkdir -p $(SPARE_SELFTEST)
+	@for entry in $(SPARE_FAULTS); do \
+	  fault=$${entry%%:*}; line=$$(echo "$${entry#*:}" | tr + ' '); \
+	  $(call spare_fault,$$fault) || { tail -n 20 $(SPARE_SELFTEST)/$$fault.fault.log; exit 1; }; \
+	  if $(call spare_map_on,$$fault); then \
+	    echo "self-test: the spare map passed the $$fault fault"; exit 1; fi; \
+	  grep -qF "$$line" $(SPARE_SELFTEST)/$$fault.txt 2>/dev/null \
+	    || { echo "self-test: the $$fault fault failed the spare map for another reason"; \
+	         tail -n 20 $(SPARE_SELFTEST)/$$fault.log; exit 1; }; \
+	  echo "  $$fault: $$(grep -m1 -F "$$line" $(SPARE_SELFTEST)/$$fault.txt | sed 's/^ *//')"; \
+	done
+	@$(call spare_fault,used) || { tail -n 20 $(SPARE_SELFTEST)/used.fault.log; exit 1; }
+	@$(call spare_map_on,used) || { echo "self-test: the spare map failed on a used gate"; \
+	  tail -n 20 $(SPARE_SELFTEST)/used.log; exit 1; }
+	@test "$$(grep -c ',used$$' $(SPARE_SELFTEST)/used.csv)" = 1 && grep -q '^spare_01_nor,.*,used$$' $(SPARE_SELFTEST)/used.csv \
+	  || { echo "self-test: the spare map did not count spare_01_nor alone as used"; exit 1; }
+	@echo "  used gate: $$(sed -n 2p $(SPARE_SELFTEST)/used.txt)"
+	@echo "self-test: the spare map failed on each fault and counted the used gate"

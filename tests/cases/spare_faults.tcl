@@ -1,0 +1,65 @@
+# =============================================================================
+# spare_faults.tcl  One spare-cell change in a copy of a database
+# =============================================================================
+
+# The islands' gates, ties and tie nets are dont_touch, which the database
+# enforces on every edit, so the flags are cleared first.
+read_db $::env(FAULT_IN)
+set block [ord::get_db_block]
+set fault $::env(FAULT)
+
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} {
+        $net setDoNotTouch 0
+    }
+}
+
+proc spare {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "spare_faults: no instance $name"
+    }
+    return $inst
+}
+
+switch -- $fault {
+    none {
+        # Every spare cell removed
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {[string match spare_* [$inst getName]]} {
+                odb::dbInst_destroy $inst
+                incr removed
+            }
+        }
+        puts "fault: $removed spare cells removed"
+    }
+    tie {
+        # The tie-high cell of the first island removed, its net left behind
+        odb::dbInst_destroy [spare spare_00_hi]
+        puts "fault: spare_00_hi removed"
+    }
+    open {
+        # One input of a free gate taken off its tie net
+        [[spare spare_01_nand0] findITerm A] disconnect
+        puts "fault: spare_01_nand0/A disconnected"
+    }
+    used {
+        # Not a fault: a gate of the second island joined to nets of its own,
+        # as a metal change would, which the map must count as used
+        set inst [spare spare_01_nor]
+        [$inst findITerm A] connect [odb::dbNet_create $block spare_test_in]
+        [$inst findITerm Y] connect [odb::dbNet_create $block spare_test_out]
+        puts "change: spare_01_nor joined to spare_test_in and spare_test_out"
+    }
+    default {
+        error "spare_faults: unknown fault $fault"
+    }
+}
+
+write_db $::env(FAULT_OUT)
