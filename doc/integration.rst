@@ -26,6 +26,10 @@ budgets of release 1.1, on an outline of 4,108.80 um by 2,081.52 um, and
 gives an output every 4 cycles inside a pair. ``ID`` reads 0x47520114.
 Section 13 lists what differs for the chip.
 
+Release 1.3 lays out both levels of the four-lane grade again with islands
+of spare cells and then makes a metal-only change, ``floor_status``, on the
+routed top. Its views replace those of release 1.2 (section 14).
+
 2 Hand-off views
 ================
 
@@ -35,7 +39,8 @@ grade's views go into ``handoff/`` of the build folder (``BUILD``,
 ``build`` unless make is given another), the top's from the ECO top of
 release 1.1 (``make handoff HANDOFF_ECO=`` hands off the release 1.0 top
 instead). The four-lane grade's views go into ``handoff_lanes4/``, with
-the same file names (``make handoff GRADE=lanes4`` builds only these). Each part
+the same file names (``make handoff GRADE=lanes4`` builds only these), and
+are those of release 1.3 (section 14). Each part
 has a target of its own and writes its logs to ``handoff/logs``. The
 hand-off runs no flow stage. It reads the final database, GDS and views of
 each level as they are, and a missing one stops it.
@@ -56,6 +61,8 @@ Constraints         ``sdc/gomphrena_rbf_MODE.sdc``, for the     ``handoff-sdc``
 Rule reports        ``rules/LEVEL.txt``, each routed database   ``handoff-rules``
                     with its abstract
 Pin map             ``pin_map.rst`` (section 5)                 ``handoff-pinmap``
+Spare-cell maps     ``spares/LEVEL.csv`` and ``LEVEL.txt``,     ``handoff-spares``
+                    four-lane grade only (section 14.4)
 ==================  ==========================================  ====================
 
 LEVEL is ``gomphrena_rbf`` or ``rbf_partition``. The corners are listed
@@ -483,8 +490,8 @@ Four-lane grade, skew and model        0.608 ns of skew at slow across the block
 13 Four-lane grade
 ==================
 
-The four-lane grade of release 1.2 is a block of its own for the chip. Its
-views are in ``handoff_lanes4/`` and are never mixed with those of the
+The four-lane grade of releases 1.2 and 1.3 is a block of its own for the
+chip. Its views are in ``handoff_lanes4/`` and are never mixed with those of the
 two-lane grade, whose partitions and top have other outlines and pin
 positions. The table below lists what differs from sections 1 to 11.
 
@@ -514,3 +521,172 @@ Chains         Flops   Lockup latches
 9              1,356   8
 =============  ======  ==============
 
+
+14 Release 1.3
+==============
+
+Release 1.3 is the four-lane grade with spare cells. Both of its levels
+were laid out again with islands of spare cells placed after global
+placement (``rbf_partition_lanes4`` and ``gomphrena_rbf_lanes4``), which
+form the base of the release. The metal-only change ``floor_status`` was
+then made on the routed base top and is built as the level
+``gomphrena_rbf`` in ``gomphrena_rbf_floor_status``. The partition is the
+base partition, unchanged, in all four places of the top. The base keeps
+the outline, pins and supplies of release 1.2, and its spare flops join no
+scan chain.
+
+14.1 Releases and views
+-----------------------
+
+The table below lists the levels of each release and the hand-off folder
+that holds their views. The views of release 1.2 are superseded by those of
+the 1.3 base, which is built into the same folders, and are no longer
+handed off.
+
+=============  ==========  ==================================  =====================================
+Release        Grade       Levels (build folders)              Hand-off
+=============  ==========  ==================================  =====================================
+1.0            two lanes   ``rbf_partition``,                  ``make handoff HANDOFF_ECO=``, into
+                           ``gomphrena_rbf``                   ``handoff/``
+1.1            two lanes   ``rbf_partition``,                  ``make handoff``, into ``handoff/``
+                           ``gomphrena_rbf_gain_floor``
+1.2            four lanes  ``rbf_partition_lanes4``,           superseded by the 1.3 base
+                           ``gomphrena_rbf_lanes4`` before
+                           the islands
+1.3 base       four lanes  ``rbf_partition_lanes4``,           ``make handoff GRADE=lanes4
+                           ``gomphrena_rbf_lanes4``            HANDOFF_ECO=``, into
+                                                               ``handoff_lanes4/``
+1.3            four lanes  ``rbf_partition_lanes4`` (base),    ``make handoff``, into
+                           ``gomphrena_rbf_floor_status``      ``handoff_lanes4/``
+=============  ==========  ==================================  =====================================
+
+``make handoff`` without a grade writes the 1.1 views into ``handoff/`` and
+the 1.3 views into ``handoff_lanes4/``. A chip of release 1.3 takes every
+file of ``handoff_lanes4/``: the partition's GDS, netlists, SPEF and rule
+report are those of the base, and all views of the top are written from
+the changed top. The base top's views serve only a chip that holds the
+base without the change.
+
+14.2 Masks
+----------
+
+The change touches the Metal1 to Metal4 and Via1 to Via3 masks of the top
+and nothing else. The table below compares the masks with those of the
+base.
+
+======================================  ===============================
+Masks                                   Release 1.3 against the base
+======================================  ===============================
+every base layer                        held
+Metal1, Via1, Metal2, Via2, Metal3,     changed in the top's own area
+Via3, Metal4
+Via4, Metal5                            held
+TopVia1, TopMetal1, TopVia2, TopMetal2  held
+======================================  ===============================
+
+The partitions' layout is held whole. Because Metal5 and the top metals are
+held, the reserved Metal5 tracks over the block (section 8) and the supply
+pins (section 9) are those of the base. The signal pins lie on Metal4 and
+must keep their shapes and positions, which the pin map of
+``handoff_lanes4/`` shows.
+
+14.3 Spare cells
+----------------
+
+An island holds the sixteen cells listed below. It is placed as two rows,
+the flops and the tie cells in one and the gates in the row above, which
+the detailed placement then legalizes with the other cells. Its cells are
+named ``spare_NN_SUFFIX`` with the island's number NN from 00, and its tie
+nets ``spare_NN_hi`` and ``spare_NN_lo``. Each input is tied to one of the
+two nets as the table gives, and every output is open.
+
+=====  ========================  ==========  ==============================================
+Count  Cell                      Suffixes    Inputs
+=====  ========================  ==========  ==============================================
+2      ``sg13g2_sdfrbpq_1``      ff0, ff1    RESET_B high, CLK, D, SCD and SCE low
+2      ``sg13g2_nand2_1``        nand0,      both high on nand0, both low on nand1
+                                 nand1
+1      ``sg13g2_nor2_1``         nor         low
+2      ``sg13g2_inv_1``          inv0, inv1  low on inv0, high on inv1
+1      ``sg13g2_mux2_1``         mux         A1 high, A0 and S low
+1      ``sg13g2_xor2_1``         xor         high
+1      ``sg13g2_xnor2_1``        xnor        low
+1      ``sg13g2_a21oi_1``        aoi         high
+1      ``sg13g2_o21ai_1``        oai         low
+1      ``sg13g2_dlygate4sd3_1``  dly         low
+1      ``sg13g2_buf_8``          buf         high
+1      ``sg13g2_tiehi``          hi          drives ``spare_NN_hi``
+1      ``sg13g2_tielo``          lo          drives ``spare_NN_lo``
+=====  ========================  ==========  ==============================================
+
+The gates, the tie cells and both tie nets are dont_touch, so that the
+repair steps of the flow leave them alone. The flops are not, because a
+dont_touch flop stops the clock tree builder. They keep RESET_B on the tie-
+high and their clock on the tie-low, and they are added after scan
+stitching, so they belong to no chain. A change that uses a flop must give
+it a clock from a leaf of the tree.
+
+Islands are placed by a greedy cover, so that the placed logic of the
+served area lies within 150 um of an island, measured from the centres of
+25 um bins that hold at least three cells. The partition's area is its
+whole core, without the band mouths beside the SRAMs' east edges (x = 590
+to 740 um). The top's area is the strip below the partitions (y up to 138
+um), without the divider's hot spot at x = 1,600 to 1,800 um, and it has
+extra islands beside the gain register (four), the sequencer's sticky bits,
+the register file's clear mask and read data, and the scaler (one each).
+The counts of the base are listed below.
+
+===============  ==================  ==================  ==========================
+Level            Islands             Spare cells         Share of placed cells
+===============  ==================  ==================  ==========================
+Partition        [islands, run]      [cells, run]        [share, run]
+Top              [islands, run]      [cells, run]        [share, run]
+===============  ==================  ==================  ==========================
+
+14.4 Spare-cell maps
+--------------------
+
+A later change finds its spares in the maps of ``handoff_lanes4/spares/``,
+which ``make handoff-spares GRADE=lanes4`` writes from the final database
+of each level: ``rbf_partition`` from the base partition and
+``gomphrena_rbf`` from the changed top. Each CSV file has one row a spare
+cell with the columns below.
+
+===============  =============================================================
+Column           Content
+===============  =============================================================
+``instance``     instance name, ``spare_NN_SUFFIX``
+``cell``         master
+``x_um``         x of the cell's lower-left corner, um from the die origin
+``y_um``         y of the cell's lower-left corner, um from the die origin
+``orientation``  placed orientation
+``island``       ``spare_NN``
+``state``        ``used`` or ``free``
+===============  =============================================================
+
+A cell is used once any of its pins reaches a net other than its own
+island's two tie nets, that is an input off the tie nets or an output on a
+net. Every other cell is free. The text file gives the used and free
+counts of each island with the centre of its cells, and of each cell type.
+A change picks free cells of the types it needs from the islands nearest
+its logic, moves their inputs from the tie nets onto its own nets, and
+leaves the tie cells in place, because they hold the island's other free
+cells.
+
+The map fails, and with it the hand-off, where the database holds no spare
+cell, where a tie net of an island is not driven by exactly one tie cell,
+where a spare has an open input, or where a spare gate drives a tie net.
+An unused spare with an input off its ties is caught by the open-input
+rule, because an input on any other net makes the cell used. ``make
+handoff-selftest GRADE=lanes4`` plants each fault in a copy of the
+partition's database (``tests/cases/spare_faults.tcl``), and the map must
+fail on each.
+
+The counts of release 1.3 are listed below.
+
+===============  ==================  ==================  ==================
+Level            Spare cells         Used                Free
+===============  ==================  ==================  ==================
+Partition        [cells, run]        [used, run]         [free, run]
+Top, changed     [cells, run]        [used, run]         [free, run]
+===============  ==================  ==================  ==================
