@@ -628,7 +628,9 @@ it a clock from a leaf of the tree.
 
 Islands are placed by a greedy cover, so that the placed logic of the
 served area lies within 150 um of an island, measured from the centres of
-25 um bins that hold at least three cells. The partition's area is its
+25 um bins that hold at least three cells. Cells in sparser bins can lie
+farther away, and the place stage's report (``reports/spares_placed.txt``)
+gives their count and the farthest distance. The partition's area is its
 whole core, without the band mouths beside the SRAMs' east edges (x = 590
 to 740 um). The top's area is the strip below the partitions (y up to 138
 um), without the divider's hot spot at x = 1,600 to 1,800 um, and it has
