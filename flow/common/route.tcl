@@ -113,7 +113,14 @@ flush $figures
 # Detailed route
 # -----------------------------------------------------------------------------
 # The router's own antenna cure would drop diodes beside pin-dense cells
-# without their padding, so it may only bridge.
+# without their padding, so it may only bridge. Spare islands' tie nets are
+# held from the repair by dont_touch, which the detailed router would take
+# as a reason to leave them unrouted, so they are freed first.
+foreach net [[block] getNets] {
+    if {[regexp {^spare_[0-9]+_(hi|lo)$} [$net getName]]} {
+        $net setDoNotTouch 0
+    }
+}
 detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1 -bridge_antennas
 
 # A long clock net held to Metal4 and Metal5 can break the ratio only once it

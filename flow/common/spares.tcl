@@ -312,10 +312,14 @@ foreach place $spare_places {
             $inst setDoNotTouch 1
         }
     }
-    # The tie nets stay free: the router leaves a dont_touch net unrouted
+    # The tie nets are dont_touch too, or the repair buffers their fanout.
+    # The route stage frees them ahead of the detailed route, which leaves
+    # a dont_touch net unrouted.
     foreach suffix {tiehi tielo} {
         [dict get $insts $suffix] setDoNotTouch 1
     }
+    $hi_net setDoNotTouch 1
+    $lo_net setDoNotTouch 1
     lappend spare_report [format "%-10s %9.1f %9.1f  %s" $prefix $px $py $why]
 }
 

@@ -41,8 +41,8 @@ switch -- $fault {
     }
     tie {
         # The tie-high cell of the first island removed, its net left behind
-        odb::dbInst_destroy [spare spare_00_hi]
-        puts "fault: spare_00_hi removed"
+        odb::dbInst_destroy [spare spare_00_tiehi]
+        puts "fault: spare_00_tiehi removed"
     }
     open {
         # One input of a free gate taken off its tie net
