@@ -64,9 +64,11 @@ lanes4-vectors-check: $(GRADE_LANES4_SRC)/vectors.done
 	done
 	@echo "lanes4: $(words $(GRADE_LANES4_RUNS)) bench runs at four lanes, all vectors equal to the patched model's"
 
-lanes4-model-test: $(GRADE_LANES4_SRC)/applied
+# Every model test of the copy runs at four lanes, the vector test against
+# the copy's own vector files, so the files are written first.
+lanes4-model-test: $(GRADE_LANES4_SRC)/vectors.done
 	@cd $(GRADE_LANES4_SRC) && $(MODEL_ENV) $(MODEL_PYTHON) -m unittest discover \
-	    -s model -t model -p 'test_grade.py' -v > $(abspath $(GRADE_LANES4_BUILD))/model-test.log 2>&1; \
+	    -s model -t model -p 'test_*.py' -v > $(abspath $(GRADE_LANES4_BUILD))/model-test.log 2>&1; \
 	status=$$?; cat $(abspath $(GRADE_LANES4_BUILD))/model-test.log; exit $$status
 
 # ----------------------------------------------------------------------------
