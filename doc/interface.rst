@@ -128,7 +128,7 @@ each pair by ``OUT_SHIFT`` (section 7), and a clamped output sets
 ``STATUS.SATURATE``. In release 1.1 the gain of every output of a pair, on
 ``out_gain`` and in ``out_i`` and ``out_q``, is at least that pair's
 ``GAIN_FLOOR``. In the four-lane grade of release 1.2 the
-outputs inside a pair come every 4 cycles in place of 8.
+outputs inside a pair come every 4 cycles in place of 8 (section 12).
 
 6 AXI4-Lite slave
 =================
@@ -514,3 +514,80 @@ for ``ALIGN``, and beat 0 of the pixel frame at ``smp0`` for ``CLAMP``. The
 sticky bit is set within 32 cycles of the cause, before or after it, and a
 W1C takes effect within 4 cycles of its handshake. ``SATURATE`` has no
 window, as its rule in section 10 is exact.
+
+12 Four-lane grade
+==================
+
+The four-lane grade of release 1.2 is the block of release 1.1, gain floor
+included, built with ``LANES`` = 4 (Specification, section 20). Its ports,
+clocks, resets, registers, the outcomes of section 10 and the windows of
+section 11 are those of release 1.1. A pixel takes one frame in place of
+two, so the rates, the output cycles and the lag range differ as given
+below.
+
+12.1 Rates and latency
+----------------------
+
+The table below compares the two grades. c is the cycle of beat 0 of the
+pixel frame at ``smp0``, n0 the start frame of a transmit and l the line.
+
+===================================  ===========================  ===========================
+Item                                 Two lanes (1.0, 1.1)         Four lanes (1.2)
+===================================  ===========================  ===========================
+Pixel spacing h along a line         1 sample of path (104.85     1/2 sample of path
+                                     um)                          (52.4 um)
+Frame of pixel p                     n0 + 17 + 2p                 n0 + 17 + p
+Effective transmit period TP         max(``TX_PERIOD``, 66,       max(``TX_PERIOD``, 66,
+                                     17 + 2 ``PIXELS``)           17 + ``PIXELS``)
+First bank read of line l            edge c+10+8l                 edge c+10+4l
+``out_valid`` of line l              cycle c+42+8l                cycle c+38+4l
+Latency, first read to output        32 cycles                    28 cycles
+Output interval inside a pair        8 cycles                     4 cycles
+Largest lag, clamp limit             125 samples                  126 samples
+``psum_valid`` of line l (section    cycle t+20+8l                cycle t+16+4l
+8, ``seq_frame`` in cycle t)
+``ID``                               0x47520102 (1.0),            0x47520114
+                                     0x47520112 (1.1)
+===================================  ===========================  ===========================
+
+Over a run the interval is 8 TP / (2 ``PIXELS``) cycles an output at
+both lane counts. A transmit period of 17 + ``PIXELS`` frames, and at
+least 66, abuts the pairs at the full rate. For example, 64 pixels at a
+``TX_PERIOD`` of 81 give 4 cycles an output inside a pair and 5.06 over
+the run. ``ID`` keeps the minor field 1 of release 1.1, because the grade
+changes no RTL, and its ``LANES`` field reads 4.
+
+12.2 Pair boundaries
+--------------------
+
+``OUT_SHIFT`` and ``GAIN_FLOOR`` are taken at edge c+5 of a pair's start
+frame at both lane counts, and every output of a pair uses the k and F
+that the pair took (section 10). Because a pair's pixels take half as
+many frames at four lanes, a pair leaves outputs after the next pair's
+take edge only when ``PIXELS`` >= TP - 20, against 2 ``PIXELS`` >= TP - 20
+at two lanes. At the shortest period of 66 frames a pair of 24 pixels
+therefore ends 26 frames before the next start at four lanes, and every
+one of its outputs leaves before the next take.
+
+12.3 Test runs
+--------------
+
+The grade's testbench runs are the twelve counted runs of release 1.1,
+written at four lanes under the same names, with ``narrow_fall`` and
+``release_phase`` as the extra bench. The reference model writes them with
+the option ``--lanes 4`` and fails a run that should cross a take edge and
+does not (Specification, section 20.3). The runs changed for the grade are
+listed below. Their contents and lengths, and the other runs at
+four lanes, are given in Gomphrena-RBF Reference Model, section 9.
+
+=============  ==============================================================
+Run            At four lanes
+=============  ==============================================================
+workload       16 abutting pairs of 64 pixels at a ``TX_PERIOD`` of 81
+out_shift      the sweep of k and F in pairs of 50 pixels at the shortest
+               period of 67 frames, crossing a take edge at every boundary
+narrow_fall    paths with R near 240 samples, whose R64 falls by 127 before a
+               line's last pixel
+reset70        the core reset at the line 1 output of pixel 20 in place of 14
+gain_range     the unit stream with seed 40 in place of 5
+=============  ==============================================================
