@@ -1433,6 +1433,13 @@ later pair's ``OUT_SHIFT`` would change, and two that its ``GAIN_FLOOR``
 would change. The vector writer fails the run otherwise. ``narrow_fall``
 and ``release_phase`` at four lanes form the grade's extra bench.
 
+The grade's second test patch runs every model test at four lanes, and
+two more runs change there so that their own checks hold. ``reset70``
+resets the core at the line 1 output of pixel 20 in place of 14, so that
+``DESC_COUNT`` is read as 198 before the reset, and ``gain_range`` takes
+seed 40 for its unit stream, so that outputs with D = 0 at F = 0 and
+saturating quotients under a floor above 0 occur as at two lanes.
+
 The sign-off run of the grade's top plants the five faults of release 1.1
 and ``take_at_run``, which loads the pair's k and F at the take edge in
 place of the first pixel frame. Each must fail the bench. With the runs of
