@@ -83,3 +83,17 @@ floor-status-model-test: $(FLOOR_STATUS_SRC)/applied
 	    -s model -t model -p 'test_floor_status.py' -v > $(abspath $(FLOOR_STATUS_STAMPS))/model-test.log 2>&1; \
 	status=$$?; cat $(abspath $(FLOOR_STATUS_STAMPS))/model-test.log; exit $$status
 
+# ----------------------------------------------------------------------------
+# Four-state check and proofs of the patched RTL
+# ----------------------------------------------------------------------------
+.PHONY: floor-status-xcheck floor-status-proofs
+
+floor-status-xcheck: $(FLOOR_STATUS_SRC)/applied
+	@$(MAKE) --no-print-directory xcheck XCHECK_DIR=$(BUILD)/xcheck/floor_status \
+	  XCHECK_RTL="$(FLOOR_STATUS_RTL)" XCHECK_DEFINES=RBF_LANES=4
+
+# The proofs of the two survivors, with the raised gain compared as well, and
+# their weakened tasks, which must fail
+floor-status-proofs: $(FLOOR_STATUS_SRC)/applied
+	@$(MAKE) --no-print-directory proofs PROOF_TREE=floor_status
+	@$(MAKE) --no-print-directory proofs-selftest PROOF_TREE=floor_status

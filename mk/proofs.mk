@@ -5,12 +5,14 @@
 PROOF_SECONDS := 3000
 
 # The proofs read the RTL of one source tree: the 1.0 sources (release), the
-# patched copy of release 1.1 (gain_floor) or that of the four-lane grade
-# (lanes4). sby takes the tree's folder from PROOF_SRC.
+# patched copy of release 1.1 (gain_floor), that of the four-lane grade
+# (lanes4) or that of release 1.3 (floor_status). sby takes the tree's folder
+# from PROOF_SRC.
 PROOF_TREE    ?= release
 PROOF_SRC_release    := .
 PROOF_SRC_gain_floor := $(ECO_SRC)
 PROOF_SRC_lanes4     := $(GRADE_LANES4_SRC)
+PROOF_SRC_floor_status := $(FLOOR_STATUS_SRC)
 PROOF_SRC     := $(PROOF_SRC_$(PROOF_TREE))
 PROOF_DIR     ?= $(BUILD)/proofs$(if $(filter-out release,$(PROOF_TREE)),/$(PROOF_TREE))
 export PROOF_SRC
@@ -22,12 +24,15 @@ PROOFS_gain_floor     := gain_saturate:floor_bounded out_gate:sampled
 PROOF_FAULTS_gain_floor := gain_saturate:floor_unbounded out_gate:every_cycle
 PROOFS_lanes4         := gain_saturate:floor_bounded out_gate:lanes4_sampled
 PROOF_FAULTS_lanes4   := gain_saturate:floor_unbounded out_gate:lanes4_every_cycle
+PROOFS_floor_status   := gain_saturate:status_bounded out_gate:lanes4_sampled
+PROOF_FAULTS_floor_status := gain_saturate:status_unbounded out_gate:lanes4_every_cycle
 PROOFS        := $(PROOFS_$(PROOF_TREE))
 PROOF_FAULTS  := $(PROOF_FAULTS_$(PROOF_TREE))
 
 PROOF_SOURCES_release    :=
 PROOF_SOURCES_gain_floor := $(ECO_SRC)/applied
 PROOF_SOURCES_lanes4     := $(GRADE_LANES4_SRC)/applied
+PROOF_SOURCES_floor_status := $(FLOOR_STATUS_SRC)/applied
 
 .PHONY: proofs proofs-selftest proofs-patched proofs-patched-selftest
 
@@ -69,10 +74,11 @@ proofs-selftest: $(PROOF_SOURCES_$(PROOF_TREE))
 # Patched sources
 # ----------------------------------------------------------------------------
 # The gain-saturate proof reads the gain unit with the floor of release 1.1
-# in both trees. The output-gate proof reads the partition's accumulator,
-# which the patches leave unchanged, at two lanes in the 1.1 tree and at
-# four in the grade's.
-PROOF_PATCHED_TREES := gain_floor lanes4
+# in the 1.1 and grade trees, and in the 1.3 tree also compares the raised
+# gain that sets FLOOR. The output-gate proof reads the partition's
+# accumulator, which the patches leave unchanged, at two lanes in the 1.1
+# tree and at four in the others.
+PROOF_PATCHED_TREES := gain_floor lanes4 floor_status
 
 proofs-patched:
 	@failed=0; \

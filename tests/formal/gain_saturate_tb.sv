@@ -40,6 +40,7 @@ module gain_saturate_tb (
   logic         [7:0] gain  [2];
   logic signed [19:0] sum_i [2];
   logic signed [19:0] sum_q [2];
+  logic               raised [2];
 
   logic        [18:0] product_high_i;
   logic        [18:0] product_high_q;
@@ -70,6 +71,9 @@ module gain_saturate_tb (
     .in_sum_q                (in_sum_q),
 `ifdef GAIN_SATURATE_FLOOR
     .in_floor                (in_floor),
+`endif
+`ifdef GAIN_SATURATE_FLOOR_STATUS
+    .out_floor_raised        (raised[0]),
 `endif
     .out_valid               (valid[0]),
     .out_line                (line[0]),
@@ -121,25 +125,28 @@ module gain_saturate_tb (
   );
 
   wiener_gain_stuck u_stuck (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (1'b0),
-    .in_valid  (in_valid),
-    .in_line   (in_line),
-    .in_sum3_i (in_sum3_i),
-    .in_sum3_q (in_sum3_q),
-    .in_power3 (in_power3),
-    .in_window (in_window),
-    .in_sum_i  (in_sum_i),
-    .in_sum_q  (in_sum_q),
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (1'b0),
+    .in_valid         (in_valid),
+    .in_line          (in_line),
+    .in_sum3_i        (in_sum3_i),
+    .in_sum3_q        (in_sum3_q),
+    .in_power3        (in_power3),
+    .in_window        (in_window),
+    .in_sum_i         (in_sum_i),
+    .in_sum_q         (in_sum_q),
 `ifdef GAIN_SATURATE_FLOOR
-    .in_floor  (in_floor),
+    .in_floor         (in_floor),
 `endif
-    .out_valid (valid[1]),
-    .out_line  (line[1]),
-    .out_gain  (gain[1]),
-    .out_sum_i (sum_i[1]),
-    .out_sum_q (sum_q[1])
+`ifdef GAIN_SATURATE_FLOOR_STATUS
+    .out_floor_raised (raised[1]),
+`endif
+    .out_valid        (valid[1]),
+    .out_line         (line[1]),
+    .out_gain         (gain[1]),
+    .out_sum_i        (sum_i[1]),
+    .out_sum_q        (sum_q[1])
   );
 
   // Input range
@@ -206,6 +213,14 @@ module gain_saturate_tb (
   // ---------------------------------------------------------------------------
   // Outputs of the two copies
   // ---------------------------------------------------------------------------
+
+`ifdef GAIN_SATURATE_FLOOR_STATUS
+  always_comb begin
+    if (age == 4'(Depth)) begin
+      assert (raised[0] == raised[1]);
+    end
+  end
+`endif
 
   always_comb begin
     if (age == 4'(Depth)) begin
