@@ -10,7 +10,8 @@ CI_GROUPS    ?= lock,design,bench,coverage,mutants
 
 # Sign-off groups that need only the sources, at both levels, on the
 # release 1.1 top, whose sources are the 1.0 ones with the ECO's patches,
-# and at both levels of the four-lane grade, whose copy adds its own patches
+# at both levels of the four-lane grade, whose copy adds its own patches,
+# and on the release 1.3 top, whose copy adds the FLOOR patches to the grade's
 ci-function:
 	@mkdir -p $(CI_BUILD)
 	$(SIGNOFF) run signoff/rbf_partition.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_rbf_partition
@@ -20,6 +21,8 @@ ci-function:
 	$(MAKE) --no-print-directory lanes4-vectors-check lanes4-model-test
 	$(SIGNOFF) run signoff/rbf_partition_lanes4.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_rbf_partition_lanes4
 	$(SIGNOFF) run signoff/gomphrena_rbf_lanes4.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_gomphrena_rbf_lanes4
+	$(MAKE) --no-print-directory floor-status-vectors-check floor-status-model-test
+	$(SIGNOFF) run signoff/gomphrena_rbf_floor_status.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_gomphrena_rbf_floor_status
 
 # Top netlist for the early run, over the partition's views
 ci-synth-top:
