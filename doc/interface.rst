@@ -161,17 +161,20 @@ follows these rules:
 The register map is given below. The contents column also names what
 restores each reset value. ``GAIN_FLOOR`` is a register of release 1.1
 and later, and in release 1.0 its address reads 0 and ignores writes.
-The four-lane grade of release 1.2 has the registers of release 1.1.
+The four-lane grade of release 1.2 has the registers of release 1.1, and
+release 1.3, a change of that grade, adds ``STATUS.FLOOR``.
 
 =======  ==============  ========  ============  ============================================
 Address  Name            Access    Reset value   Contents
 =======  ==============  ========  ============  ============================================
-0x000    ``ID``          RO        0x47520102    [31:8] 0x475201, [7:4] minor release (0 or
-                                   (1.0),        1), [3:0] ``LANES`` (2 as built, 4 in the
-                                   0x47520112    four-lane grade)
+0x000    ``ID``          RO        0x47520102    [31:8] 0x475201, [7:4] minor release (0,
+                                   (1.0),        1 or 3), [3:0] ``LANES`` (2 as built, 4 in
+                                   0x47520112    the four-lane grade)
                                    (1.1),
                                    0x47520114
-                                   (1.2)
+                                   (1.2),
+                                   0x47520134
+                                   (1.3)
 0x004    ``CTRL``        RW        0x00000000    [0] ``ENABLE``. Cfg reset, and held 0 while
                                                  the core is in reset
 0x008    ``STATUS``      RO, W1C   0x00000000    fields below
@@ -189,9 +192,10 @@ Address  Name            Access    Reset value   Contents
                                                  Release 1.1
 =======  ==============  ========  ============  ============================================
 
-The fields of ``STATUS`` are given below. The five sticky bits are held in
-the core domain, are cleared by a core reset and survive a cfg reset. A
-write of 1 clears a sticky bit, and a write of 0 leaves it.
+The fields of ``STATUS`` are given below. The sticky bits (five, and six
+from release 1.3) are held in the core domain, are cleared by a core reset
+and survive a cfg reset. A write of 1 clears a sticky bit, and a write of 0
+leaves it.
 
 =====  ==============  ======  ============================================================
 Bit    Name            Access  Set by
@@ -201,6 +205,9 @@ Bit    Name            Access  Set by
 2      ``CLAMP``       W1C     a lag clamped to its limit in any partition
 3      ``ALIGN``       W1C     a partition's beat 0 not in the same cycle as ``u_part0``'s
 4      ``SATURATE``    W1C     an output whose rounded I or Q lay outside -32768 to 32767
+5      ``FLOOR``       W1C     an output whose gain the floor raised, G < F (Specification,
+                               section 21.2). Release 1.3, the four-lane grade's change,
+                               and 0 in earlier releases
 8      ``RUNNING``     RO      1 while the sequencer is enabled (Specification, 11.2)
 9      ``CORE_RESET``  RO      1 while ``core_in_reset`` is set
 =====  ==============  ======  ============================================================
@@ -389,6 +396,17 @@ in section 11.
 |                                          | returns ``SATURATE`` = 1, and one at o+1 or earlier  |
 |                                          | the bit before.                                      |
 +------------------------------------------+------------------------------------------------------+
+| W1C of ``FLOOR`` and a raised output     | An output in cycle o whose gain the floor raised     |
+| (release 1.3)                            | sets the bit at edge o-2, at which the gain register |
+|                                          | takes the gain. A W1C handshake at edge e clears it  |
+|                                          | at edge e+1. The bit therefore stays set if          |
+|                                          | o >= e+3, and a raised output with o <= e+2 is       |
+|                                          | cleared. There is no free window.                    |
++------------------------------------------+------------------------------------------------------+
+| ``STATUS`` read after a raised output    | A read whose handshake is at edge o-1 or later       |
+| (release 1.3)                            | returns ``FLOOR`` = 1, and one at o-2 or earlier the |
+|                                          | bit before.                                          |
++------------------------------------------+------------------------------------------------------+
 | Read after a W1C                         | A read whose handshake is two or more ``cfg_clk``    |
 |                                          | cycles after the W1C handshake returns the cleared   |
 |                                          | bits, unless an event set them again.                |
@@ -512,11 +530,6 @@ occurs at the top's ports: the end of the burst for ``BURST``, beat 0 of the
 start frame at ``smp0`` for ``UNDERRUN``, beat 0 of the disagreeing burst
 for ``ALIGN``, and beat 0 of the pixel frame at ``smp0`` for ``CLAMP``. The
 sticky bit is set within 32 cycles of the cause, before or after it, and a
-W1C takes effect within 4 cycles of its handshake. ``SATURATE`` has no
-window, as its rule in section 10 is exact.
-
-12 Four-lane grade
-==================
 
 The four-lane grade of release 1.2 is the block of release 1.1, gain floor
 included, built with ``LANES`` = 4 (Specification, section 20). Its ports,
@@ -591,3 +604,10 @@ narrow_fall    paths with R near 240 samples, whose R64 falls by 127 before a
 reset70        the core reset at the line 1 output of pixel 20 in place of 14
 gain_range     the unit stream with seed 40 in place of 5
 =============  ==============================================================
+=======
+W1C takes effect within 4 cycles of its handshake. ``SATURATE`` and, in
+release 1.3, ``FLOOR`` have no window, as their rules in section 10 are
+exact.
+
+12 Four-lane grade
+===========

@@ -1461,3 +1461,153 @@ east edges. The top routes its placed design with no overflow and enters
 detailed routing 8 tracks short (146 before the strip's routing rows), in
 the divider's region, where the tree and the repair add wires. Both
 detailed routes end with no violation.
+
+21 Release 1.3: STATUS.FLOOR
+============================
+
+Release 1.3 is a change of the four-lane grade. It adds the sticky bit
+``FLOOR`` (``STATUS`` bit 5), which tells the host that the gain floor of
+section 9 raised the gain of at least one output since the bit was last
+cleared. ``ID`` reads 0x47520134 (minor release field 3). The outputs,
+their cycles, the latency and every other register are those of release
+1.2.
+
+21.1 Spare cells
+----------------
+
+This section gives the layout of the change on the spare cells of the
+four-lane top once that layout is complete.
+
+21.2 Function
+-------------
+
+An output is raised when the floor changed its gain, so that G' = F > G.
+With G and D as in section 9 the rule is given below.
+
+=================================  ===========================================
+Case                               Output raised
+=================================  ===========================================
+D = 0                              F != 0 (G is 0)
+D != 0, quotient 256 or more       never (G is 255)
+D != 0, quotient below 256         G < F. F = G is not raised, also when the
+                                   upper seven bits of G and F are equal and
+                                   only the last quotient bit tells them apart
+=================================  ===========================================
+
+The bit follows the rule of the other sticky bits. It is held in the core
+domain, is cleared by a core reset (``clk`` edges a+3 to r+2) and is kept
+through a cfg reset. A write of 1 to bit 5 of ``STATUS`` with byte strobe 0
+clears it, and a write of 0 there leaves it, whatever the other bits of the
+write do.
+
+The bit is set at its own edge, the one at which the gain register takes
+the raised gain, two edges before the output's. An output in cycle o sets
+it at edge o-2, and a read whose handshake is at edge o-1 or later returns
+it. A W1C handshake at edge e clears the bit at edge e+1, and a raised gain
+taken at that same edge wins. The bit therefore stays set for an output
+with o >= e+3 and is cleared for one with o <= e+2 (Interface, section
+10). A pixel
+whose gain is taken at edge a+1 or a+2 of a core reset sets the bit until
+the reset clears it at a+3, although its output is lost.
+
+The raised flag is formed in ``wiener_gain`` beside the select of section
+19.1, from the same registered upper quotient bits and compares with F, the
+zero and saturate flags and the valid of the last divider stage. The last
+quotient bit enters it through one AND-OR term (upper bits equal, F[0] set
+and the last bit clear), and its path to bit 0 of the gain register stays as
+in release 1.1. The change adds the flops below.
+
+==================  ===========================  =====  ==============================
+Unit                Register                     Flops  Clock and reset
+==================  ===========================  =====  ==============================
+``line_sequencer``  ``status_sticky[5]``         1      ``clk``, core reset
+``axi_regfile``     ``cfg_clear_mask[5]``        1      gated ``cfg_clk`` of the
+                                                        writable registers, cfg reset
+==================  ===========================  =====  ==============================
+
+The mask bit is loaded from write data bit 5 at a ``STATUS`` write with byte
+strobe 0 and cleared by the cfg reset at the same edge as the clear toggle,
+so that the toggle's return to 0 in a cfg reset clears no sticky bit.
+
+The change is the pair of patches in ``eco/floor_status``, of the RTL and
+of the tests, applied to a copy of the sources after the 1.1 patches and
+the grade's patches, and built with ``RBF_LANES`` = 4 as the level
+``gomphrena_rbf_floor_status`` (module ``gomphrena_rbf``). ``make
+floor-status-src`` makes the copy.
+
+21.3 Verification
+-----------------
+
+The bench of the change runs the grade's twelve counted runs and its extra
+bench under the same names at four lanes, with the vectors that the copy's
+model writes (``make floor-status-vectors``). The model sets the bit at the
+exact edge of section 21.2 and clears it at e+1 for the W1C handshake edge
+of each timing corner. Every ``STATUS`` read of every run checks bit 5, and
+the runs at F = 0 expect it clear throughout. The reads of the bit are
+folded into three runs, as listed below.
+
+==============  ==============================================================
+Run             Reads of ``FLOOR``
+==============  ==============================================================
+``gain_range``  after every pair but the last, each followed by a W1C of bit
+                5 and a read of the cleared bit. The bit is clear after pair 0
+                (F = 0, with 54 quiet windows, D = 0, from zero samples at
+                the run's start), pair 3 (F = 169, its lowest G) and pair 17
+                (F = 2, its lowest G), and
+                set after pair 11 (F = 3 over G = 2, decided by the last
+                quotient bit alone) and the other pairs with F above a gain.
+                After pair 2 a W1C of bits 0 to 4 leaves it set. In pair 1 a
+                W1C meets a raised gain (below)
+``reset_cfg``   set by the first pair (F = 100), kept through the cfg reset in
+                mid-pair, and clear after the test-mode core reset
+``out_shift``   set by the sweep of k and F, kept through the cfg reset and
+                clear after the core reset
+==============  ==============================================================
+
+``gain_range`` starts its streams one cycle later than the other runs, so
+that every gain edge falls on an odd cycle, where the clear edge of a W1C
+can meet it. In pair 1 a W1C of bit 5 is issued five cycles before the
+edge at which a line 1 gain of 252 under F = 255 is taken, so that a slave
+that takes it four cycles later, as the RTL does, clears the bit at the
+edge at which that gain sets it.
+Because the interface leaves the handshake's cycle free, the reads around
+it can only be placed where later outputs of the pair set the bit again at
+every handshake cycle. They pass with either outcome at the meeting edge,
+and that rule is checked by the model's unit test alone.
+
+``make floor-status-vectors-check`` compares the copy's vectors with a fresh
+write of its model and checks that every named run is written at four
+lanes. It then compares the thirteen runs that keep F = 0 with the grade's
+vectors: they may differ only in their ``ID`` reads, which must expect the
+grade's value plus 0x20, and in bit 5 of their ``STATUS`` read masks, with
+the bit expected clear. The model's tests of the bit (``make
+floor-status-model-test``) check the rule of section 21.2 against the gain
+unit's compare for every quotient and F, the edges of the bit, the reads
+of the runs and the comparison, which must fail on a changed output, a read
+that expects ``FLOOR`` set at F = 0, the grade's ``ID`` or a missing line.
+
+The sign-off configuration ``signoff/gomphrena_rbf_floor_status.toml``
+plants the six faults of the grade (section 20.3) and the seven faults of
+the change below, and each must fail the bench. Coverage and the mutants
+meet the bars of section 18 with the change's runs alone, as the grade's
+do (lines 99.1%, branches 97.8%, 27 of 30 mutants and 19 of 20 in control
+logic by the counted runs, 28 and 20 with the extra bench, the survivors
+being the two proved ones).
+
+====================  ========================================================
+Fault                 Change to the RTL
+====================  ========================================================
+``set_at_equal``      an output with G = F sets the bit
+``set_when_quiet``    every output at D = 0 sets the bit, also at F = 0
+``never_set``         the gain unit never reports a raised gain
+``w1c_ignored``       a W1C of bit 5 leaves the bit set
+``other_bit_clears``  a W1C of any ``STATUS`` bit clears ``FLOOR``
+``cfg_reset_clears``  the cfg reset sends a clear of bit 5 to the core domain
+``id_unchanged``      ``ID`` keeps the grade's minor field 1
+====================  ========================================================
+
+``make floor-status-proofs`` runs the proofs of section 18.2 on the copy,
+where the gain-saturate proof also compares the raised flag of the design
+and of the mutant, and their weakened tasks, which must fail. ``make
+floor-status-xcheck`` runs the four-state check of section 18 on the
+copy's RTL.
