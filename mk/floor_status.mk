@@ -78,9 +78,11 @@ floor-status-vectors-check: $(FLOOR_STATUS_SRC)/vectors.done $(FLOOR_STATUS_GRAD
 	  --grade $(abspath $(FLOOR_STATUS_GRADE_SRC))/tests/cases --change tests/cases $(FLOOR_STATUS_QUIET_RUNS)
 	@echo "floor_status: $(words $(FLOOR_STATUS_RUNS)) bench runs at four lanes, all vectors equal to the patched model's"
 
-floor-status-model-test: $(FLOOR_STATUS_SRC)/applied
+# Every model test runs in the copy, the grade's at four lanes with the
+# change's expectations, after the copy's vectors are written
+floor-status-model-test: $(FLOOR_STATUS_SRC)/vectors.done
 	@cd $(FLOOR_STATUS_SRC) && $(MODEL_ENV) $(MODEL_PYTHON) -m unittest discover \
-	    -s model -t model -p 'test_floor_status.py' -v > $(abspath $(FLOOR_STATUS_STAMPS))/model-test.log 2>&1; \
+	    -s model -t model -p 'test_*.py' -v > $(abspath $(FLOOR_STATUS_STAMPS))/model-test.log 2>&1; \
 	status=$$?; cat $(abspath $(FLOOR_STATUS_STAMPS))/model-test.log; exit $$status
 
 # ----------------------------------------------------------------------------
