@@ -77,6 +77,16 @@ def only_match(simulator, target, candidates, care, what):
     return found
 
 
+def either_polarity(simulator, taps, label, target, candidates, care, what):
+    """A tap of either polarity; an inverse is kept as LABEL_N, and the
+    change turns it round with a spare inverter."""
+    try:
+        taps[label] = only_match(simulator, target, candidates, care, what)[0]
+    except SystemExit:
+        taps[label + "_N"] = only_match(simulator, ~target & simulator.mask, candidates, care,
+                                        what + " or its inverse")[0]
+
+
 def find_taps(netlist, functions, patterns, seed):
     taps = {}
     gain = "u_gain/g_step[6]"
@@ -120,7 +130,13 @@ def find_taps(netlist, functions, patterns, seed):
                        for r, d in zip(word_values(simulator, remainder), word_values(simulator, divisor)))
     care = ~simulator.values[taps["Z"]] & ~simulator.values[taps["S"]] & full
     out0 = flop_pin(netlist, "u_gain/out_gain[0]$_DFF_P_", "D")
-    taps["L"] = only_match(simulator, last_bit, simulator.cone(out0), care, "the last quotient bit")[0]
+    # The netlist may carry only the bit's inverse, which the change then
+    # takes into an AOI
+    try:
+        taps["L"] = only_match(simulator, last_bit, simulator.cone(out0), care, "the last quotient bit")[0]
+    except SystemExit:
+        taps["NL"] = only_match(simulator, ~last_bit & full, simulator.cone(out0), care,
+                                "the last quotient bit or its inverse")[0]
 
     # The gain select's compares of U with F[7:1]: U above F[7:1] on every
     # pattern, and U not below F[7:1] wherever the stage is neither zero nor
@@ -148,8 +164,8 @@ def find_taps(netlist, functions, patterns, seed):
     select_cone = set()
     for bit in range(8):
         select_cone |= simulator.cone(flop_pin(netlist, f"u_gain/out_gain[{bit}]$_DFF_P_", "D"))
-    taps["GT"] = only_match(simulator, above, select_cone, full, "U above F[7:1]")[0]
-    taps["LTN"] = only_match(simulator, ~below & full, select_cone, care, "U not below F[7:1]")[0]
+    either_polarity(simulator, taps, "GT", above, select_cone, full, "U above F[7:1]")
+    either_polarity(simulator, taps, "LTN", ~below & full, select_cone, care, "U not below F[7:1]")
     care = ~simulator.values[taps["Z"]] & ~simulator.values[taps["S"]] & full
 
     # Clear pulse of the sticky bits
@@ -269,7 +285,7 @@ def port_buffer(netlist, port):
 # gates' outputs, or HI and LO (the island's ties). The comparator of
 # {U, L} < F runs from bit 0 upwards: a bit that differs decides, an equal
 # bit passes the lower result on (Specification, section 21).
-def change_gates():
+def change_gates(inverse_last=False):
     # The gain select already compares U with F[7:1]: GT is U above F[7:1],
     # LTN is U not below it while the stage is neither zero nor saturated.
     # The last quotient bit L comes late from its 47-bit compare, so it
@@ -298,12 +314,12 @@ def change_gates():
         ("tie", "NOR2", ["nequal0", "nlive"], "G"),
         ("ntie", "INV", ["tie"], "G"),
         ("last", "NOR2", ["L", "ntie"], "G"),
+        ("nset", "NOR2", ["stay", "last"], "G"),
         # Sticky bit: set wins over a W1C of bit 5, core reset through D
         ("kept", "NAND2", ["CP", "M5Q"], "S"),
         ("keptb", "BUF", ["kept"], "S"),
         ("nstay", "A21OI", ["keptb", "FLQ", "early"], "G"),
         ("stay", "INV", ["nstay"], "G"),
-        ("nset", "NOR2", ["stay", "last"], "G"),
         ("FLD", "NOR2", ["RC", "nset"], "G"),
         ("FLQ", "FLOP", ["FLD"], "G"),
         ("FLQB", "BUF", ["FLQ"], "G"),
@@ -316,6 +332,11 @@ def change_gates():
         ("nold", "NOR2", ["OLD5", "SEL_ID"], "R"),
         ("RD5", "NAND2", ["nold", "nstatus"], "R"),
     ]
+    if inverse_last:
+        # With L's inverse, one AOI takes the place of the last two NORs
+        gates = [gate for gate in gates if gate[0] not in ("ntie", "last", "nset")]
+        index = [gate[0] for gate in gates].index("stay")
+        gates.insert(index + 1, ("nset", "A21OI", ["NL", "tie", "stay"], "G"))
     return gates
 
 
@@ -373,7 +394,7 @@ ZONES = {
 }
 
 
-CRITICAL = ["last", "nset", "FLD", "FLQ"]
+CRITICAL = ["last", "nset", "FLD", "FLQ"]  # those present
 
 
 def assign(gates, places, netlist, taps):
@@ -399,7 +420,7 @@ def assign(gates, places, netlist, taps):
         return min(points, key=lambda point: math.dist(point, near))
 
     # The last bit's path to the sticky flop goes first, beside L's pin
-    critical_place = tap_place(taps["L"], anchors["G"])
+    critical_place = tap_place(taps.get("L", taps.get("NL")), anchors["G"])
     order = [gate for gate in gates if gate[0] in CRITICAL] + [gate for gate in gates if gate[0] not in CRITICAL]
     used = {}
     placed = {}
@@ -521,7 +542,10 @@ def main():
 
     # A tap whose loads would pass the fanout limit feeds the change through
     # a spare buffer of the zone that reads it most
-    gates = change_gates()
+    gates = change_gates("NL" in taps)
+    for label in ("GT", "LTN"):
+        if label + "_N" in taps:
+            gates.insert(0, (label, "INV", [label + "_N"], "G"))
     uses = {}
     for signal, function, inputs, zone in gates:
         for source in inputs:
