@@ -57,7 +57,7 @@ $(FLOW_BUILD)/stamps/spare_eco.done: $(FLOW_BUILD)/stamps/spare_eco.sha
 	  $(call layout,flow/common/eco_spares.tcl,$(FLOW_BUILD)/logs/7_eco_spares.log,ECO_START=$(SPARE_ECO_IN)/8_final.odb \
 	    ECO_EDITS=$(SPARE_ECO_REPORTS)/7_eco_edits.tcl) || { tail -n 25 $(FLOW_BUILD)/logs/7_eco_spares.log; exit 1; }; \
 	  echo "$(LEVEL): 7_eco_held_route"; \
-	  if $(call layout,flow/common/eco_held_route.tcl,$(FLOW_BUILD)/logs/7_eco_held_route.log,); then break; fi; \
+	  if $(call layout,flow/common/eco_held_route.tcl,$(FLOW_BUILD)/logs/7_eco_held_route.log,ECO_START_DEF=$(SPARE_ECO_IN)/final.def); then break; fi; \
 	  blocked=$$(grep -o 'No access point for spare_[0-9]*_[a-z0-9]*' $(FLOW_BUILD)/logs/7_eco_held_route.log \
 	    | sed 's/.* //' | sort -u); \
 	  if [ $$attempt = 5 ] || [ -z "$$blocked" ]; then \

@@ -197,6 +197,35 @@ reason = "no register holds a bit above 15, so the upper half-word and its strob
 # Goals of the change
 # -----------------------------------------------------------------------------
 
+# A metal-only change: spare cells are rewired, and no cell is added,
+# removed, moved or resized. The change's own nets, the nets that lose or
+# gain a pin and the neighbours that the router moves stay within 150.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 150
+
 # -----------------------------------------------------------------------------
 # Frozen start
 # -----------------------------------------------------------------------------
+
+[frozen]
+start  = "build/gomphrena_rbf_lanes4/final.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.3 changes the routed four-lane top in Metal1 to Metal4 and Via1 to Via3 only; the base layers, the chip's reserved Metal5 tracks, the clock trunks and both grids stay as drawn"

@@ -114,6 +114,33 @@ foreach net [[block] getNets] {
     }
 }
 
+# A net that loses a pin is routed anew, which a held shape forbids. Its
+# wiring is gone from the patched DEF, so the start's DEF tells.
+set start_held {}
+set start [open $::env(ECO_START_DEF)]
+set in_nets 0
+set current {}
+while {[gets $start line] >= 0} {
+    if {[string match "NETS *" $line]} {
+        set in_nets 1
+    } elseif {[string match "END NETS*" $line]} {
+        break
+    } elseif {$in_nets} {
+        if {[regexp {^\s*- (\S+)} $line -> current]} {
+            set current [string map {\\ {}} $current]
+        }
+        if {[regexp {\m(Metal5|TopMetal[12]|Via4\w*|TopVia[12]\w*)\M} $line] && $current ne {}} {
+            dict set start_held $current 1
+        }
+    }
+}
+close $start
+foreach name [array names class] {
+    if {$class($name) eq "reroute" && [dict exists $start_held $name]} {
+        error "ECO: $name loses a pin but has a shape on a held layer"
+    }
+}
+
 # A net that gains pins and has no held shape is routed anew like the
 # nets that lose pins
 foreach name [array names class] {

@@ -379,6 +379,20 @@ def read_places(def_path):
     return places
 
 
+HELD_LAYERS = re.compile(r"\b(Metal5|TopMetal\d|Via4\w*|TopVia\d\w*)\b")
+
+
+def read_held_nets(def_path):
+    """Nets with a shape on a layer that the change must keep as drawn."""
+    text = open(def_path).read()
+    section = text[text.index("\nNETS "):text.index("END NETS")]
+    held = set()
+    for name, body in re.findall(r"^\s*- (\S+)(.*?);\s*$", section, re.S | re.M):
+        if HELD_LAYERS.search(body):
+            held.add(name.replace("\\", ""))
+    return held
+
+
 def centre(places, pattern):
     points = [(x, y) for name, (master, x, y) in places.items() if re.fullmatch(pattern, name)]
     if not points:
@@ -489,7 +503,7 @@ def leaf_for(netlist, places, flop_pattern, spare_name):
     return best[1], best[2]
 
 
-def scan_link(netlist, places, root, spare_name):
+def scan_link(netlist, places, root, spare_name, held=frozenset()):
     """Two flops on leaves of one clock root, the second's SCD on the
     first's Q, nearest to the spare flop: the spare goes between them."""
     sx, sy = places[spare_name][1:]
@@ -510,6 +524,8 @@ def scan_link(netlist, places, root, spare_name):
         if len(netlist.loads.get(pins["SCD"], [])) >= FANOUT_LIMIT:
             continue
         if len(netlist.loads.get(pins["SCE"], [])) >= FANOUT_LIMIT:
+            continue
+        if pins["SCD"] in held:
             continue
         x, y = places[name][1:]
         distance = math.hypot(x - sx, y - sy)
@@ -539,6 +555,26 @@ def main():
     functions = netsim.read_functions(arguments.liberty)
     taps, simulator = find_taps(netlist, functions, arguments.patterns, arguments.seed)
     places = read_places(arguments.def_path)
+    held = read_held_nets(arguments.def_path)
+
+    # Read data bit 5 takes the new value. The cut goes at the first net of
+    # its hold chain, from the read multiplexer on, that has no held shape,
+    # since a net that loses a pin is routed anew.
+    chain = []
+    net = flop_pin(netlist, "u_regfile/axi_rdata[5]$_SDFF_PP0_", "D")
+    load = ("u_regfile/axi_rdata[5]$_SDFF_PP0_", "D")
+    while True:
+        chain.append((net, load))
+        driver = netlist.driver.get(net)
+        if not driver or not re.match(r"sg13g2_(buf|dlygate)", netlist.cells[driver[0]][0]):
+            break
+        load = (driver[0], "A")
+        net = netlist.cells[driver[0]][1]["A"]
+    chain.reverse()
+    cuts = [(net, load) for net, load in chain if net not in held]
+    if not cuts:
+        sys.exit("floor_status: every net of read data bit 5's path has a held shape")
+    taps["OLD5"], taps["OLD5_LOAD"] = cuts[0]
 
     # A tap whose loads would pass the fanout limit feeds the change through
     # a spare buffer of the zone that reads it most
@@ -612,7 +648,7 @@ def main():
     for signal, pattern in flops:
         name = spare_of[signal]
         leaf, root = leaf_for(netlist, places, pattern, name)
-        previous, following, link_net, enable = scan_link(netlist, places, root, name)
+        previous, following, link_net, enable = scan_link(netlist, places, root, name, held)
         lines.append(f"eco_pin {{{name}}} CLK {{{leaf}}}")
         lines.append(f"eco_pin {{{name}}} SCE {{{enable}}}")
         lines.append(f"eco_pin {{{name}}} SCD {{{link_net}}}")
