@@ -222,8 +222,9 @@ PICTURE_DEF     := $(FLOW_BUILD)/final.def
 
 # Each picture is name:view:um per pixel
 picture_field = $(word $(1),$(subst :, ,$(2)))
-PICTURES_rbf_partition := rbf_partition$(GRADE_SUFFIX)_routed:partition:1.25
-PICTURES_gomphrena_rbf := gomphrena_rbf$(GRADE_SUFFIX)_routed:level:8 gomphrena_rbf$(GRADE_SUFFIX)_strip:strip:0.5
+PICTURE_NAME    ?= $(LEVEL)$(GRADE_SUFFIX)
+PICTURES_rbf_partition := $(PICTURE_NAME)_routed:partition:1.25
+PICTURES_gomphrena_rbf := $(PICTURE_NAME)_routed:level:8 $(PICTURE_NAME)_strip:strip:0.5
 
 define draw_picture
 	@echo "$(LEVEL): picture $(1)"

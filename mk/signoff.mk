@@ -23,10 +23,10 @@ kit_libs    = $(PLATFORM_DIR)/lib/$(STDCELL_$(1)).lib \
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Both levels of each grade are rebuilt to GDS, the partition first because
-# the top is built on its views, and the release 1.1 top by its ECO. The
-# five sign-off runs and every own check then run one after the other, each
-# to its end, and the summary lists them all with the main figures of the
-# own checks.
+# the top is built on its views, the release 1.1 top by its ECO and the
+# release 1.3 top by its metal change on the four-lane top. The six sign-off
+# runs and every own check then run one after the other, each to its end,
+# and the summary lists them all with the main figures of the own checks.
 SIGNOFF_SUMMARY := $(OWN_DIR)/summary.txt
 
 signoff:
@@ -80,13 +80,24 @@ signoff:
 	  SCAN_NETLISTS="$(BUILD)/$(TOP)_lanes4/final.v $(BUILD)/$(BLOCK)_lanes4/final.v"; \
 	step "four-state reset check, lanes4" xcheck XCHECK_DIR=$(BUILD)/xcheck/lanes4 \
 	  XCHECK_RTL="$(GRADE_LANES4_RTL)" XCHECK_DEFINES=RBF_LANES=4; \
+	step "sign-off $(SPARE_ECO_LEVEL)" signoff-level SIGNOFF_LEVEL=$(SPARE_ECO_LEVEL); \
+	step "flat timing, 1.3"           flat-timing $(SPARE_ECO_OWN); \
+	step "worst hold endpoints, 1.3"  hold-paths $(SPARE_ECO_OWN); \
+	step "utilization, 1.3"           utilization LEVEL=$(TOP) $(SPARE_ECO_OWN); \
+	step "IR drop, 1.3"               ir-sum $(SPARE_ECO_OWN); \
+	step "rule report, 1.3"           check-rules $(SPARE_ECO_CHECKS) RULES_STAGE=8_final; \
+	step "floorplan, 1.3"             check-floorplan $(SPARE_ECO_CHECKS) FLOORPLAN_STAGE=8_final; \
+	step "scan shift, 1.3"            scan-sim LEVEL=$(TOP) GRADE=lanes4 SCAN_DIR=$(BUILD)/scan/$(SPARE_ECO_LEVEL) \
+	  SCAN_NETLISTS="$(SPARE_ECO_BUILD)/final.v $(BUILD)/$(BLOCK)_lanes4/final.v"; \
+	step "four-state reset check, 1.3" floor-status-xcheck; \
 	step "GAIN_FLOOR after scan and resets" floor-reset-sim; \
 	step "proofs of the 1.0 survivors, 1.1 and lanes4" proofs-patched
 	@$(MAKE) --no-print-directory own-figures > /dev/null
 	@$(MAKE) --no-print-directory own-figures $(ECO_OWN) > /dev/null
 	@$(MAKE) --no-print-directory own-figures $(LANES4_OWN) > /dev/null
+	@$(MAKE) --no-print-directory own-figures $(SPARE_ECO_OWN) > /dev/null
 	@echo "Sign-off summary"
-	@cat $(SIGNOFF_SUMMARY) $(OWN_FIGURES) $(ECO_OWN_FIGURES) $(LANES4_OWN_FIGURES)
+	@cat $(SIGNOFF_SUMMARY) $(OWN_FIGURES) $(ECO_OWN_FIGURES) $(LANES4_OWN_FIGURES) $(SPARE_ECO_OWN_FIGURES)
 	@! grep -q 'FAIL$$' $(SIGNOFF_SUMMARY)
 
 signoff-build:
@@ -96,6 +107,8 @@ signoff-build:
 	$(MAKE) --no-print-directory lanes4-vectors
 	$(MAKE) --no-print-directory LEVEL=$(BLOCK) GRADE=lanes4 FLOW_THREADS=$(SIGNOFF_THREADS) gds views abstract
 	$(MAKE) --no-print-directory LEVEL=$(TOP) GRADE=lanes4 FLOW_THREADS=$(SIGNOFF_THREADS) gds views
+	$(MAKE) --no-print-directory floor-status-vectors
+	$(MAKE) --no-print-directory FLOW_THREADS=$(SIGNOFF_THREADS) spare-eco-synth spare-eco-views
 
 # The four-lane grade's own checks read its two sign-off runs
 LANES4_OWN_FIGURES := $(OWN_DIR)/figures_lanes4.txt
@@ -103,6 +116,16 @@ LANES4_OWN      := GRADE=lanes4 FLAT_TOP=$(SIGNOFF_OUT)/$(TOP)_lanes4 FLAT_PARTI
                    FLAT_DIR=$(OWN_DIR)/flat_lanes4 HOLD_REPORT=$(OWN_DIR)/hold_paths_lanes4.txt \
                    UTIL_DIR=$(OWN_DIR)/utilization_lanes4 IR_REPORT=$(OWN_DIR)/ir_sum_lanes4.txt \
                    OWN_FIGURES=$(LANES4_OWN_FIGURES)
+
+# The 1.3 change's own checks read its sign-off run and the four-lane
+# partition's
+SPARE_ECO_OWN_FIGURES := $(OWN_DIR)/figures_$(SPARE_ECO).txt
+SPARE_ECO_OWN   := GRADE=lanes4 FLAT_TOP=$(SIGNOFF_OUT)/$(SPARE_ECO_LEVEL) FLAT_PARTITION=$(SIGNOFF_OUT)/$(BLOCK)_lanes4 \
+                   FLAT_DIR=$(OWN_DIR)/flat_$(SPARE_ECO) HOLD_REPORT=$(OWN_DIR)/hold_paths_$(SPARE_ECO).txt \
+                   UTIL_DIR=$(OWN_DIR)/utilization_$(SPARE_ECO) UTIL_LEVELS=$(TOP) \
+                   IR_REPORT=$(OWN_DIR)/ir_sum_$(SPARE_ECO).txt OWN_FIGURES=$(SPARE_ECO_OWN_FIGURES)
+SPARE_ECO_CHECKS := LEVEL=$(TOP) GRADE=lanes4 FLOW_BUILD=$(SPARE_ECO_BUILD) \
+                   CHECK_DIR=$(BUILD)/checks/$(SPARE_ECO_LEVEL) -o $(SPARE_ECO_BUILD)/8_final.odb
 
 # The ECO top's own checks read its sign-off run and write beside the 1.0
 # top's reports

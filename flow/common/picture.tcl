@@ -210,6 +210,22 @@ proc draw {} {
     gui::highlight_inst [lindex $macro 0] 1
   }
 
+  # Spare cells: free ones in one group, ones that a metal change joined to
+  # the design's nets in another
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> island]} {
+      continue
+    }
+    set used 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal] && ![regexp {^spare_[0-9]+_(hi|lo)$} [$net getName]]} {
+        set used 1
+      }
+    }
+    gui::highlight_inst [$inst getName] [expr {$used ? 5 : 2}]
+  }
+
   foreach label $labels {
     lassign $label x y text
     add_label -position [list $x $y] -color white -size 16 $text
