@@ -14,7 +14,9 @@ come from a review of the plan of release 1.1, the gain floor of
 Specification, section 19, made in the same way, and S-1 to S-12 from a
 second reading of the change's specification (section 2). L-1 to L-4 come
 from a review of the plan of release 1.2, the four-lane grade of
-Specification, section 20, made in the same way. All cases held for the
+Specification, section 20, made in the same way, and M-1 to M-5 from a
+review of the plan of release 1.3, the spare cells and the metal-only
+``STATUS.FLOOR`` of Specification, section 21. All cases held for the
 plan as it then stood. The table below gives each failing case, its
 severity, the fix now in the specification or the reason for none, and the
 test or run that covers it. Bench runs are
@@ -397,6 +399,74 @@ records.
      - A patch of the grade that changes the RTL sets the minor field to 2.
        The grade has none, so ``ID`` reads 0x47520114.
      - The grade's ``smoke`` run, which reads ``ID``.
+   * - M-1
+     - The 1.1 gain unit's select does not mean "raised". Its zero branch
+       loads F and bit 0 of its equal branch is ``last_bit | F[0]``, so a
+       sticky bit taken from the select is set at F = 0 on quiet input
+       (G' = G = 0), and at F = 0x81 over G = 0x80 it either misses the
+       raise or sets at F = G, as synthesis shares the equal case.
+     - serious
+     - Raised is defined exactly: F != 0 at D = 0, G < F otherwise, never
+       at saturation, qualified by the stage's valid. The patch forms it
+       beside the select, and the metal change builds the same function
+       from the select's own compares of U with F[7:1], F[0] and the last
+       quotient bit, which meets only the last gates ahead of the flop
+       (Specification, section 21).
+     - ``STATUS`` reads in ``gain_range`` at F = G (pairs 3 and 17), where
+       only the last quotient bit decides (pair 11) and at F = 0 over quiet
+       windows (pair 0). Faults ``set_at_equal`` and ``set_when_quiet``.
+       Equivalence of the changed top with the patched synthesis (run r23).
+   * - M-2
+     - One sticky flop cannot keep ``SATURATE``'s timing. G exists only
+       ahead of the gain register, two edges before the output, so a flop
+       fed from the compare sets ``FLOOR`` two edges early, and a W1C at
+       the output's edge clears what ``SATURATE``'s rule would keep.
+     - serious
+     - ``FLOOR`` has its own exact edge, the gain register's, written in
+       the interface and the model, with set winning over a W1C as for the
+       other bits. The patch and the metal change have the same one-flop
+       structure.
+     - The model's unit test of a W1C meeting a raised gain, and
+       ``gain_range``'s W1C in pair 1, which meets one in the RTL. The
+       bench's reads cannot tell which of set and clear wins at that edge,
+       and no fault plants a clear that wins (listed open in run r23).
+   * - M-3
+     - A W1C of bit 5 needs a stored mask bit. The clear acts at the core
+       edge after the cfg edge that loads the mask and flips the toggle,
+       when the AXI data is gone. With gates only, a W1C of another bit
+       clears ``FLOOR`` too, or bit 5 comes from ``axi_wdata[5]`` on a path
+       with 0.01 ns before uncertainty.
+     - serious
+     - A spare flop holds ``cfg_clear_mask[5]``, loaded behind the
+       ``STATUS`` write select, cleared by the cfg reset at the edge of the
+       toggle, reset through D and stitched into a chain of its own clock.
+     - Faults ``other_bit_clears`` and ``cfg_reset_clears``, equivalence of
+       the changed top, and the change's scan shift (run r23).
+   * - M-4
+     - The strip's spares reach neither 150 um nor the change. At 1% of
+       about 16,300 cells the strip holds about 10 islands 411 um apart,
+       and the change's cells around the gain register and register file
+       would drain the only island there.
+     - serious
+     - Islands cover every logic region within 150 um (a cover on a 25 um
+       grid of the placed cells), with extras beside the gain register,
+       the sticky bits, the register file and the scaler. The change's
+       cells are listed in the plan.
+     - The place stage's spare report and the spare-cell maps of the
+       hand-off (runs r22 and r23).
+   * - M-5
+     - dont_touch islands stop the base at the clock tree, since a
+       dont_touch flop stops the tree builder, and the incremental router
+       moves neighbours and the Metal4 and Metal5 trunks, which would break
+       a hold of Metal5.
+     - serious
+     - Gates, ties and tie nets are dont_touch, the flops free. The route
+       stage frees the tie nets ahead of its detailed route, which leaves a
+       dont_touch net unrouted. The change routes its nets in a scratch
+       session where every net with a held shape is special wiring, and
+       splices the result into the patched DEF.
+     - The base builds and sign-off (run r22), and the change's
+       ``[frozen]`` comparison of the held layers (run r23).
 
 The same review found four minor points, each now settled in the
 specification. The plan's latency table was at four lanes, where 4 cycles
@@ -494,7 +564,9 @@ made on the specification as it then stood.
        and the floor raises the clamp rate.
      - minor
      - Stated in Specification, section 9 and Interface, section 2.
-     - Not covered by a run of its own.
+       Release 1.3 answers it with ``STATUS.FLOOR``, set by an output whose
+       gain the floor raised (Specification, section 21).
+     - Release 1.3's bench, faults and sign-off (run r23).
    * - S-8
      - The wording of one gate after the last bit overstated what synthesis
        keeps.

@@ -12,9 +12,11 @@ rotation per channel and pixel, and scales each output sample by a Wiener
 gain computed from the aperture statistics. It is built in IHP SG13G2 for a
 core clock of 117.5 MHz.
 
-This document specifies releases 1.0 and 1.1. Release 1.1 adds a
-programmable floor under the gain (section 19), and a rule without a
-release named applies to both.
+This document specifies releases 1.0 to 1.3. Release 1.1 adds a
+programmable floor under the gain (section 19), release 1.2 builds it with
+four lanes (section 20), and release 1.3 adds spare cells to that grade and
+the ``FLOOR`` status bit in metal only (section 21). A rule without a
+release named applies to all.
 
 The design has two levels, listed below. Partition ``u_partN`` handles
 channels 16N to 16N+15. The four partitions share one abstract, one GDS and
@@ -1472,11 +1474,84 @@ cleared. ``ID`` reads 0x47520134 (minor release field 3). The outputs,
 their cycles, the latency and every other register are those of release
 1.2.
 
-21.1 Spare cells
-----------------
+21.1 Spare cells and the metal change
+-------------------------------------
 
-This section gives the layout of the change on the spare cells of the
-four-lane top once that layout is complete.
+Both levels of the four-lane grade carry islands of spare cells in their
+base layers, so that a late change can be made in metal only. The grade's
+RTL, function, outlines, floorplans and limits are those of release 1.2.
+An island holds the 16 cells below. The islands are placed after global
+placement, before the port buffers and the repair, and the detailed
+placement that follows legalizes them with the padding rule.
+
+==================  ==========================  ===================================
+Cells               Master                      Inputs
+==================  ==========================  ===================================
+2 scan flops        ``sg13g2_sdfrbpq_1``        ``RESET_B`` high, the others low
+2 NAND, 1 NOR       ``nand2_1``, ``nor2_1``     tied
+2 inverters         ``inv_1``                   tied
+2:1 mux             ``mux2_1``                  tied
+XOR, XNOR           ``xor2_1``, ``xnor2_1``     tied
+AOI, OAI            ``a21oi_1``, ``o21ai_1``    tied
+hold delay          ``dlygate4sd3_1``           tied
+strong buffer       ``buf_8``                   tied
+tie-high, tie-low   ``tiehi``, ``tielo``        none
+==================  ==========================  ===================================
+
+Every input is tied through the island's own tie cells (nets
+``spare_NN_hi`` and ``spare_NN_lo``), and every output is open. Gates, tie
+cells and tie nets are dont_touch, so that no repair buffers or resizes
+them. The flops stay free, because a dont_touch flop stops the tree
+builder, and they keep ``RESET_B`` high, because the design resets through
+D (section 3). The route stage frees the tie nets ahead of its detailed
+route. The islands are placed by a cover of the placed cells on a 25 um
+grid: every grid square of three or more cells lies within 150 um of an
+island. None stands in the partition's band mouths (x = 540 to 760 um) or
+in the top's divider region (x = 1,600 to 1,800 um), and the top has
+extras beside the gain register (four), the sticky bits, the clear mask,
+the read data and the scaler.
+
+==========================  ============  ============
+Figure                      Partition     Top
+==========================  ============  ============
+Islands                     38            26
+Spare cells                 608           416
+Share of placed cells       1.51%         2.85%
+==========================  ============  ============
+
+The shares exceed the plan's 1% and 2%, because a 150 um reach over the
+partition's bands and column and over the top's 132 um strip needs these
+counts. Grid squares of one or two stray cells can lie farther off (up to
+226 um in the partition).
+
+The change is mapped onto the spares of the routed base top by a script.
+Its inputs are found in the base netlist by name (registers), by structure
+(the clear of sticky bit 4 and of mask bit 4 give the resets and the write
+select) and by random simulation against their functions: the gain
+select's compares of the upper quotient bits U with F[7:1], the last
+quotient bit (or its inverse) wherever the stage is neither zero nor
+saturated, the clear pulse, and the read selects of ``ID`` and
+``STATUS``. The raised flag is then
+
+    raised = valid & (zero ? F != 0 : !saturate & (U < F[7:1] | U = F[7:1] & F[0] & !last))
+
+with the last bit in the last three gates ahead of the sticky flop, which
+sits beside the gain unit on a leaf of the sticky bits' ungated core clock.
+Bit 5 of the clear mask sits beside the register file on a leaf of its
+gated cfg clock. Both flops are stitched into a scan link of their own
+clock. Read data bit 5 becomes its old value or the ``ID`` select or the
+``STATUS`` select with ``FLOOR``, cut in at the first net of its hold
+chain that has no shape on a held layer.
+
+The change's wires run on Metal2 to Metal4, with Metal1 and Via1 to Via3
+at the pins. Metal5, Via4 and everything above are held: in a scratch
+session every net with a shape there becomes special wiring, a net that
+only gains pins is routed from its nearest old pin, and the result is
+spliced into the patched DEF. Metal fill below Metal5 is removed ahead of
+the route and filled again after it. On the working build the change uses
+33 spare cells (2 flops and 31 gates) in 8 islands and reroutes 82 nets
+(77 of its own and 5 neighbours), with no cell added, removed, moved or
+resized.
 
 21.2 Function
 -------------
