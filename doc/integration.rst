@@ -615,12 +615,13 @@ Count  Cell                      Suffixes    Inputs
 1      ``sg13g2_o21ai_1``        oai         low
 1      ``sg13g2_dlygate4sd3_1``  dly         low
 1      ``sg13g2_buf_8``          buf         high
-1      ``sg13g2_tiehi``          hi          drives ``spare_NN_hi``
-1      ``sg13g2_tielo``          lo          drives ``spare_NN_lo``
+1      ``sg13g2_tiehi``          tiehi       drives ``spare_NN_hi``
+1      ``sg13g2_tielo``          tielo       drives ``spare_NN_lo``
 =====  ========================  ==========  ==============================================
 
 The gates, the tie cells and both tie nets are dont_touch, so that the
-repair steps of the flow leave them alone. The flops are not, because a
+repair steps of the flow leave them alone. The route stage frees the tie
+nets ahead of its detailed route, which leaves a dont_touch net unrouted. The flops are not, because a
 dont_touch flop stops the clock tree builder. They keep RESET_B on the tie-
 high and their clock on the tie-low, and they are added after scan
 stitching, so they belong to no chain. A change that uses a flop must give
@@ -631,18 +632,19 @@ served area lies within 150 um of an island, measured from the centres of
 25 um bins that hold at least three cells. Cells in sparser bins can lie
 farther away, and the place stage's report (``reports/spares_placed.txt``)
 gives their count and the farthest distance. The partition's area is its
-whole core, without the band mouths beside the SRAMs' east edges (x = 590
-to 740 um). The top's area is the strip below the partitions (y up to 138
+whole core, without the band mouths beside the SRAMs' east edges (x = 540
+to 760 um). The top's area is the strip below the partitions (y up to 138
 um), without the divider's hot spot at x = 1,600 to 1,800 um, and it has
 extra islands beside the gain register (four), the sequencer's sticky bits,
 the register file's clear mask and read data, and the scaler (one each).
-The counts of the base are listed below.
+The counts of the base are listed below, from the working build of run
+r22, with the share taken of the cells placed when the islands were added.
 
 ===============  ==================  ==================  ==========================
 Level            Islands             Spare cells         Share of placed cells
 ===============  ==================  ==================  ==========================
-Partition        [islands, run]      [cells, run]        [share, run]
-Top              [islands, run]      [cells, run]        [share, run]
+Partition        38                  608                 1.51% of 39,559
+Top              26                  416                 2.85% of 14,205
 ===============  ==================  ==================  ==========================
 
 14.4 Spare-cell maps
@@ -684,11 +686,12 @@ handoff-selftest GRADE=lanes4`` plants each fault in a copy of the
 partition's database (``tests/cases/spare_faults.tcl``), and the map must
 fail on each.
 
-The counts of release 1.3 are listed below.
+The counts of release 1.3 are listed below (run r23). The change used 2
+flops and 31 gates in 8 islands of the top.
 
 ===============  ==================  ==================  ==================
 Level            Spare cells         Used                Free
 ===============  ==================  ==================  ==================
-Partition        [cells, run]        [used, run]         [free, run]
-Top, changed     [cells, run]        [used, run]         [free, run]
+Partition        608                 0                   608
+Top, changed     416                 33                  383
 ===============  ==================  ==================  ==================

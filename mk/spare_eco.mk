@@ -46,8 +46,9 @@ $(eval $(call stamp,spare_eco,$(SPARE_ECO_IN)/8_final.odb $(SPARE_ECO_IN)/final.
 # the final views, which the level's own finish rule must not rebuild.
 $(FLOW_BUILD)/stamps/spare_eco.done: $(FLOW_BUILD)/stamps/spare_eco.sha
 	@mkdir -p $(SPARE_ECO_REPORTS) $(FLOW_BUILD)/logs
-	@rm -f $(SPARE_ECO_REPORTS)/7_eco_excluded.txt && touch $(SPARE_ECO_REPORTS)/7_eco_excluded.txt
-	@for attempt in 1 2 3 4 5; do \
+	@rm -f $(SPARE_ECO_REPORTS)/7_eco_excluded.txt $(SPARE_ECO_REPORTS)/7_eco_kept_out.txt \
+	  && touch $(SPARE_ECO_REPORTS)/7_eco_excluded.txt $(SPARE_ECO_REPORTS)/7_eco_kept_out.txt
+	@for attempt in 1 2 3 4 5 6 7 8; do \
 	  echo "$(SPARE_ECO): map onto the spares, attempt $$attempt"; \
 	  python3 flow/eco/floor_status.py --netlist $(SPARE_ECO_IN)/final.v --def $(SPARE_ECO_IN)/final.def \
 	    --liberty $(SPARE_ECO_LIB) --exclude $(SPARE_ECO_REPORTS)/7_eco_excluded.txt \
@@ -57,13 +58,17 @@ $(FLOW_BUILD)/stamps/spare_eco.done: $(FLOW_BUILD)/stamps/spare_eco.sha
 	  $(call layout,flow/common/eco_spares.tcl,$(FLOW_BUILD)/logs/7_eco_spares.log,ECO_START=$(SPARE_ECO_IN)/8_final.odb \
 	    ECO_EDITS=$(SPARE_ECO_REPORTS)/7_eco_edits.tcl) || { tail -n 25 $(FLOW_BUILD)/logs/7_eco_spares.log; exit 1; }; \
 	  echo "$(LEVEL): 7_eco_held_route"; \
-	  if $(call layout,flow/common/eco_held_route.tcl,$(FLOW_BUILD)/logs/7_eco_held_route.log,ECO_START_DEF=$(SPARE_ECO_IN)/final.def); then break; fi; \
-	  blocked=$$(grep -o 'No access point for spare_[0-9]*_[a-z0-9]*' $(FLOW_BUILD)/logs/7_eco_held_route.log \
-	    | sed 's/.* //' | sort -u); \
-	  if [ $$attempt = 5 ] || [ -z "$$blocked" ]; then \
+	  if $(call layout,flow/common/eco_held_route.tcl,$(FLOW_BUILD)/logs/7_eco_held_route.log,ECO_START_DEF=$(SPARE_ECO_IN)/final.def \
+	    ECO_KEPT_OUT=$(SPARE_ECO_REPORTS)/7_eco_kept_out.txt); then break; fi; \
+	  shut=$$(grep -o 'No access point for [^ ]*' $(FLOW_BUILD)/logs/7_eco_held_route.log | sed 's/.* //' | sed 's/\\//g'); \
+	  if [ $$attempt = 8 ] || [ -z "$$shut" ]; then \
 	    tail -n 25 $(FLOW_BUILD)/logs/7_eco_held_route.log; exit 1; fi; \
-	  echo "$(SPARE_ECO): the held wiring shuts in a pin of $$blocked, which is left out"; \
-	  echo "$$blocked" >> $(SPARE_ECO_REPORTS)/7_eco_excluded.txt; \
+	  case $$shut in \
+	    spare_*) echo "$(SPARE_ECO): the held wiring shuts in $$shut, whose spare is left out"; \
+	             echo "$${shut%%/*}" >> $(SPARE_ECO_REPORTS)/7_eco_excluded.txt ;; \
+	    *)       echo "$(SPARE_ECO): the old wiring shuts in $$shut, which no branch starts from"; \
+	             echo "$$shut" >> $(SPARE_ECO_REPORTS)/7_eco_kept_out.txt ;; \
+	  esac; \
 	done
 	@python3 flow/eco/splice_def.py --patched $(FLOW_BUILD)/7_eco_patched.def \
 	  --scratch $(FLOW_BUILD)/7_eco_scratch.def --classes $(SPARE_ECO_REPORTS)/7_eco_route_classes.txt \

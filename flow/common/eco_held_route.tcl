@@ -46,11 +46,22 @@ proc hold_wiring {net {clear {}} {owner {}}} {
     set count 0
     $itr begin $wire
     while {[$itr next $shape]} {
-        # Shapes over the pin that the branch starts from stay out, so that
-        # the router finds its access there
+        # Shapes over the pin that the branch starts from leave the held
+        # wiring, so that the router can reach the pin, and stand as
+        # blockages instead, so that no other net takes their place: the
+        # splice puts them back
         if {$clear ne {}} {
             lassign $clear x1 y1 x2 y2
             if {[$shape xMax] >= $x1 && [$shape xMin] <= $x2 && [$shape yMax] >= $y1 && [$shape yMin] <= $y2} {
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    set layers [expr {$via ne "NULL" ? [list [$via getBottomLayer] [$via getTopLayer]] : {}}]
+                } else {
+                    set layers [list [$shape getTechLayer]]
+                }
+                foreach layer $layers {
+                    odb::dbObstruction_create [block] $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                }
                 continue
             }
         }
@@ -154,6 +165,13 @@ foreach name [array names class] {
 }
 
 # A net that gains pins keeps one old pin, the nearest to its new ones
+# that an earlier attempt did not find shut in
+set kept_out {}
+if {[info exists ::env(ECO_KEPT_OUT)] && [file exists $::env(ECO_KEPT_OUT)]} {
+    set file [open $::env(ECO_KEPT_OUT)]
+    set kept_out [split [string trim [read $file]] \n]
+    close $file
+}
 set branch_pins 0
 set hold_count 0
 foreach name [array names class] {
@@ -177,6 +195,10 @@ foreach name [array names class] {
     set keep {}
     set best {}
     foreach iterm $old {
+        set label "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+        if {$label in $kept_out} {
+            continue
+        }
         lassign [$iterm getAvgXY] found x y
         set distance [expr {hypot($x - $nx, $y - $ny)}]
         if {$best eq {} || $distance < $best} {
@@ -184,14 +206,15 @@ foreach name [array names class] {
             set keep $iterm
         }
     }
+    if {$keep eq {}} {
+        error "ECO: $name has no old pin left to start its branch from"
+    }
     # The old wiring and the other old pins move to a special net of their
     # own for this session, so that they are one net and fixed, and the
-    # router connects the kept pin to the new ones
+    # router connects the kept pin to the new ones where the old wiring
+    # leaves it room, at the spacing of another net
     set hold [odb::dbNet_create [block] "eco_hold_[incr ::hold_count]"]
-    set box [$keep getBBox]
-    set margin [dbu 0.5]
-    hold_wiring $net [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]] $hold
+    hold_wiring $net {} $hold
     foreach iterm $old {
         if {$iterm ne $keep} {
             $iterm disconnect

@@ -65,7 +65,15 @@ def main():
         if kind == "branch":
             if not old_routing:
                 sys.exit(f"splice: {name} gains a branch but has no old wiring")
-            routing = old_routing + "\n      NEW " + re.sub(r"^\+ (ROUTED|FIXED|COVER)\s+", "", new_routing)
+            # A via or wire that the branch drew exactly where the old wiring
+            # has it would stand twice, which the checker counts as a short
+            old_segments = {" ".join(part.split()) for part in re.split(r"\s+NEW\s+", re.sub(
+                r"^\+ (ROUTED|FIXED|COVER)\s+", "", old_routing))}
+            new_segments = [part for part in re.split(r"\s+NEW\s+", re.sub(
+                r"^\+ (ROUTED|FIXED|COVER)\s+", "", new_routing)) if " ".join(part.split()) not in old_segments]
+            if not new_segments:
+                sys.exit(f"splice: the branch of {name} adds nothing to its old wiring")
+            routing = old_routing + "".join("\n      NEW " + part for part in new_segments)
         else:
             routing = new_routing
         replacements.append((begin, finish, f"{head}\n      {routing} ;"))
