@@ -96,6 +96,24 @@ proc is_logic_cell {inst} {
   return [expr {[string match CORE* $type] && $type ni {CORE_SPACER CORE_WELLTAP}}]
 }
 
+# Spare cells are a reserve in the base layers, apart from the logic whose
+# utilization the floorplan targets. A free spare flop has its clock on its
+# island's tie net and joins no chain.
+proc is_spare {inst} {
+  return [regexp {^spare_[0-9]+_} [$inst getName]]
+}
+
+proc is_free_spare_flop {inst} {
+  if {![is_spare $inst]} {
+    return 0
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return 0
+  }
+  return [regexp {^spare_[0-9]+_(hi|lo)$} [[$clock getNet] getName]]
+}
+
 set srams {}
 set partitions {}
 foreach inst [$block getInsts] {
@@ -152,6 +170,7 @@ proc sram_halos {sram} {
 # excluded. A placed design also carries the port buffers and the repair,
 # hence the band above the target.
 set cell_area 0.0
+set spare_area 0.0
 if {$level eq "rbf_partition"} {
   lassign $bank_halo halo_west halo_pins halo_east halo_back
   set blocked 0.0
@@ -166,8 +185,13 @@ if {$level eq "rbf_partition"} {
   }
   set free [expr {double([$core dx]) * [$core dy] - $blocked}]
   foreach inst [$block getInsts] {
-    if {[is_logic_cell $inst]} {
-      lassign [box_of $inst] x1 y1 x2 y2
+    if {![is_logic_cell $inst]} {
+      continue
+    }
+    lassign [box_of $inst] x1 y1 x2 y2
+    if {[is_spare $inst]} {
+      set spare_area [expr {$spare_area + double($x2 - $x1) * ($y2 - $y1)}]
+    } else {
       set cell_area [expr {$cell_area + double($x2 - $x1) * ($y2 - $y1)}]
     }
   }
@@ -192,6 +216,10 @@ if {$level eq "rbf_partition"} {
     if {![is_logic_cell $inst]} {
       continue
     }
+    if {[is_spare $inst]} {
+      set spare_area [expr {$spare_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+      continue
+    }
     lassign [box_of $inst] x1 y1 x2 y2
     if {($y1 + $y2) / 2 < $strip_top} {
       set cell_area [expr {$cell_area + double($x2 - $x1) * ($y2 - $y1)}]
@@ -199,6 +227,9 @@ if {$level eq "rbf_partition"} {
   }
 }
 set faults {}
+if {$free > 0 && $spare_area > 0} {
+  note [format "    spare cells outside the figure: %.1f%% of the free area" [expr {100.0 * $spare_area / $free}]]
+}
 if {$free <= 0} {
   lappend faults "no free area to measure"
   set measured 0.0
@@ -259,6 +290,10 @@ if {$level eq "rbf_partition"} {
   }
   foreach inst [$block getInsts] {
     if {![is_logic_cell $inst]} {
+      continue
+    }
+    if {[is_spare $inst]} {
+      set spare_area [expr {$spare_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
       continue
     }
     set box [box_of $inst]
@@ -711,10 +746,18 @@ foreach bterm [$block getBTerms] {
 }
 
 set unstitched 0
+set free_spares 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![dict exists $stitched [$inst getName]]} {
-    incr unstitched
+    if {[is_free_spare_flop $inst]} {
+      incr free_spares
+    } else {
+      incr unstitched
+    }
   }
+}
+if {$free_spares} {
+  lappend chain_lines "    $free_spares free spare flops, on no chain by design"
 }
 if {$unstitched} {
   lappend faults "$unstitched scan flops on no chain"

@@ -16,6 +16,10 @@ set_propagated_clock [all_clocks]
 source [level_file backend.tcl]
 connect_supplies
 
+# The DEF carries no routing layers, which the base set and later checks read
+set_routing_layers -signal $signal_layers
+source_rules flow/common/rules_clock_layers.tcl
+
 # -----------------------------------------------------------------------------
 # Metal fill below the held layers
 # -----------------------------------------------------------------------------
