@@ -20,7 +20,7 @@ SPARE_ECO_MAKE   := $(MAKE) --no-print-directory LEVEL=gomphrena_rbf GRADE=lanes
                     FLOW_BUILD=$(SPARE_ECO_BUILD)
 SPARE_ECO_SCRIPTS := flow/eco/floor_status.py flow/eco/netsim.py flow/eco/splice_def.py \
                     flow/common/eco_spares.tcl flow/common/eco_held_route.tcl \
-                    flow/common/eco_spares_finish.tcl
+                    flow/common/eco_spares_finish.tcl mk/spare_eco.mk
 
 .PHONY: spare-eco-synth spare-eco-patch spare-eco-views
 
@@ -63,12 +63,14 @@ $(FLOW_BUILD)/stamps/spare_eco.done: $(FLOW_BUILD)/stamps/spare_eco.sha
 	  shut=$$(grep -o 'No access point for [^ ]*' $(FLOW_BUILD)/logs/7_eco_held_route.log | sed 's/.* //' | sed 's/\\//g'); \
 	  if [ $$attempt = 8 ] || [ -z "$$shut" ]; then \
 	    tail -n 25 $(FLOW_BUILD)/logs/7_eco_held_route.log; exit 1; fi; \
-	  case $$shut in \
-	    spare_*) echo "$(SPARE_ECO): the held wiring shuts in $$shut, whose spare is left out"; \
-	             echo "$${shut%%/*}" >> $(SPARE_ECO_REPORTS)/7_eco_excluded.txt ;; \
-	    *)       echo "$(SPARE_ECO): the old wiring shuts in $$shut, which no branch starts from"; \
-	             echo "$$shut" >> $(SPARE_ECO_REPORTS)/7_eco_kept_out.txt ;; \
-	  esac; \
+	  for pin in $$shut; do \
+	    case $$pin in \
+	      spare_*) echo "$(SPARE_ECO): the held wiring shuts in $$pin, whose spare is left out"; \
+	               echo "$${pin%%/*}" >> $(SPARE_ECO_REPORTS)/7_eco_excluded.txt ;; \
+	      *)       echo "$(SPARE_ECO): the old wiring shuts in $$pin, which no branch starts from"; \
+	               echo "$$pin" >> $(SPARE_ECO_REPORTS)/7_eco_kept_out.txt ;; \
+	    esac; \
+	  done; \
 	done
 	@python3 flow/eco/splice_def.py --patched $(FLOW_BUILD)/7_eco_patched.def \
 	  --scratch $(FLOW_BUILD)/7_eco_scratch.def --classes $(SPARE_ECO_REPORTS)/7_eco_route_classes.txt \

@@ -15,6 +15,22 @@ gomphrena_rbf,setup_slack_ns,0.630354
 gomphrena_rbf,synth_cells,12697
 gomphrena_rbf,timed_endpoints,12155
 gomphrena_rbf,wire_length_um,1.41228e+06
+gomphrena_rbf_floor_status,bench_latency_cycles,28
+gomphrena_rbf_floor_status,bench_output_interval_cycles,4
+gomphrena_rbf_floor_status,bench_transmit_interval_cycles,5.062
+gomphrena_rbf_floor_status,cell_area_um2,319534
+gomphrena_rbf_floor_status,core_area_um2,8.5187e+06
+gomphrena_rbf_floor_status,die_area_um2,8.55255e+06
+gomphrena_rbf_floor_status,excepted_endpoints,8
+gomphrena_rbf_floor_status,exceptions,9
+gomphrena_rbf_floor_status,hold_slack_ns,0.106186
+gomphrena_rbf_floor_status,max_delays_ns,65.5318
+gomphrena_rbf_floor_status,period_ns,8.5106
+gomphrena_rbf_floor_status,power_mw,283.898
+gomphrena_rbf_floor_status,setup_slack_ns,0.904462
+gomphrena_rbf_floor_status,synth_cells,12870
+gomphrena_rbf_floor_status,timed_endpoints,12259
+gomphrena_rbf_floor_status,wire_length_um,1.54669e+06
 gomphrena_rbf_gain_floor,bench_latency_cycles,32
 gomphrena_rbf_gain_floor,bench_output_interval_cycles,8
 gomphrena_rbf_gain_floor,bench_transmit_interval_cycles,9.417
@@ -34,19 +50,19 @@ gomphrena_rbf_gain_floor,wire_length_um,1.43745e+06
 gomphrena_rbf_lanes4,bench_latency_cycles,28
 gomphrena_rbf_lanes4,bench_output_interval_cycles,4
 gomphrena_rbf_lanes4,bench_transmit_interval_cycles,5.062
-gomphrena_rbf_lanes4,cell_area_um2,310331
+gomphrena_rbf_lanes4,cell_area_um2,319534
 gomphrena_rbf_lanes4,core_area_um2,8.5187e+06
 gomphrena_rbf_lanes4,die_area_um2,8.55255e+06
 gomphrena_rbf_lanes4,excepted_endpoints,8
 gomphrena_rbf_lanes4,exceptions,9
-gomphrena_rbf_lanes4,hold_slack_ns,0.135388
+gomphrena_rbf_lanes4,hold_slack_ns,0.106255
 gomphrena_rbf_lanes4,max_delays_ns,65.5318
 gomphrena_rbf_lanes4,period_ns,8.5106
-gomphrena_rbf_lanes4,power_mw,283.163
-gomphrena_rbf_lanes4,setup_slack_ns,0.858301
+gomphrena_rbf_lanes4,power_mw,283.88
+gomphrena_rbf_lanes4,setup_slack_ns,0.904462
 gomphrena_rbf_lanes4,synth_cells,12810
 gomphrena_rbf_lanes4,timed_endpoints,12251
-gomphrena_rbf_lanes4,wire_length_um,1.48005e+06
+gomphrena_rbf_lanes4,wire_length_um,1.54026e+06
 rbf_partition,bench_latency_cycles,32
 rbf_partition,bench_output_interval_cycles,8
 rbf_partition,bench_transmit_interval_cycles,9.417
@@ -65,15 +81,15 @@ rbf_partition,wire_length_um,1.704e+06
 rbf_partition_lanes4,bench_latency_cycles,28
 rbf_partition_lanes4,bench_output_interval_cycles,4
 rbf_partition_lanes4,bench_transmit_interval_cycles,5.062
-rbf_partition_lanes4,cell_area_um2,700754
+rbf_partition_lanes4,cell_area_um2,712219
 rbf_partition_lanes4,core_area_um2,1.92638e+06
 rbf_partition_lanes4,die_area_um2,1.94137e+06
 rbf_partition_lanes4,excepted_endpoints,0
 rbf_partition_lanes4,exceptions,4
-rbf_partition_lanes4,hold_slack_ns,0.139909
+rbf_partition_lanes4,hold_slack_ns,0.106971
 rbf_partition_lanes4,period_ns,8.5106
-rbf_partition_lanes4,power_mw,68.2903
-rbf_partition_lanes4,setup_slack_ns,0.488176
+rbf_partition_lanes4,power_mw,68.492
+rbf_partition_lanes4,setup_slack_ns,0.619212
 rbf_partition_lanes4,synth_cells,36651
 rbf_partition_lanes4,timed_endpoints,21206
-rbf_partition_lanes4,wire_length_um,2.19481e+06
+rbf_partition_lanes4,wire_length_um,2.25142e+06
