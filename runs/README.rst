@@ -23,7 +23,7 @@ the sign-off command's worst slacks in the functional mode at slow and at
 fast (setup in brackets: the flow's last figure at slow). Overflow is the
 global route that the detailed router started from, DRC the count after
 the last detailed route, and area the standard-cell area of the final
-database. Runs ``r17`` and ``r18`` are at two lanes, ``r20`` and ``r21``
+database. Runs ``r17`` and ``r18`` are at two lanes, ``r20`` to ``r23``
 (4L) at four lanes.
 
 The runs are listed below, with the record that each decision rests on.
@@ -55,6 +55,9 @@ Run                   Stage        Setup WNS (ns)    TNS (ns)   Hold     Overflo
 ``r19`` top ECO       GDS          +0.324 (+0.473)   0          +0.142   --            0      313,630
 ``r20`` partition 4L  GDS          +0.488 (+0.489)   0          +0.140   21 / 24       0      700,754
 ``r21`` top 4L        GDS          +0.858 (+0.942)   0          +0.135   8 / 8         0      310,331
+``r22`` partition 4L  GDS          +0.619 (+0.274)   0          +0.107   11 / 111      0      712,219
+``r22`` top 4L        GDS          +0.904 (+0.942)   0          +0.106   0 / 10        0      319,534
+``r23`` top change    GDS          +0.904 (+0.942)   0          +0.106   --            0      319,534
 ====================  ===========  ================  =========  =======  ============  =====  ==========
 
 The records are:
@@ -109,6 +112,14 @@ The records are:
 - ``r21_top_four_lanes.rst``: release 1.2, the four-lane top, its
   overflow in the north rows and the divider's region, its sign-off and
   own checks beside the two-lane figures, and its hand-off.
+- ``r22_spare_cells.rst``: release 1.3's base, the four-lane levels with
+  islands of spare cells: the keepout over the band mouths, the tie cells'
+  names and nets, the counts and reach, congestion and timing against 1.2,
+  and the sign-off.
+- ``r23_floor_status_eco.rst``: release 1.3's ``STATUS.FLOOR`` in metal
+  only on the base top: the taps found by simulation, the spare cells
+  used, the route with the held layers and its three faults, the change's
+  paths and the sign-off.
 - ``release_1_0.rst``: release 1.0, ``make signoff`` from a clean
   checkout with the release bars, its sign-off summaries, the own checks
   and the hand-off.
