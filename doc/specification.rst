@@ -1549,9 +1549,9 @@ session every net with a shape there becomes special wiring, a net that
 only gains pins is routed from its nearest old pin, and the result is
 spliced into the patched DEF. Metal fill below Metal5 is removed ahead of
 the route and filled again after it. On the working build the change uses
-33 spare cells (2 flops and 31 gates) in 8 islands and reroutes 82 nets
-(77 of its own and 5 neighbours), with no cell added, removed, moved or
-resized.
+33 spare cells (2 flops and 31 gates) in 8 islands and reroutes 86 nets as
+the sign-off command counts them (77 of its own and 8 neighbours that the
+router moved), with no cell added, removed, moved or resized (run r23).
 
 21.2 Function
 -------------
