@@ -118,13 +118,14 @@ LANES4_OWN      := GRADE=lanes4 FLAT_TOP=$(SIGNOFF_OUT)/$(TOP)_lanes4 FLAT_PARTI
                    OWN_FIGURES=$(LANES4_OWN_FIGURES)
 
 # The 1.3 change's own checks read its sign-off run and the four-lane
-# partition's
-SPARE_ECO_OWN_FIGURES := $(OWN_DIR)/figures_$(SPARE_ECO).txt
-SPARE_ECO_OWN   := GRADE=lanes4 FLAT_TOP=$(SIGNOFF_OUT)/$(SPARE_ECO_LEVEL) FLAT_PARTITION=$(SIGNOFF_OUT)/$(BLOCK)_lanes4 \
+# partition's. Its names come from mk/spare_eco.mk, read after this file,
+# so these expand late.
+SPARE_ECO_OWN_FIGURES =  $(OWN_DIR)/figures_$(SPARE_ECO).txt
+SPARE_ECO_OWN   =  GRADE=lanes4 FLAT_TOP=$(SIGNOFF_OUT)/$(SPARE_ECO_LEVEL) FLAT_PARTITION=$(SIGNOFF_OUT)/$(BLOCK)_lanes4 \
                    FLAT_DIR=$(OWN_DIR)/flat_$(SPARE_ECO) HOLD_REPORT=$(OWN_DIR)/hold_paths_$(SPARE_ECO).txt \
                    UTIL_DIR=$(OWN_DIR)/utilization_$(SPARE_ECO) UTIL_LEVELS=$(TOP) \
                    IR_REPORT=$(OWN_DIR)/ir_sum_$(SPARE_ECO).txt OWN_FIGURES=$(SPARE_ECO_OWN_FIGURES)
-SPARE_ECO_CHECKS := LEVEL=$(TOP) GRADE=lanes4 FLOW_BUILD=$(SPARE_ECO_BUILD) \
+SPARE_ECO_CHECKS =  LEVEL=$(TOP) GRADE=lanes4 FLOW_BUILD=$(SPARE_ECO_BUILD) \
                    CHECK_DIR=$(BUILD)/checks/$(SPARE_ECO_LEVEL) -o $(SPARE_ECO_BUILD)/8_final.odb
 
 # The ECO top's own checks read its sign-off run and write beside the 1.0
