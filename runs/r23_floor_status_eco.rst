@@ -150,3 +150,40 @@ Mutants (all / control)            27 / 30, 19 / 20    27 / 30, 19 / 20
 - The scratch route reports shorts between a branch and its own held
   wiring, which are one net once spliced; the changed top's own routing
   check and DRC are clean.
+
+7 Release run
+=============
+
+A clean checkout of commit ``6c65806``, with an empty build folder, ran
+``make signoff SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release`` and then ``make
+handoff``, in 87 minutes in all. Its six final DEF files equal those of the
+working build above, and the three of the two-lane grade equal those of the
+release 1.2 build. Every sign-off passed with the release bars, and so did
+every own check of the two-lane grade, of the 1.3 base and of the change's
+scan shift and four-state check, ``GAIN_FLOOR`` after scan and the resets,
+and the proofs. Both hand-offs passed, with the model check at every
+corner (1.3 largest +5.8 ps at ``axi_arready``, 1.1 largest +6.1 ps at
+``scan_out[9]``, slow). ::
+
+    SIGNOFF PASS rbf_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS gomphrena_rbf: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS gomphrena_rbf_gain_floor: 33 passed; not applicable: rebuilt
+    SIGNOFF PASS rbf_partition_lanes4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS gomphrena_rbf_lanes4: 32 passed; not applicable: frozen, rebuilt
+    SIGNOFF PASS gomphrena_rbf_floor_status: 33 passed; not applicable: rebuilt
+
+Six own checks of the change failed in that run: flat timing, the hold
+endpoints, utilization, the IR sum, the rule report and the floorplan
+check. Their settings in ``mk/signoff.mk`` named the change's level through
+a variable of ``mk/spare_eco.mk``, which make reads later, and so read an
+empty level name (``build/signoff//layout/final.def``). Commit ``1f86411``
+expands them late. The six checks were then run on the release build with
+the arguments that ``make signoff`` now gives them, and all passed, with
+the figures of section 5. The full ``make signoff`` was not run again. ::
+
+    flat timing, 1.3                   PASS
+    worst hold endpoints, 1.3          PASS
+    utilization, 1.3                   PASS
+    IR drop, 1.3                       PASS
+    rule report, 1.3                   PASS
+    floorplan, 1.3                     PASS
