@@ -26,6 +26,8 @@ case $FAULT in
         plant wiener_gain.sv 's/floor_raised = in_floor != 8'"'"'d0;/floor_raised = 1'"'"'b1;/' ;;
     never_set)
         plant wiener_gain.sv 's/assign out_floor_raised = .*/assign out_floor_raised = 1'"'"'b0;/' ;;
+    clear_wins)
+        plant line_sequencer.sv 's/| sticky_set;/| (sticky_set \& ~{sticky_clear[5], 5'"'"'b0});/' ;;
     w1c_ignored)
         plant line_sequencer.sv 's/clear_pulse ? cfg_clear_mask : 6'"'"'b0;/clear_pulse ? {1'"'"'b0, cfg_clear_mask[4:0]} : 6'"'"'b0;/' ;;
     other_bit_clears)
