@@ -426,10 +426,12 @@ records.
        the interface and the model, with set winning over a W1C as for the
        other bits. The patch and the metal change have the same one-flop
        structure.
-     - The model's unit test of a W1C meeting a raised gain, and
-       ``gain_range``'s W1C in pair 1, which meets one in the RTL. The
-       bench's reads cannot tell which of set and clear wins at that edge,
-       and no fault plants a clear that wins (listed open in run r23).
+     - The model's unit tests of a W1C meeting a raised gain. In pair 20
+       of ``gain_range`` a W1C clears the bit at the gain edge of the
+       pair's last raised output, and the read after the pair, which takes
+       ``FLOOR`` at the slave's own timing, returns 1 with set winning and
+       0 with clear winning. Fault ``clear_wins`` (Specification, section
+       21.3).
    * - M-3
      - A W1C of bit 5 needs a stored mask bit. The clear acts at the core
        edge after the cfg edge that loads the mask and flips the toggle,

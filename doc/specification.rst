@@ -1604,10 +1604,10 @@ The mask bit is loaded from write data bit 5 at a ``STATUS`` write with byte
 strobe 0 and cleared by the cfg reset at the same edge as the clear toggle,
 so that the toggle's return to 0 in a cfg reset clears no sticky bit.
 
-The change is the pair of patches in ``eco/floor_status``, of the RTL and
-of the tests, applied to a copy of the sources after the 1.1 patches and
-the grade's patches, and built with ``RBF_LANES`` = 4 as the level
-``gomphrena_rbf_floor_status`` (module ``gomphrena_rbf``). ``make
+The change is the patches in ``eco/floor_status``, of the RTL and then of
+the tests, applied in name order to a copy of the sources after the 1.1
+patches and the grade's patches, and built with ``RBF_LANES`` = 4 as the
+level ``gomphrena_rbf_floor_status`` (module ``gomphrena_rbf``). ``make
 floor-status-src`` makes the copy.
 
 21.3 Verification
@@ -1631,8 +1631,8 @@ Run             Reads of ``FLOOR``
                 (F = 2, its lowest G), and
                 set after pair 11 (F = 3 over G = 2, decided by the last
                 quotient bit alone) and the other pairs with F above a gain.
-                After pair 2 a W1C of bits 0 to 4 leaves it set. In pair 1 a
-                W1C meets a raised gain (below)
+                After pair 2 a W1C of bits 0 to 4 leaves it set. In pairs 1
+                and 20 a W1C meets a raised gain (below)
 ``reset_cfg``   set by the first pair (F = 100), kept through the cfg reset in
                 mid-pair, and clear after the test-mode core reset
 ``out_shift``   set by the sweep of k and F, kept through the cfg reset and
@@ -1641,14 +1641,22 @@ Run             Reads of ``FLOOR``
 
 ``gain_range`` starts its streams one cycle later than the other runs, so
 that every gain edge falls on an odd cycle, where the clear edge of a W1C
-can meet it. In pair 1 a W1C of bit 5 is issued five cycles before the
-edge at which a line 1 gain of 252 under F = 255 is taken, so that a slave
-that takes it four cycles later, as the RTL does, clears the bit at the
-edge at which that gain sets it.
-Because the interface leaves the handshake's cycle free, the reads around
-it can only be placed where later outputs of the pair set the bit again at
-every handshake cycle. They pass with either outcome at the meeting edge,
-and that rule is checked by the model's unit test alone.
+can meet it. The design's slave takes a W1C issued in cycle k at edge k+4
+and clears the bit at edge k+5. Two W1Cs of bit 5 are issued five cycles
+before a raised gain's edge, so that they clear the bit at the edge at
+which that gain sets it.
+
+In pair 1 the W1C meets a line 1 gain of 252 under F = 255. Later outputs
+of the pair set the bit again at every handshake cycle that the interface
+allows, and the reads around it pass with either outcome at the meeting
+edge.
+
+In pair 20 (F = 82) the W1C meets the gain of the line 1 output of pixel
+47, which is the pair's last raised output (line 0 of that pixel is not
+raised). The read after the pair is exact. The model takes ``FLOOR`` for
+it at the slave's own timing, and not over the timing corners, which give
+1 or 0 there because the interface leaves the handshake's cycle free. The
+read expects 1, and a design in which the clear wins returns 0.
 
 ``make floor-status-vectors-check`` compares the copy's vectors with a fresh
 write of its model and checks that every named run is written at four
@@ -1662,7 +1670,7 @@ of the runs and the comparison, which must fail on a changed output, a read
 that expects ``FLOOR`` set at F = 0, the grade's ``ID`` or a missing line.
 
 The sign-off configuration ``signoff/gomphrena_rbf_floor_status.toml``
-plants the six faults of the grade (section 20.3) and the seven faults of
+plants the six faults of the grade (section 20.3) and the eight faults of
 the change below, and each must fail the bench. Coverage and the mutants
 meet the bars of section 18 with the change's runs alone, as the grade's
 do (lines 99.1%, branches 97.8%, 27 of 30 mutants and 19 of 20 in control
@@ -1676,6 +1684,8 @@ Fault                 Change to the RTL
 ``set_when_quiet``    every output at D = 0 sets the bit, also at F = 0
 ``never_set``         the gain unit never reports a raised gain
 ``w1c_ignored``       a W1C of bit 5 leaves the bit set
+``clear_wins``        a W1C of bit 5 clears the bit at the edge at which a
+                      raised gain sets it
 ``other_bit_clears``  a W1C of any ``STATUS`` bit clears ``FLOOR``
 ``cfg_reset_clears``  the cfg reset sends a clear of bit 5 to the core domain
 ``id_unchanged``      ``ID`` keeps the grade's minor field 1
