@@ -98,20 +98,29 @@ proc is_logic_cell {inst} {
 
 # Spare cells are a reserve in the base layers, apart from the logic whose
 # utilization the floorplan targets. A free spare flop has its clock on its
-# island's tie net and joins no chain.
+# own island's tie net, driven by that island's tie cell, and joins no chain.
 proc is_spare {inst} {
   return [regexp {^spare_[0-9]+_} [$inst getName]]
 }
 
 proc is_free_spare_flop {inst} {
-  if {![is_spare $inst]} {
+  if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> island]} {
     return 0
   }
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
     return 0
   }
-  return [regexp {^spare_[0-9]+_(hi|lo)$} [[$clock getNet] getName]]
+  set net [$clock getNet]
+  if {![regexp "^${island}_(hi|lo)\$" [$net getName] -> side]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [[$iterm getInst] getName] eq "${island}_tie$side"} {
+      return 1
+    }
+  }
+  return 0
 }
 
 set srams {}
@@ -290,10 +299,6 @@ if {$level eq "rbf_partition"} {
   }
   foreach inst [$block getInsts] {
     if {![is_logic_cell $inst]} {
-      continue
-    }
-    if {[is_spare $inst]} {
-      set spare_area [expr {$spare_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
       continue
     }
     set box [box_of $inst]
@@ -747,12 +752,18 @@ foreach bterm [$block getBTerms] {
 
 set unstitched 0
 set free_spares 0
+set stray_spares {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![dict exists $stitched [$inst getName]]} {
     if {[is_free_spare_flop $inst]} {
       incr free_spares
     } else {
       incr unstitched
+      if {[is_spare $inst]} {
+        set clock [$inst findITerm CLK]
+        set net [expr {$clock eq "NULL" || [$clock getNet] eq "NULL" ? "no net" : [[$clock getNet] getName]}]
+        lappend stray_spares "spare flop [$inst getName] on no chain, clock on $net, not its island's driven tie net"
+      }
     }
   }
 }
@@ -762,6 +773,7 @@ if {$free_spares} {
 if {$unstitched} {
   lappend faults "$unstitched scan flops on no chain"
 }
+set faults [concat $faults $stray_spares]
 if {$chains != $chains_expected} {
   lappend faults "$chains chains, not $chains_expected"
 }
