@@ -12,11 +12,13 @@ FLOORPLAN_STAGE ?= 5_place
 RULE_SCRIPTS  := flow/check/rule_report.tcl flow/check/floorplan_check.tcl \
                  tests/cases/rule_faults.tcl
 
-.PHONY: check-rules check-floorplan check-selftest ci-checks
+.PHONY: check-rules check-floorplan check-selftest check-spares-selftest ci-checks
 
 check-rules:     $(CHECK_DIR)/rules_$(RULES_STAGE).txt
 check-floorplan: $(CHECK_DIR)/floorplan.txt
-check-selftest:  $(CHECK_DIR)/selftest/pass
+
+check-selftest: $(CHECK_DIR)/selftest/pass
+	@$(MAKE) --no-print-directory $(SPARE_CHECK) check-spares-selftest
 
 # The floorplan and scan targets on the placed partition, the rule report
 # on the same database, and each check seen to fail on a faulted copy.
@@ -86,4 +88,54 @@ $(CHECK_DIR)/selftest/pass: $(SELFTEST_DB) $(RULE_SCRIPTS) $(FLOORPLAN_INPUTS)
 	@grep -q '^macro orientation [^ ]* .*MISS$$' $(@D)/orientation.log \
 	  || { echo "self-test: orientation fault not reported"; exit 1; }
 	@echo "  orientation: macro orientation MISS, floorplan check failed as it must"
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Self-test of the spare rules
+# ----------------------------------------------------------------------------
+# The two-lane levels hold no spare cells, so the spare rules are tried on
+# the placed partition of the four-lane grade, which make builds where it is
+# missing. Each case of tests/cases/spare_faults.tcl goes into a copy, and
+# the floorplan check must then fail with the target and line named for it.
+# With the spares renamed, the utilization must also rise by exactly the
+# spare share that the clean database reports outside the figure.
+SPARE_CHECK := LEVEL=$(BLOCK) GRADE=lanes4
+SPARE_CASES := flop_clock:scan+chains:spare+flop+spare_00_ff0+on+no+chain,+clock+on+clk \
+               flop_island:scan+chains:spare+flop+spare_01_ff1+on+no+chain,+clock+on+spare_00_lo \
+               tie_low:scan+chains:spare+flop+spare_00_ff0+on+no+chain,+clock+on+spare_00_lo \
+               keepout:SRAM+keep-outs:spare_00_nand0+inside+the+keep-out \
+               renamed:scan+chains:scan+flops+on+no+chain
+
+check-spares-selftest: $(CHECK_DIR)/selftest_spares/pass
+
+$(CHECK_DIR)/selftest_spares/pass: $(FLOW_BUILD)/5_place.odb tests/cases/spare_faults.tcl $(FLOORPLAN_INPUTS)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@echo "$(LEVEL)$(GRADE_SUFFIX): spare rules of the floorplan check"
+	@$(call layout,flow/check/floorplan_check.tcl,$(@D)/clean.log,CHECK_DB=$(FLOW_BUILD)/5_place.odb) \
+	  || { tail -n 30 $(@D)/clean.log; echo "self-test: the floorplan check fails the clean database"; exit 1; }
+	@grep -q 'free spare flops, on no chain' $(@D)/clean.log && grep -q 'spare cells outside the figure' $(@D)/clean.log \
+	  || { echo "self-test: $(FLOW_BUILD)/5_place.odb holds no spare cells"; exit 1; }
+	@echo "  clean: FLOORPLAN PASS, $$(grep -m1 'free spare flops' $(@D)/clean.log | sed 's/^ *//')"
+	@for entry in $(SPARE_CASES); do \
+	  case=$${entry%%:*}; rest=$${entry#*:}; \
+	  target=$$(echo "$${rest%%:*}" | tr + ' '); line=$$(echo "$${rest#*:}" | tr + ' '); \
+	  $(call layout,tests/cases/spare_faults.tcl,$(@D)/$$case.fault.log,\
+	    FAULT=$$case FAULT_IN=$(FLOW_BUILD)/5_place.odb FAULT_OUT=$(@D)/$$case.odb) \
+	    || { tail -n 20 $(@D)/$$case.fault.log; exit 1; }; \
+	  if $(call layout,flow/check/floorplan_check.tcl,$(@D)/$$case.log,CHECK_DB=$(@D)/$$case.odb); then \
+	    echo "self-test: the floorplan check passed the $$case case"; exit 1; fi; \
+	  { grep -q "^$$target .*MISS$$" $(@D)/$$case.log && grep -qF "$$line" $(@D)/$$case.log; } \
+	    || { echo "self-test: the $$case case failed the floorplan check for another reason"; \
+	         tail -n 30 $(@D)/$$case.log; exit 1; }; \
+	  echo "  $$case: $$target MISS, $$(grep -m1 -F "$$line" $(@D)/$$case.log | sed 's/^ *//')"; \
+	done
+	@awk '/spare cells outside the figure/ { share = $$6 + 0 } \
+	  FILENAME ~ /clean/ && /^utilization/ { clean = $$4 + 0 } \
+	  FILENAME ~ /renamed/ && /^utilization/ { renamed = $$4 + 0 } \
+	  FILENAME ~ /renamed/ && /spare cells outside the figure/ { kept = 1 } \
+	  END { \
+	    printf "  renamed: utilization %.1f%% -> %.1f%% with the %.1f%% spare share counted\n", clean, renamed, share; \
+	    if (kept || share <= 0 || renamed - clean - share > 0.15 || clean + share - renamed > 0.15) { \
+	      print "self-test: the utilization figure does not keep exactly the spare cells out"; exit 1 } }' \
+	  $(@D)/clean.log $(@D)/renamed.log
 	@touch $@
