@@ -136,36 +136,21 @@ set writer_rows  [expr {int(ceil($north_area / $utilization / $column_width_core
 set writer_y0    [expr {$core_y1 - $writer_rows * $row_height}]
 set writer_cells [unit_region writer [list [list $column_x0 $writer_y0 $core_x1 $core_y1]] $writer_units]
 
-# At four lanes the placer scattered the generators, whose own ties are
-# few, across other bands, and their wires crowded the band mouths. Units
-# named in band_regions are held to a region of their band: generator and
-# bank logic to the band's rows, and a lane also to the column beside its
-# bank.
+# Each bank's port registers, capture rows and read select are held to its
+# band, and its generator and lane to the column beside its two halves. A
+# lane left free spread half its cells into the band, west of the column,
+# and its outputs then crowded the band mouth.
 set band_cells {}
-if {[info exists band_regions] && [llength $band_regions]} {
-    if {[llength $slots] != [llength $bands]} {
-        error "FLOW: band regions need one bank a lane"
-    }
-    foreach band $bands slot $slots {
-        lassign $band lane band_y0 band_y1
-        lassign $slot slot_y0 slot_y1
-        set units {}
-        set band_x1 $core_x1
-        if {[info exists band_region_reach]} {
-            set band_x1 [expr {min($core_x1, $column_x0 + $band_region_reach)}]
-        }
-        set boxes [list [list $core_x0 $band_y0 $band_x1 $band_y1]]
-        if {"lane" in $band_regions} {
-            lappend units [format $lane_unit $lane]
-            lappend boxes [list $column_x0 $slot_y0 $core_x1 [expr {min($slot_y1, $writer_y0)}]]
-        }
-        foreach kind {generator bank} {
-            if {$kind in $band_regions} {
-                lappend units [format [set ${kind}_unit] $lane]
-            }
-        }
-        lappend band_cells [unit_region band$lane $boxes $units]
-    }
+set column_cells {}
+foreach band $bands slot $slots {
+    lassign $band lane band_y0 band_y1
+    lassign $slot slot_y0 slot_y1
+    set band_x1 [expr {min($core_x1, $column_x0 + $band_region_reach)}]
+    lappend band_cells [unit_region band$lane [list [list $core_x0 $band_y0 $band_x1 $band_y1]] \
+        [list [format $bank_unit $lane]]]
+    lappend column_cells [unit_region column$lane \
+        [list [list $column_x0 $slot_y0 $core_x1 [expr {min($slot_y1, $writer_y0)}]]] \
+        [list [format $generator_unit $lane] [format $lane_unit $lane]]]
 }
 
 # The strip under the parameter bank has no way north but past the bank's
@@ -274,9 +259,8 @@ puts $report [format "%-28s %s" "cells seeded by unit" $seeded]
 if {$param_cells} {
     puts $report [format "%-28s %10d cells" "parameter bank region" $param_cells]
 }
-if {[llength $band_cells]} {
-    puts $report [format "%-28s %s" "cells held to each band" $band_cells]
-}
+puts $report [format "%-28s %s" "cells held to each band" $band_cells]
+puts $report [format "%-28s %s" "cells held beside each bank" $column_cells]
 puts $report [format "%-28s %10d rows" "bank slot" $bank_rows]
 puts $report [format "%-28s %10d rows" "band" $band_rows]
 puts $report [format "%-28s %10d rows" "parameter slot" $param_rows]

@@ -30,13 +30,11 @@ set north_units    {u_writer/* u_writer.*}
 set south_units    {u_params/* u_params.* u_accumulator/* u_accumulator.*}
 
 # Units held to a region, and units whose placement starts in their band
-# or beside their banks. Each bank's region is its band and the column
-# beside both halves.
+# or beside their banks
 set writer_units    {u_writer}
 set generator_unit  {g_bank[%d].u_gen}
 set lane_unit       {g_lane[%d].u_lane}
 set bank_unit       {g_bank[%d].u_bank}
-set band_regions    {generator bank lane}
 set band_region_reach 90.0
 set scan_keeps_regions 1
 set param_units     {u_params}
@@ -66,7 +64,7 @@ set supply_layer   TopMetal1
 set place_density  0.62
 set place_seeded   1
 set clock_buffer_padding 2
-set guide_regions  {band0 band1 band2 band3 params}
+set guide_regions  {band0 band1 band2 band3 column0 column1 column2 column3 params}
 
 # -----------------------------------------------------------------------------
 # Scan
