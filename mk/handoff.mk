@@ -7,7 +7,9 @@ HANDOFF_TOP       := gomphrena_rbf
 # HANDOFF_ECO is given empty, which hands off the release 1.0 top. With
 # GRADE=lanes4 the views of release 1.3 go into a folder of their own: the
 # grade's partition and its top after the metal change, or the grade's
-# top as routed where HANDOFF_ECO is given empty.
+# top as routed where HANDOFF_ECO is given empty. With GRADE=deep the
+# derivative of release 1.4 goes into its own folder from both of its
+# levels as routed, since it has no metal change.
 HANDOFF_ECO       ?= $(if $(GRADE),$(ECO_$(GRADE)),$(ECO))
 HANDOFF_LEVELS    := $(BLOCK) $(HANDOFF_TOP)
 HANDOFF_DIR       := $(BUILD)/handoff$(GRADE_SUFFIX)
@@ -230,10 +232,12 @@ $(HANDOFF_DIR)/pin_map.rst: $(HANDOFF_LEF) flow/handoff/pin_map.py flow/handoff/
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
-# The levels of the four-lane grade hold islands of spare cells. Each map
-# lists every spare as used or free, for the next metal change to choose
-# from, and fails on a level without spares or with an island left untied.
+# The levels of the four-lane grade and of the derivative hold islands of
+# spare cells. Each map lists every spare as used or free, for the next
+# metal change to choose from, and fails on a level without spares or with
+# an island left untied.
 HANDOFF_SPARES_lanes4 := $(HANDOFF_LEVELS)
+HANDOFF_SPARES_deep   := $(HANDOFF_LEVELS)
 HANDOFF_SPARE_MAPS    := $(foreach level,$(HANDOFF_SPARES_$(GRADE)),$(HANDOFF_DIR)/spares/$(level).csv)
 
 handoff-spares: handoff-inputs $(HANDOFF_SPARE_MAPS)
@@ -273,13 +277,19 @@ handoff-one: handoff-inputs
 	@cat $(HANDOFF_SUMMARY)
 	@! grep -q 'FAIL$$' $(HANDOFF_SUMMARY)
 
-# Without a grade both grades are handed off, each into its own folder
+# Without a grade both grades and the derivative are handed off, each into
+# its own folder, and every one runs even when an earlier one fails.
+HANDOFF_GRADES := lanes4 deep
+
 .PHONY: handoff-one
 ifeq ($(GRADE),)
 handoff:
-	@$(MAKE) --no-print-directory handoff-one; first=$$?; \
-	$(MAKE) --no-print-directory handoff-one GRADE=lanes4; second=$$?; \
-	test $$first = 0 && test $$second = 0
+	@failed=0; \
+	$(MAKE) --no-print-directory handoff-one || failed=1; \
+	for grade in $(HANDOFF_GRADES); do \
+	  $(MAKE) --no-print-directory handoff-one GRADE=$$grade || failed=1; \
+	done; \
+	test $$failed = 0
 else
 handoff: handoff-one
 endif
