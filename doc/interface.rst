@@ -530,6 +530,12 @@ occurs at the top's ports: the end of the burst for ``BURST``, beat 0 of the
 start frame at ``smp0`` for ``UNDERRUN``, beat 0 of the disagreeing burst
 for ``ALIGN``, and beat 0 of the pixel frame at ``smp0`` for ``CLAMP``. The
 sticky bit is set within 32 cycles of the cause, before or after it, and a
+W1C takes effect within 4 cycles of its handshake. ``SATURATE`` and, in
+release 1.3, ``FLOOR`` have no window, as their rules in section 10 are
+exact.
+
+12 Four-lane grade
+==================
 
 The four-lane grade of release 1.2 is the block of release 1.1, gain floor
 included, built with ``LANES`` = 4 (Specification, section 20). Its ports,
@@ -604,10 +610,3 @@ narrow_fall    paths with R near 240 samples, whose R64 falls by 127 before a
 reset70        the core reset at the line 1 output of pixel 20 in place of 14
 gain_range     the unit stream with seed 40 in place of 5
 =============  ==============================================================
-=======
-W1C takes effect within 4 cycles of its handshake. ``SATURATE`` and, in
-release 1.3, ``FLOOR`` have no window, as their rules in section 10 are
-exact.
-
-12 Four-lane grade
-===========
