@@ -16,11 +16,13 @@ second reading of the change's specification (section 2). L-1 to L-4 come
 from a review of the plan of release 1.2, the four-lane grade of
 Specification, section 20, made in the same way, and M-1 to M-5 from a
 review of the plan of release 1.3, the spare cells and the metal-only
-``STATUS.FLOOR`` of Specification, section 21. All cases held for the
+``STATUS.FLOOR`` of Specification, section 21. D-1 to D-3 come from a
+review of the plan of release 1.4, the deep-history derivative of
+Specification, section 22, made in the same way. All cases held for the
 plan as it then stood. The table below gives each failing case, its
 severity, the fix now in the specification or the reason for none, and the
-test or run that covers it. Bench runs are
-those of Specification, section 18, and their results are kept in the run
+test or run that covers it. Bench runs are those of Specification, section
+18, and their results are kept in the run
 records.
 
 .. list-table::
@@ -469,6 +471,51 @@ records.
        splices the result into the patched DEF.
      - The base builds and sign-off (run r22), and the change's
        ``[frozen]`` comparison of the held layers (run r23).
+   * - D-1
+     - A bank of one RM_IHPSG13_2P_1024x32 macro misses the period. Its
+       B_DOUT access at the slow corner is 7.41 to 7.55 ns against 6.56 to
+       6.70 ns for the 512x32, and the read is captured at the next edge.
+       The 512x32's read path of run r06 met with +0.50 ns (required 7.81
+       ns, arrival 7.31 ns), so the same path misses by about 0.4 ns, and
+       a capture register at the pin leaves at most 0.03 ns. A bank is
+       read in every cycle at four lanes, so the read has no second cycle,
+       and early SRAM clocks would spend the skew limit (0.523 of 0.7 ns
+       in release 1.3).
+     - serious
+     - Each bank is two RM_IHPSG13_2P_512x32 halves, selected by bit 7 of
+       the sample index. Each half keeps its capture row at its pins, and
+       the half is selected after the capture edge (Specification, 22.1
+       and 22.2).
+     - The partition's placed and signed-off setup at the slow corner, and
+       the faults that wrap the history at 128 samples and that take the
+       read data from the wrong half.
+   * - D-2
+     - The partition's cell setting was loosened. The first draft of the
+       derivative's limits set ``cells`` to 76,000, twice the four-lane
+       partition's, and the sign-off size check allows 1.5 times the
+       setting, so a synthesis of up to 114,000 cells would have passed
+       for a design that adds a second capture row and a half select to
+       each bank.
+     - serious
+     - ``cells`` = 38,000, as in the four-lane partition, which allows up
+       to 57,000 cells.
+     - The derivative's sign-off size check.
+   * - D-3
+     - The outline figures did not add up. Eight slots of 61 rows, the
+       parameter slot of 39 and end strips of 2 and 7 rows take 536 rows,
+       so a partition 2,150 um tall leaves 30 rows for its four bands,
+       about 7 rows (28 um) a band where the plan gave about 105 um, and
+       its starting utilization is about 56% against the 52% of the row
+       budget.
+     - minor
+     - The outline is derived from the row budget with eight slots and
+       the four-lane partition's measured cell area: about 2.60 mm2 a partition and 11.2 mm2 for
+       the top, with bands of 13 rows and a top of 2:1 or bands of 21 rows
+       and a top of 1.8:1. The die-area goals are set from that (2.65 mm2
+       and 11.46 mm2), and the measured figures are entered from the first
+       placed design (Specification, 22.6).
+     - The floorplan check's utilization, and the die-area goals of both
+       levels.
 
 The same review found four minor points, each now settled in the
 specification. The plan's latency table was at four lanes, where 4 cycles

@@ -30,20 +30,27 @@ Release 1.3 lays out both levels of the four-lane grade again with islands
 of spare cells and then makes a metal-only change, ``floor_status``, on the
 routed top. Its views replace those of release 1.2 (section 14).
 
+Release 1.4 is a derivative of release 1.3 that keeps 256 samples of
+history a channel for probes steered far off axis, with 36 SRAMs, a wider
+outline and a descriptor of its own. It is a block of its own for the chip
+(section 15), and ``ID`` reads 0x47520234.
+
 2 Hand-off views
 ================
 
 ``make handoff`` builds the views listed below from the final databases of
-a build for both grades, and ends with a summary of each. The two-lane
-grade's views go into ``handoff/`` of the build folder (``BUILD``,
-``build`` unless make is given another), the top's from the ECO top of
-release 1.1 (``make handoff HANDOFF_ECO=`` hands off the release 1.0 top
-instead). The four-lane grade's views go into ``handoff_lanes4/``, with
-the same file names (``make handoff GRADE=lanes4`` builds only these), and
-are those of release 1.3 (section 14). Each part
-has a target of its own and writes its logs to ``handoff/logs``. The
-hand-off runs no flow stage. It reads the final database, GDS and views of
-each level as they are, and a missing one stops it.
+a build for both grades and the derivative, and ends with a summary of
+each. The two-lane grade's views go into ``handoff/`` of the build folder
+(``BUILD``, ``build`` unless make is given another), the top's from the
+ECO top of release 1.1 (``make handoff HANDOFF_ECO=`` hands off the
+release 1.0 top instead). The four-lane grade's views go into
+``handoff_lanes4/``, with the same file names (``make handoff
+GRADE=lanes4`` builds only these), and are those of release 1.3 (section
+14). The derivative's views go into ``handoff_deep/`` in the same way
+(section 15). Each part has a target of its own and writes its logs to
+``logs/`` of its folder. The hand-off runs no flow stage. It reads the
+final database, GDS and views of each level as they are, and a missing one
+stops it.
 
 ==================  ==========================================  ====================
 View                Files in ``handoff/``                       Target
@@ -62,7 +69,8 @@ Rule reports        ``rules/LEVEL.txt``, each routed database   ``handoff-rules`
                     with its abstract
 Pin map             ``pin_map.rst`` (section 5)                 ``handoff-pinmap``
 Spare-cell maps     ``spares/LEVEL.csv`` and ``LEVEL.txt``,     ``handoff-spares``
-                    four-lane grade only (section 14.4)
+                    four-lane grade and derivative only
+                    (section 14.4)
 ==================  ==========================================  ====================
 
 LEVEL is ``gomphrena_rbf`` or ``rbf_partition``. The corners are listed
@@ -485,6 +493,10 @@ Four-lane grade, skew and model        0.608 ns of skew at slow across the block
                                        (limit 0.7 ns), and the slow model's
                                        largest difference +9.1 ps at
                                        ``desc_ready`` (tolerance 10 ps).
+Release 1.4                            Not yet laid out. The outline, pin
+                                       positions, chain lengths and spare
+                                       counts of section 15.4 are entered from
+                                       the routed levels.
 =====================================  ============================================
 
 13 Four-lane grade
@@ -695,3 +707,95 @@ Level            Spare cells         Used                Free
 Partition        608                 0                   608
 Top, changed     416                 33                  383
 ===============  ==================  ==================  ==================
+
+15 Release 1.4: deep-history derivative
+=======================================
+
+Release 1.4 is a derivative of release 1.3 for phased-array probes steered
+far off axis. Each channel keeps 256 samples of history in place of 128,
+so lags reach 254 samples (Specification, section 22). The function,
+clocks, modes, supplies, port budgets, output timing and the ten scan
+chains are those of release 1.3. The derivative is a block of its own for
+the chip, on a larger outline, and its views are never mixed with those of
+``handoff_lanes4/``.
+
+15.1 Views
+----------
+
+The derivative's levels and the folder of its views are listed below. It
+has no metal change, so both levels are handed off as routed.
+
+=============  ==========  ==================================  =====================================
+Release        Grade       Levels (build folders)              Hand-off
+=============  ==========  ==================================  =====================================
+1.4            four lanes  ``rbf_partition_deep``,             ``make handoff GRADE=deep``, into
+                           ``gomphrena_rbf_deep``              ``handoff_deep/``
+=============  ==========  ==================================  =====================================
+
+``handoff_deep/`` holds every view of section 2 under the same file names:
+the top's GDS with the four partitions merged in and the partition's GDS,
+the top's abstract, its timing model at slow, typ and fast, the netlists
+and SPEF of both levels, the constraints of the modes func and shift, the
+rule reports, the pin map and the spare-cell maps of both levels (section
+14.4). Each corner's model is written in a session that loads that
+corner's libraries and that corner's SPEF alone, and the model check of
+section 7.1 runs at every corner. ``make handoff`` without a grade writes
+``handoff/``, ``handoff_lanes4/`` and then ``handoff_deep/``, each with its
+own summary, and fails when any one of them fails.
+
+15.2 Descriptor
+---------------
+
+The descriptor keeps ``R0`` at bits 15:0 and ``B`` at bits 32:16, widens
+``LAG0`` to bits 46:33 (0 to 255.984 samples) and moves ``PHASE0`` to bits
+58:47, with bits 63:59 reserved (Interface, section 13.1). Software that
+packs descriptors for both blocks must choose the layout by ``ID``, because
+a descriptor of release 1.3 adds 128 samples to the lag of every
+channel-line with an odd ``PHASE0`` in the derivative.
+
+15.3 SRAMs
+----------
+
+The block holds the 36 two-port SRAMs listed below. Each sample bank is
+split into two halves, selected by bit 7 of the sample index.
+
+==================================  =============  ========  ==============================
+Macro                               A partition    Block     Use
+==================================  =============  ========  ==============================
+RM_IHPSG13_2P_512x32_c2_bm_bist     8              32        sample bank halves
+RM_IHPSG13_2P_256x16_c2_bm_bist     1              4         parameter bank
+==================================  =============  ========  ==============================
+
+Their BIST inputs are tied to 0 inside the partitions and they are not
+scanned, so the chip's memory test cannot reach them through the block's
+pins. Their array supply is joined to VDD inside the partitions, as in
+section 9. The GDS and LEF of both macros come from the kit.
+
+15.4 Outline and pins
+---------------------
+
+The table below lists what differs for the chip from release 1.3. The
+plan's figures come from Specification, section 22.6, and the measured
+ones are entered from the routed levels.
+
+=============================  ==============================================  ==================
+Item                           Derivative                                      Measured
+=============================  ==============================================  ==================
+Outline                        about 4,740 x 2,370 um (11.2 mm2), or about     [to be filled]
+                               4,500 x 2,495 um with narrower partitions
+Partitions                     four in a row along the north edge, 20.16 um    [to be filled]
+                               channels, 10.08 um side margins
+Pins                           the names, directions, order, layers and        pin map
+                               edges of release 1.3 (section 5), at the
+                               positions of ``handoff_deep/pin_map.rst``
+Reserved Metal5 tracks         y = 1.68 k um from the block's origin across    [to be filled]
+                               the whole outline (section 8)
+Supply straps                  TopMetal2, west to east (section 9)             [to be filled]
+Scan chain lengths             ten chains, pins and order of release 1.3       [to be filled]
+Spare cells                    islands in both levels as in section 14.3       [to be filled]
+=============================  ==============================================  ==================
+
+Each stream's pins lie above its own partition as in release 1.3, so the
+``smpN_`` pins move east with the wider partitions. The output timing is
+that of the four-lane grade (section 13): the output of line l in cycle
+c+38+4l, one every 4 cycles inside a pair.

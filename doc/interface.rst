@@ -162,7 +162,9 @@ The register map is given below. The contents column also names what
 restores each reset value. ``GAIN_FLOOR`` is a register of release 1.1
 and later, and in release 1.0 its address reads 0 and ignores writes.
 The four-lane grade of release 1.2 has the registers of release 1.1, and
-release 1.3, a change of that grade, adds ``STATUS.FLOOR``.
+release 1.3, a change of that grade, adds ``STATUS.FLOOR``. The derivative
+of release 1.4 has the registers of release 1.3 with an ``ID`` of its own
+(section 13.2).
 
 =======  ==============  ========  ============  ============================================
 Address  Name            Access    Reset value   Contents
@@ -610,3 +612,76 @@ narrow_fall    paths with R near 240 samples, whose R64 falls by 127 before a
 reset70        the core reset at the line 1 output of pixel 20 in place of 14
 gain_range     the unit stream with seed 40 in place of 5
 =============  ==============================================================
+
+13 Deep-history derivative
+==========================
+
+The derivative of release 1.4 is the block of release 1.3 at four lanes
+with 256 samples of history a channel (Specification, section 22). Its
+ports, clocks, resets, registers other than ``ID``, the outcomes of section
+10, the windows of section 11 and the rates, output cycles and latency of
+section 12 are those of release 1.3. The descriptor, ``ID`` and the lag
+range differ as given below.
+
+13.1 Descriptor
+---------------
+
+The descriptor port takes one 64-bit descriptor for each channel-line, as
+in section 4. ``LAG0`` is one bit wider, and ``PHASE0`` and the reserved
+bits move up by one, as the table below compares. The fields' formats and
+meanings are given in Specification, section 22.4.
+
+============  ===========================  ====================================
+Field         Releases 1.0 to 1.3          Derivative
+============  ===========================  ====================================
+``R0``        15:0                         15:0
+``B``         32:16                        32:16
+``LAG0``      45:33, 0 to 127.984 samples  46:33, 0 to 255.984 samples
+``PHASE0``    57:46                        58:47
+reserved      63:58                        63:59
+============  ===========================  ====================================
+
+A descriptor packed for release 1.3 is read by the derivative with
+``PHASE0[0]`` as bit 13 of ``LAG0``, which adds 128 samples to the lag of
+every channel-line whose ``PHASE0`` is odd, and with half of its phase. A
+host that serves both must therefore pack the descriptors by ``ID``.
+The partitions' ``prm_data`` words carry the fields as listed in
+Specification, section 22.4, at the addresses of ``prm_addr`` in section
+8.
+
+13.2 Identification
+-------------------
+
+The derivative's ``ID`` is given below. Bits 15:8 tell it from the
+releases of section 7, in which they read 0x01.
+
+=======  ==============  ========  ============  ============================================
+Address  Name            Access    Reset value   Contents
+=======  ==============  ========  ============  ============================================
+0x000    ``ID``          RO        0x47520234    [31:16] 0x4752, [15:8] 0x02 for the
+                                                 derivative, [7:4] minor release 3, [3:0]
+                                                 ``LANES`` 4
+=======  ==============  ========  ============  ============================================
+
+13.3 History and lag limits
+---------------------------
+
+The table below lists every figure at the ports that the history's depth
+changes, against the four-lane block of release 1.3.
+
+=========================================  =====================  =========================
+Item                                       Release 1.3            Derivative
+=========================================  =====================  =========================
+History a channel                          128 samples            256 samples
+Lags read, clamp limits                    2 to 126 samples       2 to 254 samples
+``LAG0``                                   0 to 127.984 samples   0 to 255.984 samples
+``STATUS.CLAMP`` set by a lag              below 2 or above 126   below 2 or above 254
+Sample read where a beat was missing       128 periods old        256 periods old
+``ID``                                     0x47520134             0x47520234
+=========================================  =====================  =========================
+
+The bank clear after a core reset writes both halves of each bank at once
+and still takes 512 cycles, so window 1 of section 11 is unchanged. The
+margins of the lag limits, and with them the stream offsets of window 5,
+are those of release 1.3 (Specification, section 22.3). A bank write and a
+bank read of one word still never meet for a lag in range.

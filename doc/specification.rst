@@ -12,11 +12,14 @@ rotation per channel and pixel, and scales each output sample by a Wiener
 gain computed from the aperture statistics. It is built in IHP SG13G2 for a
 core clock of 117.5 MHz.
 
-This document specifies releases 1.0 to 1.3. Release 1.1 adds a
+This document specifies releases 1.0 to 1.4. Release 1.1 adds a
 programmable floor under the gain (section 19), release 1.2 builds it with
-four lanes (section 20), and release 1.3 adds spare cells to that grade and
-the ``FLOOR`` status bit in metal only (section 21). A rule without a
-release named applies to all.
+four lanes (section 20), release 1.3 adds spare cells to that grade and
+the ``FLOOR`` status bit in metal only (section 21), and release 1.4 is a
+derivative of release 1.3 with 256 samples of history a channel (section
+22). A rule without a release named applies to all, except that section 22
+replaces the history, lag range, descriptor and ``ID`` of release 1.3 for
+the derivative.
 
 The design has two levels, listed below. Partition ``u_partN`` handles
 channels 16N to 16N+15. The four partitions share one abstract, one GDS and
@@ -1696,3 +1699,289 @@ where the gain-saturate proof also compares the raised flag of the design
 and of the mutant, and their weakened tasks, which must fail. ``make
 floor-status-xcheck`` runs the four-state check of section 18 on the
 copy's RTL.
+
+22 Release 1.4: deep-history derivative
+=======================================
+
+Release 1.4 is a derivative of the four-lane grade for phased-array probes
+steered far off axis, whose outer elements need lags beyond the 126
+samples that a history of 128 samples allows. Each channel keeps 256
+samples of history, and lags run from 2 to 254 samples (26.6 mm of path).
+Its function is that of release 1.3, ``STATUS.FLOOR`` included, except
+for the history, the lag limit, the descriptor and ``ID``. The output
+rate (one output every 4 cycles inside a pair), the latency (28 cycles),
+the clocks, modes, ports, port budgets, the ten scan chains and the
+islands of spare cells in both levels are those of release 1.3.
+
+The derivative has the two levels below, which the flow builds when make
+is given ``GRADE=deep``. Each has its own design file and sign-off
+configuration.
+
+========================  =================  ======================  ==============================
+Level                     Module             Instances               Build folder
+========================  =================  ======================  ==============================
+``rbf_partition_deep``    ``rbf_partition``  ``u_part0`` to          ``build/rbf_partition_deep``
+                                             ``u_part3``
+``gomphrena_rbf_deep``    ``gomphrena_rbf``  one                     ``build/gomphrena_rbf_deep``
+========================  =================  ======================  ==============================
+
+The sources are a copy of the 1.0 sources with the patches of release 1.1,
+of the four-lane grade, of release 1.3 and then of the derivative
+(``grade/deep``) applied in that order, built with ``RBF_LANES`` = 4
+(``make deep-src``). The derivative's RTL patch changes the writer, the
+sample banks, the generators and the parameter bank and widens the sample
+index in the partition, and in the top it changes only the value of
+``ID``.
+
+22.1 Memories
+-------------
+
+Each sample bank holds its four channels in two
+RM_IHPSG13_2P_512x32_c2_bm_bist macros, its halves. A partition therefore
+contains eight 512x32 macros and the parameter bank, and the block 36
+two-port SRAMs, listed below. Their ports, delay pins and BIST inputs are
+tied as in section 1.
+
+==================  ==================================  =====  ===================================
+Wrapper             Macro                               Count  Contents
+==================  ==================================  =====  ===================================
+``sample_bank``     RM_IHPSG13_2P_512x32_c2_bm_bist     32     two a bank: half 0 holds the
+                                                               samples with s[7] = 0 and half 1
+                                                               those with s[7] = 1, 128 of each
+                                                               of four channels
+``param_bank``      RM_IHPSG13_2P_256x16_c2_bm_bist     4      delay parameters of 32
+                                                               channel-lines, two halves, in the
+                                                               words of section 22.4
+==================  ==================================  =====  ===================================
+
+The kit's 1024x32 two-port macro would hold a bank in one piece, but its
+read is too slow. The read data is captured at the next edge by a register
+at the macro's pins (section 13.1), and at four lanes a bank is read in
+every cycle, so a read cannot take a second cycle. The table below gives
+the B_DOUT access of both macros at the slow corner, from the kit's tables
+at their sharpest clock edge over loads of 0.8 to 64 fF.
+
+====================================  ==================  ==================
+Macro                                 Access              With the 5% late
+                                                          derate
+====================================  ==================  ==================
+RM_IHPSG13_2P_512x32_c2_bm_bist       6.56 to 6.70 ns     6.89 to 7.03 ns
+RM_IHPSG13_2P_1024x32_c2_bm_bist      7.41 to 7.55 ns     7.78 to 7.93 ns
+====================================  ==================  ==================
+
+The read path of run r06, from a 512x32 through its wire to the capture
+register, met with +0.50 ns (required 7.81 ns, arrival 7.31 ns), the
+required time being the 8.51 ns period less the uncertainty of 0.26 ns and
+a scan flop's setup. The 1024x32's access is 0.85 ns longer, 0.89 ns with
+the derate, so the same path would miss by about 0.4 ns, and a capture
+register at the pin with no wire would leave at most 0.03 ns. Clocking the SRAMs early would take that
+time from the skew limit of section 14, of which the block of release 1.3
+already uses 0.523 ns of 0.7 ns.
+
+22.2 History and addressing
+---------------------------
+
+The writer counts framed bursts from the bank clear modulo 256, and beat k
+of sample s writes one word into each bank at {k[1:0], s[7:0]}, in the
+format of section 5. Bit 7 of the sample index selects the half, and the
+half is written at {k[1:0], s[6:0]}, so each half holds slots 0 to 3 with
+128 samples each. The generator reads slot k of a channel-line at
+{k, (s - NLAG) mod 256}, with NLAG as in section 7 and the limit of section
+22.3, and the half is selected by bit 7 of the sample read.
+
+Only the addressed half is enabled on each port. Each half has its own
+capture row at its macro's edge, with no logic in front of it, and the
+bank's read data is selected from the two rows after the capture edge. The
+half bit of each read follows it in two registers, through the macro's
+edge and the capture edge, to that select. The macro's access path is
+therefore as short as with one macro, and the select adds one 2:1
+multiplexer in front of the lane, so the read data reaches the lane in the
+cycle of section 12 and the latency stays 28 cycles.
+
+After a core reset the writer writes zero into both halves at once, 512
+words each in 512 cycles, so the bank clear and the framing window of
+Interface, section 11, keep their lengths. A missing beat leaves its words
+unwritten, and those channels then read a sample 256 periods old for that
+slot. The same-address assertion of ``sample_bank`` checks in each half
+that port B never reads the word that port A writes in the same cycle.
+
+22.3 Lag range and margin
+-------------------------
+
+The order of writes and reads within a frame is that of section 7.1, and
+only the depth changes. A lag of L reads sample s-L, which is the same word
+as sample s+256-L. The table below gives the margin at each limit for the
+depth of 256, in cycles between a read and the nearest write of the same
+word, with c, d, k, l and b as in section 7.1. The derivative is built at
+four lanes, and the two-lane rows give the limit that its RTL takes at
+``LANES`` = 2, which is not built.
+
+===========  ========  ========================================  ===========================
+``LANES``    Lag       Nearest write of the word read            Margin
+===========  ========  ========================================  ===========================
+2            2         sample s-2, written at c+d-13+k           23+8l+4(b mod 2)-d >= 18
+                                                                 cycles before
+2            253       sample s+3, written at c+d+27+k           9+d-4(b mod 2) >= 3 cycles
+                                                                 after the line 1 read
+2            254       sample s+2, written at c+d+19+k           fails
+4            2         sample s-2, written at c+d-13+k           23-d >= 18 cycles before
+4            254       sample s+2, written at c+d+19+k           5+d >= 3 cycles after the
+                                                                 line 1 read
+4            255       sample s+1, written at c+d+11+k           between the line 0 and
+                                                                 line 1 reads at d = 0, so
+                                                                 it fails
+===========  ========  ========================================  ===========================
+
+The lower limit keeps its margin, and each upper limit has the margin of
+section 7.1 at a lag 128 samples shorter, because a word is written again
+256 samples after it was written instead of 128. LAGMAX is therefore 254 at
+four lanes and 253 at two, and the clamp of section 7 holds ``LAG64`` to
+128 to 16,256. A clamped lag pulses ``stat_clamp`` and sets
+``STATUS.CLAMP`` as before.
+
+22.4 Descriptor and widths
+--------------------------
+
+``LAG0`` takes one more bit, for 0 to 255.984 samples, and ``PHASE0`` and
+the reserved bits move up by one. The fields are listed below. The path
+rule and the meaning of each field are those of section 6.
+
+=======  ==========  ===================================  =========================================
+Bits     Field       Format                               Meaning
+=======  ==========  ===================================  =========================================
+15:0     ``R0``      unsigned, 6 fraction bits            receive path at pixel 0, 0 to 1023.984
+32:16    ``B``       two's complement, 6 fraction bits    u . (P0 - X), within the path rule
+46:33    ``LAG0``    unsigned, 6 fraction bits            lag at pixel 0, 0 to 255.984 samples
+58:47    ``PHASE0``  unsigned, turns x 4096               phase offset of the channel-line
+63:59    reserved                                         written 0, ignored
+=======  ==========  ===================================  =========================================
+
+The sequencer writes each descriptor as four 16-bit words, word w being
+bits [16w+15:16w], at the parameter addresses of section 6. The 256x16
+parameter bank is unchanged, and the words carry the fields below, from
+bit 15 of the word down to bit 0.
+
+======  ===========================================================
+Word    Contents, bit 15 to bit 0
+======  ===========================================================
+0       ``R0[15:0]``
+1       ``B[15:0]``
+2       ``PHASE0[0]``, ``LAG0[13:0]``, ``B[16]``
+3       reserved (5 bits), ``PHASE0[11:1]``
+======  ===========================================================
+
+The widths of section 10 that change are listed below. As there, ``T64``
+is taken at the wider pixel step of two lanes.
+
+===================  ========================================  ========  ==========
+Quantity             Worst case                                Signed    Bits
+===================  ========================================  ========  ==========
+``LAG0``             16,383                                    no        14
+``T64``              16,383 + 65,535 + 64 x 2047 = 212,926     no        18
+T64 - R64            0 to LAG0 + 2 R0 = 147,453                no        18
+``LAG64`` clamped    128 to 16,256                             no        14
+NLAG                 2 to 254                                  no        8
+K x ``LAG64``        65,535 x 16,256 = 1,065,336,960           no        30
+sample index s       modulo 256                                no        8
+bank read address    {slot, sample}                            no        10
+===================  ========================================  ========  ==========
+
+22.5 Identification
+-------------------
+
+``ID`` reads 0x47520234. Bits 15:8, which read 0x01 in releases 1.0 to
+1.3, mark the derivative, and the minor release field keeps 3, because the
+derivative has the function of release 1.3. The fields are listed below.
+
+=======  ======================  ========================================
+Bits     Field                   Value
+=======  ======================  ========================================
+31:16    block                   0x4752
+15:8     derivative              0x02 (0x01 in releases 1.0 to 1.3)
+7:4      minor release           3
+3:0      ``LANES``               4
+=======  ======================  ========================================
+
+22.6 Floorplan
+--------------
+
+The partition follows section 13.1 with one band for each bank. The two
+halves of a bank face each other across that bank's band, the upper one in
+R0 with its pins facing south and the lower one mirrored (MX) with its pins
+facing north, so that both capture rows, the half select, the bank's
+generator and its lane share the band. The eight halves are stacked along
+the west core edge, the east column carries all vertical traffic, the
+writer sits at the column's head under the ``smp_`` pins, and the parameter
+bank and the accumulator sit at the south end.
+
+The outline follows from the row budget of the four-lane partition
+(section 20.2) with eight bank slots in place of four. The height in rows
+is given below, where n is the height of a band.
+
+=============================================  ==============
+Height, north to south, in 3.78 um rows        rows
+=============================================  ==============
+north strip                                    2
+eight bank slots of 61                         488
+four bands of n                                4n
+parameter bank slot                            39
+south strip                                    7
+total                                          536 + 4n
+=============================================  ==============
+
+A slot counts as blocked over its rows and the macro's width with its
+20 um east halo, which gives 8 x 705.49 x 230.58 = 1,301,375 um2 for the
+halves and 439.95 x 147.42 = 64,857 um2 for the parameter bank, 1,366,232
+um2 in all. The four-lane partition's 629,190 um2 of cells after scan need
+1,209,981 um2 at 52%, so the core needs 2,576,213 um2 (2.58 mm2). The
+width is the bank (685.49 um), its east halo (20 um), the column and the
+core margins of 1.92 um, as in section 20.2, and the height follows from
+the area. The column's width therefore sets the bands' height and the
+top's aspect. The table below gives the two outlines that the plan
+considers, with the top built as in section 20.2: the partitions in a row
+with 20.16 um channels and 10.08 um side margins, and a strip at 56% for
+the four-lane top's 270,019 um2 of cells after scan with the grade's three
+rows for routing over the divider and the scaler.
+
+==============================  =========================  =========================
+Item                            Bands of 13 rows           Bands of 21 rows
+==============================  =========================  =========================
+Column                          455.15 um                  394.67 um
+Core width                      1,160.64 um                1,100.16 um
+Core height                     588 rows, 2,222.64 um      620 rows, 2,343.60 um
+Partition die                   1,164.48 x 2,230.20 um     1,104.00 x 2,351.16 um
+Partition die area              2.597 mm2                  2.596 mm2
+Starting utilization            51.85%                     51.91%
+Strip                           27 + 3 rows (113.40 um)    29 + 3 rows (120.96 um)
+Top die, about                  4,739 x 2,365 um           4,497 x 2,495 um
+Top die area, aspect            11.21 mm2, 2.00 to 1       11.22 mm2, 1.80 to 1
+==============================  =========================  =========================
+
+The partitions stand on the first multiple of 1.68 um above the strip, its
+3.78 um margin and a 5.04 um gap, and the top reaches 12.60 um above them,
+as the four-lane top does. The sign-off
+goals of 2.65 mm2 for the partition and 11.46 mm2 for the top lie about 2%
+above these outlines. A band of 13 rows (49.14 um) holds about 34,700 um2
+west of the column, a quarter of a four-lane band of 54 rows, so more of
+its bank's generator and lane must stand in the column beside it. A band
+of 21 rows keeps more of them in the band with a narrower column and a top
+of 1.8 to 1. The outline is chosen from the first placed design, and its
+measured figures are entered below.
+
+==================================  ================================  ==================
+Item                                Plan                              Measured
+==================================  ================================  ==================
+Partition cells after scan          629,190 um2 (four-lane)           [to be filled]
+Column and band height              455.15 um and 13 rows, or         [to be filled]
+                                    394.67 um and 21 rows
+Partition outline and die area      table above                       [to be filled]
+Starting utilization, partition     52%                               [to be filled]
+Top cells after scan                270,019 um2 (four-lane)           [to be filled]
+Strip rows and utilization          30 or 32 rows, 56% before the     [to be filled]
+                                    routing rows
+Top outline and die area            table above                       [to be filled]
+Partition origins (x, y)            (10.08 + (W + 20.16) N, y0) um    [to be filled]
+==================================  ================================  ==================
+
+Here W is the partition's die width and y0 its height above the die
+origin, a multiple of 1.68 um.
