@@ -1908,11 +1908,14 @@ Bits     Field                   Value
 The partition follows section 13.1 with one band for each bank. The two
 halves of a bank face each other across that bank's band, the upper one in
 R0 with its pins facing south and the lower one mirrored (MX) with its pins
-facing north, so that both capture rows, the half select, the bank's
-generator and its lane share the band. The eight halves are stacked along
-the west core edge, the east column carries all vertical traffic, the
-writer sits at the column's head under the ``smp_`` pins, and the parameter
-bank and the accumulator sit at the south end.
+facing north, so that every write and read of the bank goes through that
+band. The eight halves are stacked along the west core edge, the east
+column carries all vertical traffic, the writer sits at the column's head
+under the ``smp_`` pins, and the parameter bank and the accumulator sit at
+the south end. Each bank's port registers, capture rows and half select
+are held to its band, and its generator and lane to the column beside its
+two halves. A lane left free spread about half of its cells into the band,
+and its outputs then crowded the band's mouth at the column.
 
 The outline follows from the row budget of the four-lane partition
 (section 20.2) with eight bank slots in place of four. The height in rows
@@ -1962,9 +1965,9 @@ The partitions stand on the first multiple of 1.68 um above the strip, its
 as the four-lane top does. The sign-off
 goals of 2.65 mm2 for the partition and 11.46 mm2 for the top lie about 2%
 above these outlines. A band of 13 rows (49.14 um) holds about 34,700 um2
-west of the column, a quarter of a four-lane band of 54 rows, so more of
-its bank's generator and lane must stand in the column beside it. A band
-of 21 rows keeps more of them in the band with a narrower column and a top
+west of the column, a quarter of a four-lane band of 54 rows. That is
+room for the bank's own registers, about a hundred flops, while its
+generator and lane stand in the column beside its halves. Bands of 21 rows give a narrower column and a top
 of 1.8 to 1. The outline is chosen from the first placed design, and its
 measured figures are entered below.
 
