@@ -60,7 +60,7 @@ gomphrena_rbf_lanes4,max_delays_ns,65.5318
 gomphrena_rbf_lanes4,period_ns,8.5106
 gomphrena_rbf_lanes4,power_mw,283.88
 gomphrena_rbf_lanes4,setup_slack_ns,0.904462
-gomphrena_rbf_lanes4,synth_cells,12810
+gomphrena_rbf_lanes4,synth_cells,12845
 gomphrena_rbf_lanes4,timed_endpoints,12251
 gomphrena_rbf_lanes4,wire_length_um,1.54026e+06
 rbf_partition,bench_latency_cycles,32
