@@ -42,6 +42,27 @@ connect_supplies
 
 global_placement -incremental -density $place_density
 
+# A lockup latch takes the clock of the flop before it, but the placer pulls
+# it toward the next flop, which may lie in another unit far away, and its
+# clock branch then runs that far on Metal4 (antenna ratio 360 in the deep
+# partition). Where the settings ask for it, each latch and its tie go back
+# beside that flop.
+if {[info exists lockups_beside_flop] && $lockups_beside_flop} {
+    set moved 0
+    foreach inst [[block] getInsts] {
+        if {![regexp {^(.*)__lockup(_tie)?$} [$inst getName] -> flop_name]} {
+            continue
+        }
+        set flop [[block] findInst $flop_name]
+        if {$flop eq "NULL"} {
+            error "FLOW: no flop $flop_name before its lockup latch"
+        }
+        $inst setLocation {*}[$flop getLocation]
+        incr moved
+    }
+    puts "FLOW: $moved lockup latches and ties placed beside their flops"
+}
+
 # Regions named in guide_regions only steer the placer. Port and repair
 # buffers join no region, and a fence would push them out of the units
 # that they serve, so these regions go before the repair.

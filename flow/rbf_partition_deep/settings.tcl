@@ -61,7 +61,8 @@ set supply_layer   TopMetal1
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-set place_density  0.62
+# The lanes beside bank 2 left 3 tracks short in the column at 0.62
+set place_density  0.58
 set place_seeded   1
 set clock_buffer_padding 2
 set guide_regions  {band0 band1 band2 band3 column0 column1 column2 column3 params}
@@ -75,6 +76,7 @@ set scan_chains {
 }
 set sync_first_stages {}
 set lockup_latch   sg13g2_dllrq_1
+set lockups_beside_flop 1
 
 # -----------------------------------------------------------------------------
 # Spare cells
