@@ -24,8 +24,9 @@ kit_libs    = $(PLATFORM_DIR)/lib/$(STDCELL_$(1)).lib \
 # ----------------------------------------------------------------------------
 # Both levels of each grade are rebuilt to GDS, the partition first because
 # the top is built on its views, the release 1.1 top by its ECO and the
-# release 1.3 top by its metal change on the four-lane top. The six sign-off
-# runs and every own check then run one after the other, each to its end,
+# release 1.3 top by its metal change on the four-lane top, then the two
+# levels of the deep-history derivative. The eight sign-off runs and every
+# own check then run one after the other, each to its end,
 # and the summary lists them all with the main figures of the own checks.
 SIGNOFF_SUMMARY := $(OWN_DIR)/summary.txt
 
@@ -91,13 +92,32 @@ signoff:
 	  SCAN_NETLISTS="$(SPARE_ECO_BUILD)/final.v $(BUILD)/$(BLOCK)_lanes4/final.v"; \
 	step "four-state reset check, 1.3" floor-status-xcheck; \
 	step "GAIN_FLOOR after scan and resets" floor-reset-sim; \
-	step "proofs of the 1.0 survivors, 1.1 and lanes4" proofs-patched
+	step "proofs of the 1.0 survivors, 1.1 and lanes4" proofs-patched; \
+	step "sign-off $(BLOCK)_deep"     signoff-level SIGNOFF_LEVEL=$(BLOCK)_deep; \
+	step "sign-off $(TOP)_deep"       signoff-level SIGNOFF_LEVEL=$(TOP)_deep; \
+	step "flat timing, deep"          flat-timing $(DEEP_OWN); \
+	step "worst hold endpoints, deep" hold-paths $(DEEP_OWN); \
+	step "utilization $(BLOCK), deep" utilization LEVEL=$(BLOCK) $(DEEP_OWN); \
+	step "utilization $(TOP), deep"   utilization LEVEL=$(TOP) $(DEEP_OWN); \
+	step "IR drop, deep"              ir-sum $(DEEP_OWN); \
+	step "rule report $(BLOCK), deep" check-rules LEVEL=$(BLOCK) GRADE=deep RULES_STAGE=8_final; \
+	step "rule report $(TOP), deep"   check-rules LEVEL=$(TOP) GRADE=deep RULES_STAGE=8_final; \
+	step "floorplan $(BLOCK), deep"   check-floorplan LEVEL=$(BLOCK) GRADE=deep; \
+	step "floorplan $(TOP), deep"     check-floorplan LEVEL=$(TOP) GRADE=deep; \
+	step "scan shift $(BLOCK), deep"  scan-sim LEVEL=$(BLOCK) GRADE=deep \
+	  SCAN_NETLISTS="$(BUILD)/$(BLOCK)_deep/final.v"; \
+	step "scan shift $(TOP), deep"    scan-sim LEVEL=$(TOP) GRADE=deep \
+	  SCAN_NETLISTS="$(BUILD)/$(TOP)_deep/final.v $(BUILD)/$(BLOCK)_deep/final.v"; \
+	step "four-state reset check, deep" xcheck XCHECK_DIR=$(BUILD)/xcheck/deep \
+	  XCHECK_RTL="$(GRADE_DEEP_RTL)" XCHECK_DEFINES=RBF_LANES=4
 	@$(MAKE) --no-print-directory own-figures > /dev/null
 	@$(MAKE) --no-print-directory own-figures $(ECO_OWN) > /dev/null
 	@$(MAKE) --no-print-directory own-figures $(LANES4_OWN) > /dev/null
 	@$(MAKE) --no-print-directory own-figures $(SPARE_ECO_OWN) > /dev/null
+	@$(MAKE) --no-print-directory own-figures $(DEEP_OWN) > /dev/null
 	@echo "Sign-off summary"
-	@cat $(SIGNOFF_SUMMARY) $(OWN_FIGURES) $(ECO_OWN_FIGURES) $(LANES4_OWN_FIGURES) $(SPARE_ECO_OWN_FIGURES)
+	@cat $(SIGNOFF_SUMMARY) $(OWN_FIGURES) $(ECO_OWN_FIGURES) $(LANES4_OWN_FIGURES) $(SPARE_ECO_OWN_FIGURES) \
+	  $(DEEP_OWN_FIGURES)
 	@! grep -q 'FAIL$$' $(SIGNOFF_SUMMARY)
 
 signoff-build:
@@ -109,6 +129,9 @@ signoff-build:
 	$(MAKE) --no-print-directory LEVEL=$(TOP) GRADE=lanes4 FLOW_THREADS=$(SIGNOFF_THREADS) gds views
 	$(MAKE) --no-print-directory floor-status-vectors
 	$(MAKE) --no-print-directory FLOW_THREADS=$(SIGNOFF_THREADS) spare-eco-synth spare-eco-views
+	$(MAKE) --no-print-directory deep-vectors
+	$(MAKE) --no-print-directory LEVEL=$(BLOCK) GRADE=deep FLOW_THREADS=$(SIGNOFF_THREADS) gds views abstract
+	$(MAKE) --no-print-directory LEVEL=$(TOP) GRADE=deep FLOW_THREADS=$(SIGNOFF_THREADS) gds views
 
 # The four-lane grade's own checks read its two sign-off runs
 LANES4_OWN_FIGURES := $(OWN_DIR)/figures_lanes4.txt
@@ -116,6 +139,13 @@ LANES4_OWN      := GRADE=lanes4 FLAT_TOP=$(SIGNOFF_OUT)/$(TOP)_lanes4 FLAT_PARTI
                    FLAT_DIR=$(OWN_DIR)/flat_lanes4 HOLD_REPORT=$(OWN_DIR)/hold_paths_lanes4.txt \
                    UTIL_DIR=$(OWN_DIR)/utilization_lanes4 IR_REPORT=$(OWN_DIR)/ir_sum_lanes4.txt \
                    OWN_FIGURES=$(LANES4_OWN_FIGURES)
+
+# The deep-history derivative's own checks read its two sign-off runs
+DEEP_OWN_FIGURES := $(OWN_DIR)/figures_deep.txt
+DEEP_OWN        := GRADE=deep FLAT_TOP=$(SIGNOFF_OUT)/$(TOP)_deep FLAT_PARTITION=$(SIGNOFF_OUT)/$(BLOCK)_deep \
+                   FLAT_DIR=$(OWN_DIR)/flat_deep HOLD_REPORT=$(OWN_DIR)/hold_paths_deep.txt \
+                   UTIL_DIR=$(OWN_DIR)/utilization_deep IR_REPORT=$(OWN_DIR)/ir_sum_deep.txt \
+                   OWN_FIGURES=$(DEEP_OWN_FIGURES)
 
 # The 1.3 change's own checks read its sign-off run and the four-lane
 # partition's. Its names come from mk/spare_eco.mk, read after this file,
