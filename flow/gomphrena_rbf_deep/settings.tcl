@@ -7,6 +7,13 @@
 # -----------------------------------------------------------------------------
 set partition      rbf_partition
 set utilization    0.56
+
+# Output pins from 1,700 to 900 um west of the strip's middle, past the
+# divider's last step. Beside its middle steps, as in the four-lane top,
+# the scaler packed beside the pins across the divider's 47-bit buses, and
+# the route ran 31 to 87 tracks short there.
+set output_pin_span {-1700 -900}
+
 # The strip is 4,742 um long, and the rows that the utilization gives leave
 # it 113 um high against 132 um in the four-lane top, so its wide buses ran
 # 1,969 tracks short at the route stage. Routing rows bring it back to the
