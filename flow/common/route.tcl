@@ -22,25 +22,29 @@ foreach {layer adjustment} $route_adjustments {
 
 # Non-leaf clock nets, as the rule report counts them: no register or SRAM
 # clock pin among the loads
-set trunk_nets {}
-foreach net [[block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set leaf 0
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        set lib_pin [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]]
-        if {[$iterm getIoType] eq "INPUT" && ([$master isBlock]
-                || ($lib_pin ne "" && [get_property [lindex $lib_pin 0] is_register_clock]))} {
-            set leaf 1
-            break
+proc non_leaf_clock_nets {} {
+    set names {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            set lib_pin [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]]
+            if {[$iterm getIoType] eq "INPUT" && ([$master isBlock]
+                    || ($lib_pin ne "" && [get_property [lindex $lib_pin 0] is_register_clock]))} {
+                set leaf 1
+                break
+            }
+        }
+        if {!$leaf} {
+            lappend names [$net getName]
         }
     }
-    if {!$leaf} {
-        lappend trunk_nets [$net getName]
-    }
+    return $names
 }
+set trunk_nets [non_leaf_clock_nets]
 
 # The clock layer range reaches only the global route between gcells. In a
 # pin's gcell the guide holds every layer, and the detailed router joined
@@ -99,6 +103,22 @@ note_timing repaired
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 legalize
 connect_supplies
+
+# The repair can split a leaf clock net behind a new buffer, and the net
+# that feeds the buffer then has no register among its loads. It joins the
+# trunk's layer range, or its wire may leave Metal4 and Metal5 unseen by
+# the access pass below (one such net in the deep partition).
+set split_nets {}
+foreach name [non_leaf_clock_nets] {
+    if {$name ni $trunk_nets} {
+        lappend split_nets $name
+    }
+}
+if {[llength $split_nets]} {
+    route_nets_on_layers $split_nets $clock_layers
+    lappend trunk_nets {*}$split_nets
+}
+puts "FLOW: [llength $split_nets] clock nets split by the repair held to $clock_layers"
 file delete $reports/7_congestion.rpt
 global_route -congestion_report_file $reports/7_congestion.rpt -verbose
 save_stage 7_groute
@@ -234,6 +254,14 @@ for {set round 0} {1} {incr round} {
 }
 foreach closure $closures {
     odb::dbObstruction_destroy $closure
+}
+
+# A closure across a pin's only way in leaves the net without wire, which
+# the pass above would take as clean.
+foreach name $trunk_nets {
+    if {[[[block] findNet $name] getWire] eq "NULL"} {
+        error "FLOW: clock net $name has no wire after the access pass"
+    }
 }
 
 check_antennas -report_file $reports/7_antennas.rpt
