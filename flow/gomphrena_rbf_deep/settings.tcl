@@ -8,11 +8,11 @@
 set partition      rbf_partition
 set utilization    0.56
 
-# Output pins from 1,700 to 900 um west of the strip's middle, past the
-# divider's last step. Beside its middle steps, as in the four-lane top,
-# the scaler packed beside the pins across the divider's 47-bit buses, and
-# the route ran 31 to 87 tracks short there.
-set output_pin_span {-1700 -900}
+# Output pins from 1,400 to 900 um west of the strip's middle, east of the
+# descriptor pins and past the divider's last step. Beside its middle
+# steps, as in the four-lane top, the scaler packed beside the pins across
+# the divider's 47-bit buses, and the route ran 31 to 87 tracks short there.
+set output_pin_span {-1400 -900}
 
 # The strip is 4,742 um long, and the rows that the utilization gives leave
 # it 113 um high against 132 um in the four-lane top, so its wide buses ran
@@ -62,6 +62,11 @@ set place_density  0.62
 # The divider and the scaler pack wide buses beside the output pins, where
 # global routing ran short
 set place_routability 1
+
+# Two leaf buffers of the sequencer's gated clock abutted, and the router
+# joined their inputs below Metal4 until the access pass closed the only
+# way in. The tree's buffers keep two sites apart, as in the partitions.
+set clock_buffer_padding 2
 
 
 # -----------------------------------------------------------------------------
