@@ -43,10 +43,9 @@ plusargs = ["+test=narrow_fall", "+test=release_phase"]
 # Faults of the grade
 # -----------------------------------------------------------------------------
 
-# Each fault is planted in the grade's patched RTL copy and must fail the
-# bench. The first five are those of release 1.1. The last loads the pair's
-# SHIFT and F at the take edge, which only outputs that leave after the next
-# pair's take edge can show (Specification, section 20).
+# Each fault is planted in the derivative's patched RTL copy and must fail
+# the bench. These six are the grade's, the five of release 1.1 and
+# take_at_run.
 [[fault]]
 name  = "max_as_ge"  # bit 0 of G' from a compare of the upper bits that takes equal as above
 build = "sh tests/cases/floor_faults.sh max_as_ge build/deep/src"
@@ -75,6 +74,92 @@ fails = "bench"
 [[fault]]
 name  = "take_at_run"  # the pair's SHIFT and F loaded at the take edge, not with its first pixel frame
 build = "sh tests/cases/floor_faults.sh take_at_run build/deep/src"
+fails = "bench"
+
+# -----------------------------------------------------------------------------
+# Faults of STATUS.FLOOR
+# -----------------------------------------------------------------------------
+
+# Release 1.3's faults in the derivative's copy. Its id_unchanged, the minor
+# field back at 1, stands here as minor_unchanged, because the derivative's
+# ID is not the value that status_faults.sh looks for.
+[[fault]]
+name  = "set_at_equal"  # FLOOR set by an output at G = F, also where only the last quotient bit tells them apart
+build = "sh tests/cases/status_faults.sh set_at_equal build/deep/src"
+fails = "bench"
+
+[[fault]]
+name  = "set_when_quiet"  # FLOOR set at D = 0 whatever F, so also at F = 0 on quiet input
+build = "sh tests/cases/status_faults.sh set_when_quiet build/deep/src"
+fails = "bench"
+
+[[fault]]
+name  = "never_set"  # the gain unit never reports a raised gain
+build = "sh tests/cases/status_faults.sh never_set build/deep/src"
+fails = "bench"
+
+[[fault]]
+name  = "w1c_ignored"  # a W1C of bit 5 leaves FLOOR set
+build = "sh tests/cases/status_faults.sh w1c_ignored build/deep/src"
+fails = "bench"
+
+[[fault]]
+name  = "other_bit_clears"  # a W1C of any STATUS bit also clears FLOOR
+build = "sh tests/cases/status_faults.sh other_bit_clears build/deep/src"
+fails = "bench"
+
+[[fault]]
+name  = "cfg_reset_clears"  # the cfg reset sends a clear of bit 5 to the core domain
+build = "sh tests/cases/status_faults.sh cfg_reset_clears build/deep/src"
+fails = "bench"
+
+[[fault]]
+name  = "minor_unchanged"  # ID keeps the grade's minor field 1 (0x47520214)
+build = "sh tests/cases/deep_faults.sh minor_unchanged"
+fails = "bench"
+
+# -----------------------------------------------------------------------------
+# Faults of the deep history
+# -----------------------------------------------------------------------------
+
+[[fault]]
+name  = "write_wrap_128"  # the writer drops bit 7 of the sample index, so every sample goes to the lower half
+build = "sh tests/cases/deep_faults.sh write_wrap_128"
+fails = "bench"
+
+[[fault]]
+name  = "read_wrap_128"  # the read address drops bit 7, so every lag reads the lower half
+build = "sh tests/cases/deep_faults.sh read_wrap_128"
+fails = "bench"
+
+[[fault]]
+name  = "wrong_half"  # the capture row of the other half drives the read data
+build = "sh tests/cases/deep_faults.sh wrong_half"
+fails = "bench"
+
+[[fault]]
+name  = "half_early"  # the half select taken one edge early, from the macro's read edge
+build = "sh tests/cases/deep_faults.sh half_early"
+fails = "bench"
+
+[[fault]]
+name  = "lag_max_126"  # LAGMAX left at the grade's 126 samples
+build = "sh tests/cases/deep_faults.sh lag_max_126"
+fails = "bench"
+
+[[fault]]
+name  = "lag0_old_field"  # LAG0 taken from the grade's bits 45:33
+build = "sh tests/cases/deep_faults.sh lag0_old_field"
+fails = "bench"
+
+[[fault]]
+name  = "clear_one_half"  # the bank clear writes the lower half only
+build = "sh tests/cases/deep_faults.sh clear_one_half"
+fails = "bench"
+
+[[fault]]
+name  = "id_unchanged"  # ID keeps release 1.3's value 0x47520134
+build = "sh tests/cases/deep_faults.sh id_unchanged"
 fails = "bench"
 
 # -----------------------------------------------------------------------------

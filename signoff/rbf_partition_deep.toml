@@ -39,6 +39,47 @@ defines  = ["RBF_LANES=4"]
 plusargs = ["+test=narrow_fall", "+test=release_phase"]
 
 # -----------------------------------------------------------------------------
+# Faults of the deep history
+# -----------------------------------------------------------------------------
+
+# The faults of the derivative's partition logic, each planted in its
+# patched RTL copy, must fail the bench at this level too.
+[[fault]]
+name  = "write_wrap_128"  # the writer drops bit 7 of the sample index, so every sample goes to the lower half
+build = "sh tests/cases/deep_faults.sh write_wrap_128"
+fails = "bench"
+
+[[fault]]
+name  = "read_wrap_128"  # the read address drops bit 7, so every lag reads the lower half
+build = "sh tests/cases/deep_faults.sh read_wrap_128"
+fails = "bench"
+
+[[fault]]
+name  = "wrong_half"  # the capture row of the other half drives the read data
+build = "sh tests/cases/deep_faults.sh wrong_half"
+fails = "bench"
+
+[[fault]]
+name  = "half_early"  # the half select taken one edge early, from the macro's read edge
+build = "sh tests/cases/deep_faults.sh half_early"
+fails = "bench"
+
+[[fault]]
+name  = "lag_max_126"  # LAGMAX left at the grade's 126 samples
+build = "sh tests/cases/deep_faults.sh lag_max_126"
+fails = "bench"
+
+[[fault]]
+name  = "lag0_old_field"  # LAG0 taken from the grade's bits 45:33
+build = "sh tests/cases/deep_faults.sh lag0_old_field"
+fails = "bench"
+
+[[fault]]
+name  = "clear_one_half"  # the bank clear writes the lower half only
+build = "sh tests/cases/deep_faults.sh clear_one_half"
+fails = "bench"
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 
