@@ -11,7 +11,9 @@ CI_GROUPS    ?= lock,design,bench,coverage,mutants
 # Sign-off groups that need only the sources, at both levels, on the
 # release 1.1 top, whose sources are the 1.0 ones with the ECO's patches,
 # at both levels of the four-lane grade, whose copy adds its own patches,
-# and on the release 1.3 top, whose copy adds the FLOOR patches to the grade's
+# on the release 1.3 top, whose copy adds the FLOOR patches to the grade's,
+# and at both levels of the deep-history derivative, whose copy adds its own
+# to those of release 1.3
 ci-function:
 	@mkdir -p $(CI_BUILD)
 	$(SIGNOFF) run signoff/rbf_partition.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_rbf_partition
@@ -23,6 +25,9 @@ ci-function:
 	$(SIGNOFF) run signoff/gomphrena_rbf_lanes4.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_gomphrena_rbf_lanes4
 	$(MAKE) --no-print-directory floor-status-vectors-check floor-status-model-test
 	$(SIGNOFF) run signoff/gomphrena_rbf_floor_status.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_gomphrena_rbf_floor_status
+	$(MAKE) --no-print-directory deep-vectors-check deep-model-test
+	$(SIGNOFF) run signoff/rbf_partition_deep.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_rbf_partition_deep
+	$(SIGNOFF) run signoff/gomphrena_rbf_deep.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_gomphrena_rbf_deep
 
 # Top netlist for the early run, over the partition's views
 ci-synth-top:
