@@ -104,6 +104,11 @@ build = "sh tests/cases/status_faults.sh w1c_ignored build/deep/src"
 fails = "bench"
 
 [[fault]]
+name  = "clear_wins"  # a W1C of bit 5 wins over a raised gain taken at its clear edge
+build = "sh tests/cases/status_faults.sh clear_wins build/deep/src"
+fails = "bench"
+
+[[fault]]
 name  = "other_bit_clears"  # a W1C of any STATUS bit also clears FLOOR
 build = "sh tests/cases/status_faults.sh other_bit_clears build/deep/src"
 fails = "bench"
