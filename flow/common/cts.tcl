@@ -82,6 +82,53 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The tree builder can leave a partition's clock pin a level above the
+# others: in the deep top u_part1's arrived 0.2 ns early, and the flat skew
+# went 14 ps over its limit. Where the settings ask for it, each early pin
+# gets a buffer in front of it until all lie within the tolerance of the
+# latest, at the slow corner.
+if {[info exists partition_clock_balance]} {
+    lassign $partition_clock_balance balance_cell balance_tolerance
+    foreach scene [sta::scenes] {
+        if {[$scene name] eq "slow"} {
+            set balance_scene $scene
+        }
+    }
+    set partition_pins {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] eq $partition} {
+            lappend partition_pins [$inst getName]/clk
+        }
+    }
+    for {set round 0} {$round < 4} {incr round} {
+        set arrivals [dict create]
+        foreach pin $partition_pins {
+            with_output_to_variable text {report_arrival -scene $balance_scene -digits 4 $pin}
+            if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                error "FLOW: no clock arrival at $pin"
+            }
+            dict set arrivals $pin [expr {($early + $late) / 2}]
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set early_pins [dict keys [dict filter $arrivals script {pin arrival} {
+            expr {$latest - $arrival > $balance_tolerance}
+        }]]
+        puts "FLOW: partition clock pins at [join [lmap value [dict values $arrivals] {format %.3f $value}] { }] ns,\
+            [llength $early_pins] early"
+        if {![llength $early_pins]} {
+            break
+        }
+        foreach pin $early_pins {
+            set name [string map {/ _} $pin]_balance
+            set buffer [insert_buffer -buffer_cell $balance_cell -load_pins [get_pins $pin] \
+                -buffer_name $name -net_name $name]
+            set_dont_touch $buffer
+        }
+        estimate_parasitics -placement
+    }
+    legalize
+}
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 legalize

@@ -70,6 +70,15 @@ set clock_buffer_padding 2
 
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# The tree left u_part1's clock pin a level above the others' (0.2 ns
+# early), and the flat skew came out at 0.714 ns against 0.7 ns. Early
+# partition pins get a buffer until within 0.08 ns of the latest, a little
+# over half of the buffer's own 0.11 ns.
+set partition_clock_balance {sg13g2_buf_4 0.08}
+
+# -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 set signal_layers  Metal2-Metal5
