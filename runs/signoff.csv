@@ -78,6 +78,21 @@ rbf_partition,setup_slack_ns,0.451283
 rbf_partition,synth_cells,29410
 rbf_partition,timed_endpoints,18992
 rbf_partition,wire_length_um,1.704e+06
+rbf_partition_deep,bench_latency_cycles,28
+rbf_partition_deep,bench_output_interval_cycles,4
+rbf_partition_deep,bench_transmit_interval_cycles,5.062
+rbf_partition_deep,cell_area_um2,731513
+rbf_partition_deep,core_area_um2,2.59938e+06
+rbf_partition_deep,die_area_um2,2.61679e+06
+rbf_partition_deep,excepted_endpoints,0
+rbf_partition_deep,exceptions,4
+rbf_partition_deep,hold_slack_ns,0.106241
+rbf_partition_deep,period_ns,8.5106
+rbf_partition_deep,power_mw,62.6893
+rbf_partition_deep,setup_slack_ns,0.538148
+rbf_partition_deep,synth_cells,37092
+rbf_partition_deep,timed_endpoints,22062
+rbf_partition_deep,wire_length_um,2.10449e+06
 rbf_partition_lanes4,bench_latency_cycles,28
 rbf_partition_lanes4,bench_output_interval_cycles,4
 rbf_partition_lanes4,bench_transmit_interval_cycles,5.062
