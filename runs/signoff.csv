@@ -15,6 +15,22 @@ gomphrena_rbf,setup_slack_ns,0.630354
 gomphrena_rbf,synth_cells,12697
 gomphrena_rbf,timed_endpoints,12155
 gomphrena_rbf,wire_length_um,1.41228e+06
+gomphrena_rbf_deep,bench_latency_cycles,28
+gomphrena_rbf_deep,bench_output_interval_cycles,4
+gomphrena_rbf_deep,bench_transmit_interval_cycles,5.062
+gomphrena_rbf_deep,cell_area_um2,317161
+gomphrena_rbf_deep,core_area_um2,1.13381e+07
+gomphrena_rbf_deep,die_area_um2,1.13772e+07
+gomphrena_rbf_deep,excepted_endpoints,8
+gomphrena_rbf_deep,exceptions,9
+gomphrena_rbf_deep,hold_slack_ns,0.13916
+gomphrena_rbf_deep,max_delays_ns,65.5318
+gomphrena_rbf_deep,period_ns,8.5106
+gomphrena_rbf_deep,power_mw,260.609
+gomphrena_rbf_deep,setup_slack_ns,0.764063
+gomphrena_rbf_deep,synth_cells,12831
+gomphrena_rbf_deep,timed_endpoints,12259
+gomphrena_rbf_deep,wire_length_um,1.4861e+06
 gomphrena_rbf_floor_status,bench_latency_cycles,28
 gomphrena_rbf_floor_status,bench_output_interval_cycles,4
 gomphrena_rbf_floor_status,bench_transmit_interval_cycles,5.062
