@@ -778,22 +778,39 @@ The table below lists what differs for the chip from release 1.3. The
 plan's figures come from Specification, section 22.6, and the measured
 ones are entered from the routed levels.
 
-=============================  ==============================================  ==================
-Item                           Derivative                                      Measured
-=============================  ==============================================  ==================
-Outline                        about 4,740 x 2,370 um (11.2 mm2), or about     [to be filled]
-                               4,500 x 2,495 um with narrower partitions
-Partitions                     four in a row along the north edge, 20.16 um    [to be filled]
-                               channels, 10.08 um side margins
+=============================  ==============================================  ==============================
+Item                           Derivative                                      Measured (runs r24, r25)
+=============================  ==============================================  ==============================
+Outline                        about 4,740 x 2,370 um (11.2 mm2), or about     4,742.40 x 2,399.04 um
+                               4,500 x 2,495 um with narrower partitions       (11.377 mm2)
+Partitions                     four in a row along the north edge, 20.16 um    1,165.44 x 2,245.32 um at
+                               channels, 10.08 um side margins                 x = 10.08, 1,195.68, 2,381.28,
+                                                                               3,566.88 um, y = 141.12 um
 Pins                           the names, directions, order, layers and        pin map
                                edges of release 1.3 (section 5), at the
                                positions of ``handoff_deep/pin_map.rst``
-Reserved Metal5 tracks         y = 1.68 k um from the block's origin across    [to be filled]
+Reserved Metal5 tracks         y = 1.68 k um from the block's origin across    k = 0 to 1,428
                                the whole outline (section 8)
-Supply straps                  TopMetal2, west to east (section 9)             [to be filled]
-Scan chain lengths             ten chains, pins and order of release 1.3       [to be filled]
-Spare cells                    islands in both levels as in section 14.3       [to be filled]
-=============================  ==============================================  ==================
+Supply straps                  TopMetal2, west to east (section 9)             60 VDD from y = 41.78 um and
+                                                                               61 VSS from y = 21.78 um
+                                                                               at a 40 um pitch, the last of
+                                                                               each in the north margin
+Scan chain lengths             ten chains, pins and order of release 1.3       table below
+Spare cells                    islands in both levels as in section 14.3       partition 43 islands, 688
+                                                                               cells (1.68%), top 28 islands,
+                                                                               448 cells (3.04%)
+=============================  ==============================================  ==============================
+
+The scan chains keep their pins and order. Their lengths are listed below.
+
+=============  ======  ==============
+Chains         Flops   Lockup latches
+=============  ======  ==============
+0, 2, 4, 6     2,633   6
+1, 3, 5, 7     2,632   9
+8              1,358   15
+9              1,357   8
+=============  ======  ==============
 
 Each stream's pins lie above its own partition as in release 1.3, so the
 ``smpN_`` pins move east with the wider partitions. The output timing is

@@ -1971,20 +1971,29 @@ generator and lane stand in the column beside its halves. Bands of 21 rows give 
 of 1.8 to 1. The outline is chosen from the first placed design, and its
 measured figures are entered below.
 
-==================================  ================================  ==================
-Item                                Plan                              Measured
-==================================  ================================  ==================
-Partition cells after scan          629,190 um2 (four-lane)           [to be filled]
-Column and band height              455.15 um and 13 rows, or         [to be filled]
+==================================  ================================  ============================
+Item                                Plan                              Measured (runs r24, r25)
+==================================  ================================  ============================
+Partition cells after scan          629,190 um2 (four-lane)           640,507 um2
+Column and band height              455.15 um and 13 rows, or         456.11 um and 14 rows
                                     394.67 um and 21 rows
-Partition outline and die area      table above                       [to be filled]
-Starting utilization, partition     52%                               [to be filled]
-Top cells after scan                270,019 um2 (four-lane)           [to be filled]
-Strip rows and utilization          30 or 32 rows, 56% before the     [to be filled]
-                                    routing rows
-Top outline and die area            table above                       [to be filled]
-Partition origins (x, y)            (10.08 + (W + 20.16) N, y0) um    [to be filled]
-==================================  ================================  ==================
+Partition outline and die area      table above                       1,165.44 x 2,245.32 um,
+                                                                      2.617 mm2
+Starting utilization, partition     52%                               51.9%
+Top cells after scan                270,019 um2 (four-lane)           270,104 um2
+Strip rows and utilization          30 or 32 rows, 56% before the     27 + 8 rows (132.30 um),
+                                    routing rows                      43.1% with the routing rows
+Top outline and die area            table above                       4,742.40 x 2,399.04 um,
+                                                                      11.377 mm2, 1.98 to 1
+Partition origins (x, y)            (10.08 + (W + 20.16) N, y0) um    x = 10.08, 1,195.68,
+                                                                      2,381.28 and 3,566.88 um,
+                                                                      y0 = 141.12 um
+==================================  ================================  ============================
 
 Here W is the partition's die width and y0 its height above the die
-origin, a multiple of 1.68 um.
+origin, a multiple of 1.68 um. The 2:1 outline was taken, because with the
+bank's logic in its band and the lane in the column it placed with 2
+tracks short against 21 for bands of 21 rows (run r24). The strip has
+eight rows for routing in place of three: at 30 rows it is 113 um high
+against the four-lane top's 132 um while the divider's buses run 4.7 mm,
+and it lacked 1,969 tracks at the route stage (run r25).
