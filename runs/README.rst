@@ -58,6 +58,8 @@ Run                   Stage        Setup WNS (ns)    TNS (ns)   Hold     Overflo
 ``r22`` partition 4L  GDS          +0.619 (+0.274)   0          +0.107   11 / 111      0      712,219
 ``r22`` top 4L        GDS          +0.904 (+0.942)   0          +0.106   0 / 10        0      319,534
 ``r23`` top change    GDS          +0.904 (+0.942)   0          +0.106   --            0      319,534
+``r24`` partition DH  GDS          +0.538 (+0.291)   0          +0.106   1 / 1         0      731,513
+``r25`` top DH        GDS          +0.764 (+0.799)   0          +0.139   0 / 2         0      317,161
 ====================  ===========  ================  =========  =======  ============  =====  ==========
 
 The records are:
@@ -123,6 +125,14 @@ The records are:
 - ``release_1_0.rst``: release 1.0, ``make signoff`` from a clean
   checkout with the release bars, its sign-off summaries, the own checks
   and the hand-off.
+- ``r24_partition_deep.rst``: release 1.4, the deep-history partition: the
+  outline chosen from two placed shapes, the bank logic held to its band
+  and the lane to the column, the lockup latches put back beside their
+  flops, the SRAM read path and the sign-off.
+- ``r25_top_deep.rst``: release 1.4, the deep-history top: the divider's
+  steps, the strip's routing rows and output pins, the clock access pass,
+  the partition clock pins balanced after the tree, the sign-off and the
+  own checks of the flat derivative.
 
 2 Pictures
 ==========

@@ -187,3 +187,11 @@ the figures of section 5. The full ``make signoff`` was not run again. ::
     IR drop, 1.3                       PASS
     rule report, 1.3                   PASS
     floorplan, 1.3                     PASS
+
+The full run was later repeated on another machine from a clean checkout
+of ``8772cb4`` (``make signoff SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release``
+and ``make handoff``). It gave SIGNOFF PASS at all six levels with the same
+group counts as above, all 49 summary steps passing, the six own checks of
+the change among them, the figures of section 5, and both hand-offs passing
+with the model check at every corner (largest +5.8 ps for 1.3, +6.1 ps
+for 1.1), in 166 minutes on that machine.
