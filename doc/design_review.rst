@@ -486,9 +486,10 @@ records.
        the sample index. Each half keeps its capture row at its pins, and
        the half is selected after the capture edge (Specification, 22.1
        and 22.2).
-     - The partition's placed and signed-off setup at the slow corner, and
-       the faults that wrap the history at 128 samples and that take the
-       read data from the wrong half.
+     - The partition's signed-off setup at the slow corner (+0.538 ns, the
+       worst ``B_DOUT`` capture +1.18 ns, run r24), and the faults
+       ``write_wrap_128``, ``read_wrap_128`` and ``wrong_half``, each of
+       which fails the bench.
    * - D-2
      - The partition's cell setting was loosened. The first draft of the
        derivative's limits set ``cells`` to 76,000, twice the four-lane
@@ -499,7 +500,7 @@ records.
      - serious
      - ``cells`` = 38,000, as in the four-lane partition, which allows up
        to 57,000 cells.
-     - The derivative's sign-off size check.
+     - The derivative's sign-off size check (37,092 cells, run r24).
    * - D-3
      - The outline figures did not add up. Eight slots of 61 rows, the
        parameter slot of 39 and end strips of 2 and 7 rows take 536 rows,
@@ -509,13 +510,13 @@ records.
        budget.
      - minor
      - The outline is derived from the row budget with eight slots and
-       the four-lane partition's measured cell area: about 2.60 mm2 a partition and 11.2 mm2 for
-       the top, with bands of 13 rows and a top of 2:1 or bands of 21 rows
+       the four-lane partition's measured cell area: about 2.60 mm2 a
+       partition and 11.2 mm2 for the top, with bands of 13 rows and a top of 2:1 or bands of 21 rows
        and a top of 1.8:1. The die-area goals are set from that (2.65 mm2
        and 11.46 mm2), and the measured figures are entered from the first
        placed design (Specification, 22.6).
      - The floorplan check's utilization, and the die-area goals of both
-       levels.
+       levels (2.617 and 11.377 mm2, runs r24 and r25).
 
 The same review found four minor points, each now settled in the
 specification. The plan's latency table was at four lanes, where 4 cycles
