@@ -96,6 +96,12 @@ latest (``partition_clock_balance``). One buffer brought ``u_part1`` from
 A tolerance of 0.05 ns, less than half of the buffer's 0.11 ns, made the
 pins overtake each other and left 0.10 ns between them after four rounds.
 
+The east partition's clock pins, its nine SRAMs' among them, arrive at
+3.108 to 3.530 ns in flat timing at the slow corner, within 0.01 ns of
+the west partition's (3.106 to 3.528 ns) and 1.57 ns inside the insertion
+limit of 5.1 ns, so the 900 um of extra trunk to them costs nothing that
+the tree does not balance.
+
 4 Result
 ========
 
