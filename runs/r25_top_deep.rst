@@ -151,3 +151,18 @@ four-state check passed. The routed utilization is the utilization
 check's figure of the strip, lower than in 1.3 because of its eight
 routing rows.
 
+5 Release run
+=============
+
+A clean checkout of ``736e503`` ran ``make signoff SIGNOFF_THREADS=10
+SIGNOFF_ARGS=--release`` and then ``make handoff`` in 116 minutes. Every
+level was rebuilt and signed off with the release bars, and all 62 steps of
+the summary passed, the derivative's own checks with the figures above.
+Every final DEF equals the working build's, and the six released levels'
+equal release 1.3's. The hand-offs of 1.1, 1.3 and 1.4 passed, with the
+model's largest difference +6.1, +5.8 and +5.9 ps. ::
+
+    SIGNOFF PASS rbf_partition_deep: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS gomphrena_rbf_deep: 32 passed; not applicable: frozen, rebuilt
+    four-state reset check, deep       PASS
+
