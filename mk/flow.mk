@@ -20,6 +20,7 @@ BLOCK_BUILD   := $(BUILD)/$(BLOCK)$(GRADE_SUFFIX)
 GRADE_ROOT    := $(if $(GRADE),$(BUILD)/$(GRADE)/src/)
 RTL_DEFINES_lanes4 := RBF_LANES=4
 RTL_DEFINES_deep   := RBF_LANES=4
+RTL_DEFINES_low_power := RBF_LANES=4
 RTL_DEFINES   := $(RTL_DEFINES_$(GRADE))
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

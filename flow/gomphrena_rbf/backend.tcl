@@ -9,7 +9,9 @@ set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer      sg13g2_buf_16
 set trunk_buffer         sg13g2_buf_16
 set cts_cluster_size     8
-set cts_cluster_diameter 60
+if {![info exists cts_cluster_diameter]} {
+    set cts_cluster_diameter 60
+}
 
 # The top's share of the block's skew is 0.1 ns between the partitions'
 # clock pins and 0.15 ns between its own leaves and the partitions' leaves.

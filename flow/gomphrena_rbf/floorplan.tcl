@@ -31,6 +31,11 @@ set strip_rows [expr {int(ceil($cell_area / $utilization / $core_width / $row_he
 if {[info exists strip_routing_rows]} {
     incr strip_rows $strip_routing_rows
 }
+
+# A revision on a released outline keeps that outline's strip
+if {[info exists fixed_rows]} {
+    set strip_rows [dict get $fixed_rows strip]
+}
 set strip_top  [expr {$core_y0 + $strip_rows * $row_height}]
 set part_y     [snap_up [expr {$strip_top + $south_gap}] $track_pattern]
 set part_top   [expr {$part_y + $part_height}]

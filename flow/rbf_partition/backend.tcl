@@ -11,9 +11,12 @@ set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer      sg13g2_buf_16
 set trunk_buffer         sg13g2_buf_16
 
-# Liberty's fanout limit of 8 binds the clock nets as well
+# Liberty's fanout limit of 8 binds the clock nets as well. A level's
+# settings can give the clusters a wider reach.
 set cts_cluster_size     8
-set cts_cluster_diameter 40
+if {![info exists cts_cluster_diameter]} {
+    set cts_cluster_diameter 40
+}
 
 # The partition's share of the block's skew is 0.45 ns. The builder plans
 # up to its limit and routing adds to that, so it is given less.
