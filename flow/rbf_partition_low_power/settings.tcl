@@ -70,6 +70,9 @@ set supply_layer   TopMetal1
 set place_density  0.62
 set place_seeded   1
 set clock_buffer_padding 2
+
+# Leaves of up to eight sinks within 100 um, against 40 um in 1.3
+set cts_cluster_diameter 100
 set guide_regions  {band0 band1 band2 band3 params}
 
 # -----------------------------------------------------------------------------
