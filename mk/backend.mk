@@ -2,7 +2,7 @@
 # mk/backend.mk    Clock tree, routing, finish and GDS of a level
 # ============================================================================
 
-.PHONY: cts route eco finish gds views congestion
+.PHONY: cts route eco size finish gds views congestion
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -36,7 +36,14 @@ $(eval $(call stamp,route,$(FLOW_BUILD)/6_cts.odb $(BACKEND_TCL) $(SDC_FILES) \
     flow/common/route.tcl $(RULE_TCL) $(ROUTE_HOOK),$(BACKEND_WORDS)))
 $(eval $(call stamp,eco,$(FLOW_BUILD)/7_route.odb $(BACKEND_TCL) $(SDC_FILES) \
     flow/common/eco.tcl $(RULE_TCL),$(BACKEND_WORDS)))
-$(eval $(call stamp,finish,$(FLOW_BUILD)/7_eco.odb $(BACKEND_TCL) $(SDC_FILES) \
+# Grades whose levels size cells down on the routed database before the
+# finish, and the stage that the finish starts from
+SIZED_GRADES  := low_power
+FINISH_STAGE  := $(if $(filter $(GRADE),$(SIZED_GRADES)),7_size,7_eco)
+
+$(eval $(call stamp,size,$(FLOW_BUILD)/7_eco.odb $(BACKEND_TCL) $(SDC_FILES) \
+    flow/common/size_down.tcl flow/common/repair_procs.tcl $(RULE_TCL),$(BACKEND_WORDS)))
+$(eval $(call stamp,finish,$(FLOW_BUILD)/$(FINISH_STAGE).odb $(BACKEND_TCL) $(SDC_FILES) \
     flow/common/finish.tcl,$(BACKEND_WORDS)))
 $(eval $(call stamp,gds,$(FLOW_BUILD)/final.def flow/common/gds.py $(KLAYOUT_TECH) \
     $(CELL_GDS) $(BLOCK_GDS),$(LEF_FILES) $(shell klayout -v 2>/dev/null)))
@@ -47,6 +54,7 @@ $(eval $(call stamp,gds,$(FLOW_BUILD)/final.def flow/common/gds.py $(KLAYOUT_TEC
 cts:    $(FLOW_BUILD)/6_cts.odb
 route:  $(FLOW_BUILD)/7_route.odb
 eco:    $(FLOW_BUILD)/7_eco.odb
+size:   $(FLOW_BUILD)/7_size.odb
 finish: $(FLOW_BUILD)/8_final.odb
 gds:    $(FLOW_BUILD)/final.gds
 views:  $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.sdc
@@ -68,8 +76,12 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/stamps/route.sha
 $(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/stamps/eco.sha
 	$(call stage,eco,7_eco,$(CORNER_LIBS))
 
+# Cells with spare setup slack sized down, where the grade asks for it
+$(FLOW_BUILD)/7_size.odb: $(FLOW_BUILD)/stamps/size.sha
+	$(call stage,size_down,7_size,$(CORNER_LIBS))
+
 $(FLOW_BUILD)/8_final.odb: $(FLOW_BUILD)/stamps/finish.sha
-	$(call stage,finish,8_finish,$(CORNER_LIBS))
+	$(call stage,finish,8_finish,$(CORNER_LIBS) FINISH_STAGE=$(FINISH_STAGE))
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.sdc: $(FLOW_BUILD)/8_final.odb ;
 

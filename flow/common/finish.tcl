@@ -8,7 +8,8 @@ define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 
-load_stage 7_eco
+# The last routed stage: the repair, or the sizing where the grade has one
+load_stage $::env(FINISH_STAGE)
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

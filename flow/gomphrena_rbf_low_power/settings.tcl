@@ -95,3 +95,10 @@ set spare_extras {
     u_regfile/axi_rdata*         1
     u_scaler/*                   1
 }
+
+# -----------------------------------------------------------------------------
+# Sizing
+# -----------------------------------------------------------------------------
+# After the repair on the routed database, cells on paths with more than
+# this setup slack at both corners are sized down
+set size_setup_slack 0.3

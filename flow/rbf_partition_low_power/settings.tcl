@@ -96,3 +96,10 @@ set lockup_latch   sg13g2_dllrq_1
 set spare_reach    150.0
 set spare_area     {0 0 1007.04 1927.80}
 set spare_keepouts {{540 0 760 1927.80}}
+
+# -----------------------------------------------------------------------------
+# Sizing
+# -----------------------------------------------------------------------------
+# After the repair on the routed database, cells on paths with more than
+# this setup slack at both corners are sized down
+set size_setup_slack 0.3
