@@ -25,9 +25,10 @@ kit_libs    = $(PLATFORM_DIR)/lib/$(STDCELL_$(1)).lib \
 # Both levels of each grade are rebuilt to GDS, the partition first because
 # the top is built on its views, the release 1.1 top by its ECO and the
 # release 1.3 top by its metal change on the four-lane top, then the two
-# levels of the deep-history derivative. The eight sign-off runs and every
-# own check then run one after the other, each to its end,
-# and the summary lists them all with the main figures of the own checks.
+# levels of the deep-history derivative and the two of the low-power
+# revision. The ten sign-off runs and every own check then run one after
+# the other, each to its end, and the summary lists them all with the main
+# figures of the own checks.
 SIGNOFF_SUMMARY := $(OWN_DIR)/summary.txt
 
 signoff:
@@ -109,15 +110,34 @@ signoff:
 	step "scan shift $(TOP), deep"    scan-sim LEVEL=$(TOP) GRADE=deep \
 	  SCAN_NETLISTS="$(BUILD)/$(TOP)_deep/final.v $(BUILD)/$(BLOCK)_deep/final.v"; \
 	step "four-state reset check, deep" xcheck XCHECK_DIR=$(BUILD)/xcheck/deep \
-	  XCHECK_RTL="$(GRADE_DEEP_RTL)" XCHECK_DEFINES=RBF_LANES=4
+	  XCHECK_RTL="$(GRADE_DEEP_RTL)" XCHECK_DEFINES=RBF_LANES=4; \
+	step "sign-off $(BLOCK)_low_power" signoff-level SIGNOFF_LEVEL=$(BLOCK)_low_power; \
+	step "sign-off $(TOP)_low_power"  signoff-level SIGNOFF_LEVEL=$(TOP)_low_power; \
+	step "flat timing, low_power"     flat-timing $(LOW_POWER_OWN); \
+	step "worst hold endpoints, low_power" hold-paths $(LOW_POWER_OWN); \
+	step "utilization $(BLOCK), low_power" utilization LEVEL=$(BLOCK) $(LOW_POWER_OWN); \
+	step "utilization $(TOP), low_power" utilization LEVEL=$(TOP) $(LOW_POWER_OWN); \
+	step "IR drop, low_power"         ir-sum $(LOW_POWER_OWN); \
+	step "rule report $(BLOCK), low_power" check-rules LEVEL=$(BLOCK) GRADE=low_power RULES_STAGE=8_final; \
+	step "rule report $(TOP), low_power" check-rules LEVEL=$(TOP) GRADE=low_power RULES_STAGE=8_final; \
+	step "floorplan $(BLOCK), low_power" check-floorplan LEVEL=$(BLOCK) GRADE=low_power; \
+	step "floorplan $(TOP), low_power" check-floorplan LEVEL=$(TOP) GRADE=low_power; \
+	step "scan shift $(BLOCK), low_power" scan-sim LEVEL=$(BLOCK) GRADE=low_power \
+	  SCAN_NETLISTS="$(BUILD)/$(BLOCK)_low_power/final.v"; \
+	step "scan shift $(TOP), low_power" scan-sim LEVEL=$(TOP) GRADE=low_power \
+	  SCAN_NETLISTS="$(BUILD)/$(TOP)_low_power/final.v $(BUILD)/$(BLOCK)_low_power/final.v"; \
+	step "four-state reset check, low_power" xcheck XCHECK_DIR=$(BUILD)/xcheck/low_power \
+	  XCHECK_RTL="$(GRADE_LOW_POWER_RTL)" XCHECK_DEFINES=RBF_LANES=4; \
+	step "proofs, low_power"          low-power-proofs
 	@$(MAKE) --no-print-directory own-figures > /dev/null
 	@$(MAKE) --no-print-directory own-figures $(ECO_OWN) > /dev/null
 	@$(MAKE) --no-print-directory own-figures $(LANES4_OWN) > /dev/null
 	@$(MAKE) --no-print-directory own-figures $(SPARE_ECO_OWN) > /dev/null
 	@$(MAKE) --no-print-directory own-figures $(DEEP_OWN) > /dev/null
+	@$(MAKE) --no-print-directory own-figures $(LOW_POWER_OWN) > /dev/null
 	@echo "Sign-off summary"
 	@cat $(SIGNOFF_SUMMARY) $(OWN_FIGURES) $(ECO_OWN_FIGURES) $(LANES4_OWN_FIGURES) $(SPARE_ECO_OWN_FIGURES) \
-	  $(DEEP_OWN_FIGURES)
+	  $(DEEP_OWN_FIGURES) $(LOW_POWER_OWN_FIGURES)
 	@! grep -q 'FAIL$$' $(SIGNOFF_SUMMARY)
 
 signoff-build:
@@ -132,6 +152,9 @@ signoff-build:
 	$(MAKE) --no-print-directory deep-vectors
 	$(MAKE) --no-print-directory LEVEL=$(BLOCK) GRADE=deep FLOW_THREADS=$(SIGNOFF_THREADS) gds views abstract
 	$(MAKE) --no-print-directory LEVEL=$(TOP) GRADE=deep FLOW_THREADS=$(SIGNOFF_THREADS) gds views
+	$(MAKE) --no-print-directory low-power-vectors
+	$(MAKE) --no-print-directory LEVEL=$(BLOCK) GRADE=low_power FLOW_THREADS=$(SIGNOFF_THREADS) gds views abstract
+	$(MAKE) --no-print-directory LEVEL=$(TOP) GRADE=low_power FLOW_THREADS=$(SIGNOFF_THREADS) gds views
 
 # The four-lane grade's own checks read its two sign-off runs
 LANES4_OWN_FIGURES := $(OWN_DIR)/figures_lanes4.txt
@@ -146,6 +169,14 @@ DEEP_OWN        := GRADE=deep FLAT_TOP=$(SIGNOFF_OUT)/$(TOP)_deep FLAT_PARTITION
                    FLAT_DIR=$(OWN_DIR)/flat_deep HOLD_REPORT=$(OWN_DIR)/hold_paths_deep.txt \
                    UTIL_DIR=$(OWN_DIR)/utilization_deep IR_REPORT=$(OWN_DIR)/ir_sum_deep.txt \
                    OWN_FIGURES=$(DEEP_OWN_FIGURES)
+
+# The low-power revision's own checks read its two sign-off runs
+LOW_POWER_OWN_FIGURES := $(OWN_DIR)/figures_low_power.txt
+LOW_POWER_OWN   := GRADE=low_power FLAT_TOP=$(SIGNOFF_OUT)/$(TOP)_low_power \
+                   FLAT_PARTITION=$(SIGNOFF_OUT)/$(BLOCK)_low_power \
+                   FLAT_DIR=$(OWN_DIR)/flat_low_power HOLD_REPORT=$(OWN_DIR)/hold_paths_low_power.txt \
+                   UTIL_DIR=$(OWN_DIR)/utilization_low_power IR_REPORT=$(OWN_DIR)/ir_sum_low_power.txt \
+                   OWN_FIGURES=$(LOW_POWER_OWN_FIGURES)
 
 # The 1.3 change's own checks read its sign-off run and the four-lane
 # partition's. Its names come from mk/spare_eco.mk, read after this file,
