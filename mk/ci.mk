@@ -12,8 +12,8 @@ CI_GROUPS    ?= lock,design,bench,coverage,mutants
 # release 1.1 top, whose sources are the 1.0 ones with the ECO's patches,
 # at both levels of the four-lane grade, whose copy adds its own patches,
 # on the release 1.3 top, whose copy adds the FLOOR patches to the grade's,
-# and at both levels of the deep-history derivative, whose copy adds its own
-# to those of release 1.3
+# and at both levels of the deep-history derivative and of the low-power
+# revision, whose copies each add their own patches to those of release 1.3
 ci-function:
 	@mkdir -p $(CI_BUILD)
 	$(SIGNOFF) run signoff/rbf_partition.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_rbf_partition
@@ -28,6 +28,9 @@ ci-function:
 	$(MAKE) --no-print-directory deep-vectors-check deep-model-test
 	$(SIGNOFF) run signoff/rbf_partition_deep.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_rbf_partition_deep
 	$(SIGNOFF) run signoff/gomphrena_rbf_deep.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_gomphrena_rbf_deep
+	$(MAKE) --no-print-directory low-power-vectors-check
+	$(SIGNOFF) run signoff/rbf_partition_low_power.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_rbf_partition_low_power
+	$(SIGNOFF) run signoff/gomphrena_rbf_low_power.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_gomphrena_rbf_low_power
 
 # Top netlist for the early run, over the partition's views
 ci-synth-top:
