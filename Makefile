@@ -23,5 +23,5 @@ help:
 	@echo "       make equivalence    placed netlist against the RTL"
 	@echo "       make picture        layout pictures of the routed level, PICTURE_DIR=folder"
 	@echo "       make ci-flow        partition through placement, checks and equivalence"
-	@echo "       make handoff        views of both levels of both grades and the derivative into BUILD/handoff*"
+	@echo "       make handoff        views of both levels of each grade and release into BUILD/handoff*"
 	@echo "       GRADE=lanes4        the four-lane grade of any flow target"

@@ -9,7 +9,8 @@ HANDOFF_TOP       := gomphrena_rbf
 # grade's partition and its top after the metal change, or the grade's
 # top as routed where HANDOFF_ECO is given empty. With GRADE=deep the
 # derivative of release 1.4 goes into its own folder from both of its
-# levels as routed, since it has no metal change.
+# levels as routed, since it has no metal change, and with GRADE=low_power
+# so does the revision of release 1.5.
 HANDOFF_ECO       ?= $(if $(GRADE),$(ECO_$(GRADE)),$(ECO))
 HANDOFF_LEVELS    := $(BLOCK) $(HANDOFF_TOP)
 HANDOFF_DIR       := $(BUILD)/handoff$(GRADE_SUFFIX)
@@ -54,8 +55,9 @@ block_view_in  = $(HANDOFF_IN)/$(BLOCK)$(GRADE_SUFFIX)/$(BLOCK)$(1)
 HANDOFF_SETUP := flow/common/setup.tcl $(foreach level,$(HANDOFF_LEVELS),\
                  $(firstword $(wildcard flow/$(level)$(GRADE_SUFFIX)/settings.tcl flow/$(level)/settings.tcl)))
 
-HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_db,$(level)) $(HANDOFF_IN)/$(call handoff_folder,$(level))/final.gds) \
-                  $(call block_view_in,.lef) $(foreach corner,$(CORNERS),$(call block_view_in,_$(corner).lib))
+HANDOFF_INPUTS  = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_db,$(level)) $(HANDOFF_IN)/$(call handoff_folder,$(level))/final.gds) \
+                  $(call block_view_in,.lef) $(foreach corner,$(CORNERS),$(call block_view_in,_$(corner).lib)) \
+                  $(HANDOFF_PIN_INPUTS)
 
 # Names every missing input at once, ahead of make's own message
 handoff-inputs:
@@ -232,12 +234,13 @@ $(HANDOFF_DIR)/pin_map.rst: $(HANDOFF_LEF) flow/handoff/pin_map.py flow/handoff/
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
-# The levels of the four-lane grade and of the derivative hold islands of
-# spare cells. Each map lists every spare as used or free, for the next
-# metal change to choose from, and fails on a level without spares or with
-# an island left untied.
-HANDOFF_SPARES_lanes4 := $(HANDOFF_LEVELS)
-HANDOFF_SPARES_deep   := $(HANDOFF_LEVELS)
+# The levels of the four-lane grade, the derivative and the revision hold
+# islands of spare cells. Each map lists every spare as used or free, for
+# the next metal change to choose from, and fails on a level without spares
+# or with an island left untied.
+HANDOFF_SPARES_lanes4    := $(HANDOFF_LEVELS)
+HANDOFF_SPARES_deep      := $(HANDOFF_LEVELS)
+HANDOFF_SPARES_low_power := $(HANDOFF_LEVELS)
 HANDOFF_SPARE_MAPS    := $(foreach level,$(HANDOFF_SPARES_$(GRADE)),$(HANDOFF_DIR)/spares/$(level).csv)
 
 handoff-spares: handoff-inputs $(HANDOFF_SPARE_MAPS)
@@ -251,6 +254,36 @@ $(HANDOFF_DIR)/spares/$(1).csv $(HANDOFF_DIR)/spares/$(1).txt &: $(call handoff_
 	@sed -n 2p $(HANDOFF_DIR)/spares/$(1).txt | sed 's/^/    /'
 endef
 $(foreach level,$(HANDOFF_SPARES_$(GRADE)),$(eval $(call handoff_spares,$(level))))
+
+# ----------------------------------------------------------------------------
+# Pins against release 1.3
+# ----------------------------------------------------------------------------
+# The revision takes the place of release 1.3 in the chip, so each of its
+# levels must hold the pins of the 1.3 base level in its final DEF: the
+# same names, directions and uses, every shape on the same layer at the
+# same place, and the same die area.
+HANDOFF_PIN_BASE_low_power := lanes4
+HANDOFF_PIN_BASE   := $(HANDOFF_PIN_BASE_$(GRADE))
+HANDOFF_PIN_LEVELS := $(if $(HANDOFF_PIN_BASE),$(HANDOFF_LEVELS))
+HANDOFF_PIN_CHECKS := $(foreach level,$(HANDOFF_PIN_LEVELS),$(HANDOFF_DIR)/check/pins_$(level).txt)
+pin_def            = $(HANDOFF_IN)/$(call handoff_folder,$(1))/final.def
+pin_base_def       = $(HANDOFF_IN)/$(1)_$(HANDOFF_PIN_BASE)/final.def
+HANDOFF_PIN_INPUTS := $(foreach level,$(HANDOFF_PIN_LEVELS),$(call pin_def,$(level)) $(call pin_base_def,$(level)))
+
+handoff-pins: handoff-inputs $(HANDOFF_PIN_CHECKS)
+
+define handoff_pins
+$(HANDOFF_DIR)/check/pins_$(1).txt: $(call pin_def,$(1)) $(call pin_base_def,$(1)) flow/handoff/pin_check.py
+	@mkdir -p $$(@D) $(HANDOFF_DIR)/logs
+	@echo "handoff: pins_$(1)"
+	@python3 flow/handoff/pin_check.py --level $(1) --def $(call pin_def,$(1)) --base $(call pin_base_def,$(1)) \
+	  --report $$@.next > $(HANDOFF_DIR)/logs/pins_$(1).log 2>&1; status=$$$$?; \
+	  grep -E '^(Pins compared|Differences)' $$@.next | sed 's/^/    /'; \
+	  test $$$$status = 0 || { awk '/^Differences/ { list = 1; next } list || /cannot compare/' $$@.next \
+	                           | head -n 10; rm -f $$@.next; exit 1; }
+	@mv $$@.next $$@
+endef
+$(foreach level,$(HANDOFF_PIN_LEVELS),$(eval $(call handoff_pins,$(level))))
 
 # ----------------------------------------------------------------------------
 # Whole hand-off
@@ -272,14 +305,16 @@ handoff-one: handoff-inputs
 	step "timing model of each corner, checked" handoff-model; \
 	step "rule reports with both abstracts"    handoff-rules; \
 	$(if $(HANDOFF_SPARE_MAPS),step "spare-cell maps of both levels"      handoff-spares;) \
+	$(if $(HANDOFF_PIN_CHECKS),step "pins of both levels against 1.3"     handoff-pins;) \
 	step "pin map"                             handoff-pinmap
 	@echo "Hand-off summary ($(HANDOFF_DIR))"
 	@cat $(HANDOFF_SUMMARY)
 	@! grep -q 'FAIL$$' $(HANDOFF_SUMMARY)
 
-# Without a grade both grades and the derivative are handed off, each into
-# its own folder, and every one runs even when an earlier one fails.
-HANDOFF_GRADES := lanes4 deep
+# Without a grade both grades, the derivative and the revision are handed
+# off, each into its own folder, and every one runs even when an earlier
+# one fails.
+HANDOFF_GRADES := lanes4 deep low_power
 
 .PHONY: handoff-one
 ifeq ($(GRADE),)
@@ -310,7 +345,8 @@ selftest_model    = $(call layout,flow/handoff/timing_model.tcl,$(SELFTEST_HANDO
 selftest_rules    = RULE_DB=$(call handoff_db,$(HANDOFF_TOP)) RULE_LIBS="$(call handoff_libs,$(HANDOFF_TOP),slow)"
 
 handoff-selftest: handoff-inputs $(HANDOFF_DIR)/check/figures_fast.tsv $(SELFTEST_SPEF) $(HANDOFF_LEF) $(HANDOFF_VIEWS_SDC) \
-                  $(HANDOFF_DIR)/gds/$(HANDOFF_TOP).gds $(if $(HANDOFF_SPARE_MAPS),handoff-spares-selftest)
+                  $(HANDOFF_DIR)/gds/$(HANDOFF_TOP).gds $(if $(HANDOFF_SPARE_MAPS),handoff-spares-selftest) \
+                  $(if $(HANDOFF_PIN_CHECKS),handoff-pins-selftest)
 	@rm -rf $(SELFTEST_HANDOFF) && mkdir -p $(SELFTEST_HANDOFF)
 	@$(call selftest_model,mixed,fast,$(SELFTEST_SPEF)) || { tail -n 20 $(SELFTEST_HANDOFF)/mixed.log; exit 1; }
 	@python3 flow/handoff/model_check.py --model $(SELFTEST_HANDOFF)/mixed.lib \
@@ -389,3 +425,38 @@ handoff-spares-selftest: $(SPARE_SELFTEST_DB) flow/handoff/spare_map.tcl tests/c
 	  || { echo "self-test: the spare map did not count spare_01_nor alone as used"; exit 1; }
 	@echo "  used gate: $$(sed -n 2p $(SPARE_SELFTEST)/used.txt)"
 	@echo "self-test: the spare map failed on each fault and counted the used gate"
+
+# The pin check must pass the base partition's DEF against itself and fail
+# on a copy with one signal pin moved by one Metal4 track (0.48 um), on a
+# copy with that pin's shape on Metal3, and on a DEF that is missing.
+PIN_SELFTEST      := $(HANDOFF_DIR)/selftest_pins
+PIN_SELFTEST_BASE  = $(call pin_base_def,$(BLOCK))
+PIN_SELFTEST_STEP := 480
+pin_check_on       = python3 flow/handoff/pin_check.py --level $(BLOCK) --def $(1) --base $(PIN_SELFTEST_BASE) \
+                     --report $(PIN_SELFTEST)/$(2).txt > $(PIN_SELFTEST)/$(2).log 2>&1
+
+handoff-pins-selftest: $(PIN_SELFTEST_BASE) flow/handoff/pin_check.py
+	@rm -rf $(PIN_SELFTEST) && mkdir -p $(PIN_SELFTEST)
+	@$(call pin_check_on,$(PIN_SELFTEST_BASE),same) \
+	  || { cat $(PIN_SELFTEST)/same.log; echo "self-test: the pin check failed the base against itself"; exit 1; }
+	@echo "  base against itself: $$(grep '^Pins compared' $(PIN_SELFTEST)/same.txt | tr -s ' ')"
+	@awk -v step=$(PIN_SELFTEST_STEP) -v name_file=$(PIN_SELFTEST)/moved.name \
+	  '/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } \
+	   pins && !name && /^ *- / && /USE SIGNAL/ { name = $$2; print name > name_file } \
+	   name && !moved && /\+ (PLACED|FIXED) \(/ { $$4 += step; moved = 1 } { print }' \
+	  $(PIN_SELFTEST_BASE) > $(PIN_SELFTEST)/moved.def
+	@awk -v name=$$(cat $(PIN_SELFTEST)/moved.name) \
+	  '$$1 == "-" && $$2 == name { found = 1 } found && !done && /\+ LAYER Metal4 / { sub(/Metal4/, "Metal3"); done = 1 } \
+	   { print }' $(PIN_SELFTEST_BASE) > $(PIN_SELFTEST)/layer.def
+	@for fault in moved layer; do \
+	  pin=$$(cat $(PIN_SELFTEST)/moved.name); \
+	  $(call pin_check_on,$(PIN_SELFTEST)/$$fault.def,$$fault); status=$$?; \
+	  test $$status = 1 || { cat $(PIN_SELFTEST)/$$fault.log; echo "self-test: the pin check gave $$status on the $$fault pin"; exit 1; }; \
+	  grep -q "^Pins that differ  *1$$" $(PIN_SELFTEST)/$$fault.txt && grep -q "^  pin $$pin: " $(PIN_SELFTEST)/$$fault.txt \
+	    || { cat $(PIN_SELFTEST)/$$fault.txt; echo "self-test: the $$fault pin $$pin failed the check for another reason"; exit 1; }; \
+	  echo "  $$fault pin: $$(grep -m1 "^  pin $$pin: " $(PIN_SELFTEST)/$$fault.txt | sed 's/^ *//')"; \
+	done
+	@if $(call pin_check_on,$(PIN_SELFTEST)/missing.def,missing); then \
+	  echo "self-test: the pin check passed a missing DEF"; exit 1; fi
+	@echo "  missing DEF: $$(grep -m1 'cannot compare' $(PIN_SELFTEST)/missing.txt | sed 's/^ *//')"
+	@echo "self-test: the pin check failed on each fault"
