@@ -35,19 +35,23 @@ history a channel for probes steered far off axis, with 36 SRAMs, a wider
 outline and a descriptor of its own. It is a block of its own for the chip
 (section 15), and ``ID`` reads 0x47520234.
 
+Release 1.5 is a low-power revision of release 1.3 that takes its place in
+the chip, with the same pins, outline and port timing (section 16).
+``ID`` reads 0x47520134, as in release 1.3.
+
 2 Hand-off views
 ================
 
 ``make handoff`` builds the views listed below from the final databases of
-a build for both grades and the derivative, and ends with a summary of
-each. The two-lane grade's views go into ``handoff/`` of the build folder
+a build for both grades, the derivative and the revision, and ends with a
+summary of each. The two-lane grade's views go into ``handoff/`` of the build folder
 (``BUILD``, ``build`` unless make is given another), the top's from the
 ECO top of release 1.1 (``make handoff HANDOFF_ECO=`` hands off the
 release 1.0 top instead). The four-lane grade's views go into
 ``handoff_lanes4/``, with the same file names (``make handoff
 GRADE=lanes4`` builds only these), and are those of release 1.3 (section
-14). The derivative's views go into ``handoff_deep/`` in the same way
-(section 15). Each part has a target of its own and writes its logs to
+14). The derivative's views go into ``handoff_deep/`` and the revision's
+into ``handoff_low_power/`` in the same way (sections 15 and 16). Each part has a target of its own and writes its logs to
 ``logs/`` of its folder. The hand-off runs no flow stage. It reads the
 final database, GDS and views of each level as they are, and a missing one
 stops it.
@@ -69,8 +73,10 @@ Rule reports        ``rules/LEVEL.txt``, each routed database   ``handoff-rules`
                     with its abstract
 Pin map             ``pin_map.rst`` (section 5)                 ``handoff-pinmap``
 Spare-cell maps     ``spares/LEVEL.csv`` and ``LEVEL.txt``,     ``handoff-spares``
-                    four-lane grade and derivative only
-                    (section 14.4)
+                    four-lane grade, derivative and revision
+                    only (section 14.4)
+Pin check           ``check/pins_LEVEL.txt``, revision only     ``handoff-pins``
+                    (section 16.2)
 ==================  ==========================================  ====================
 
 LEVEL is ``gomphrena_rbf`` or ``rbf_partition``. The corners are listed
@@ -816,3 +822,95 @@ Each stream's pins lie above its own partition as in release 1.3, so the
 ``smpN_`` pins move east with the wider partitions. The output timing is
 that of the four-lane grade (section 13): the output of line l in cycle
 c+38+4l, one every 4 cycles inside a pair.
+
+16 Release 1.5: low-power revision
+==================================
+
+Release 1.5 is release 1.3 at lower power, laid out again at both levels
+on the four-lane outline. The chip takes it in place of release 1.3
+without change, because the function, pins, pin layers and positions,
+outline and port timing are those of release 1.3. Registers that hold
+their value for many cycles are written only on a change or behind their
+own enables, ``B`` and ``PHASE0`` of the delay and phase generator among
+them, and after routing the cells with setup slack to spare are sized
+down. ``ID`` reads 0x47520134, as in release 1.3, so software cannot tell
+the two releases apart and needs no change.
+
+16.1 Views
+----------
+
+The revision's levels and the folder of its views are listed below. It
+has no metal change, so both levels are handed off as routed.
+
+=============  ==========  ==================================  =====================================
+Release        Grade       Levels (build folders)              Hand-off
+=============  ==========  ==================================  =====================================
+1.5            four lanes  ``rbf_partition_low_power``,        ``make handoff GRADE=low_power``,
+                           ``gomphrena_rbf_low_power``         into ``handoff_low_power/``
+=============  ==========  ==================================  =====================================
+
+A chip of release 1.5 takes every file of ``handoff_low_power/`` in place
+of those of ``handoff_lanes4/``, under the same file names. The files are
+listed below.
+
+==================  ===================================================
+View                Files in ``handoff_low_power/``
+==================  ===================================================
+GDS                 ``gds/gomphrena_rbf.gds``, with the four partitions
+                    merged in, and ``gds/rbf_partition.gds``
+Abstract            ``lef/gomphrena_rbf.lef``
+Timing model        ``lib/gomphrena_rbf_slow.lib``, ``_typ.lib`` and
+                    ``_fast.lib``, each checked against the routed top
+                    at its corner (section 7.1)
+Netlists            ``netlist/LEVEL.v`` and ``netlist/LEVEL.pg.v``
+Parasitics          ``spef/LEVEL_CORNER.spef``
+Constraints         ``sdc/gomphrena_rbf_func.sdc`` and
+                    ``sdc/gomphrena_rbf_shift.sdc``
+Rule reports        ``rules/LEVEL.txt``
+Pin map             ``pin_map.rst``
+Spare-cell maps     ``spares/LEVEL.csv`` and ``spares/LEVEL.txt``
+                    (section 14.4)
+Pin check           ``check/pins_LEVEL.txt`` (section 16.2)
+==================  ===================================================
+
+``make handoff`` without a grade writes ``handoff/``, ``handoff_lanes4/``,
+``handoff_deep/`` and then ``handoff_low_power/``, each with its own
+summary, and fails when any one of them fails.
+
+16.2 Pins
+---------
+
+The pin check (``make handoff-pins GRADE=low_power``) compares each
+level's final DEF with that of the same level of the 1.3 base
+(``rbf_partition_lanes4`` and ``gomphrena_rbf_lanes4``). The metal change
+of release 1.3 holds the top's pins, so the base top's pins are those of
+release 1.3. The check requires the same die area and, for every pin,
+the same name, net, direction and use, with every shape on the same layer
+at the same place from the die origin. It fails on any difference, on a
+pin that only one DEF holds, on a missing or unreadable DEF and on a PINS
+section that it cannot parse. Its report gives the number of pins
+compared and lists the differences. The port timing of section 6 is
+checked by the sign-off of each level, which reads the constraints and
+port budgets of release 1.3.
+
+``make handoff-pins-selftest GRADE=low_power``, part of ``make
+handoff-selftest`` for that grade, runs the check on the base partition's
+DEF against itself, which must pass, and then on three faulted inputs,
+each of which must fail: a copy with one signal pin moved by one Metal4
+track (0.48 um), a copy with that pin's shape on Metal3, and a DEF that is
+missing.
+
+16.3 Power
+----------
+
+The revision's power goals and release 1.3's figures are listed below,
+each on the sign-off workload at the typical corner. The goals are the
+revision's sign-off limits, about 12% below release 1.3. The entries
+marked MEASURED are entered from the revision's sign-off runs.
+
+=================  =====================  ===========  ============================
+Level              Release 1.3            Goal         Release 1.5
+=================  =====================  ===========  ============================
+Partition          68.49 mW (run r22)     60.0 mW      MEASURED: to be measured
+Top, whole block   283.9 mW (run r23)     249.8 mW     MEASURED: to be measured
+=================  =====================  ===========  ============================
