@@ -25,3 +25,5 @@ help:
 	@echo "       make ci-flow        partition through placement, checks and equivalence"
 	@echo "       make handoff        views of both levels of each grade and release into BUILD/handoff*"
 	@echo "       GRADE=lanes4        the four-lane grade of any flow target"
+	@echo "Power: make power-profile PROFILE_RUN=build/signoff/LEVEL   report in BUILD/power_profile/LEVEL.txt"
+	@echo "       make power-profile-selftest                     damaged copies of the run must fail"
