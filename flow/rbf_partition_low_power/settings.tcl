@@ -41,7 +41,11 @@ set generator_unit  {g_bank[%d].u_gen}
 set lane_unit       {g_lane[%d].u_lane}
 set bank_unit       {g_bank[%d].u_bank}
 set band_regions    {generator bank}
-set band_region_reach 90.0
+# The generator's logic reaches 300 um into the column, against 90 um in
+# 1.3. Held to 90 um, its store and read selects crowded the band's west
+# end, and the nets that every generator takes ran between the bands'
+# west ends through the die margin beside the banks.
+set band_region_reach 300.0
 set scan_keeps_regions 1
 set param_units     {u_params}
 set param_region_width 100.0
@@ -67,7 +71,8 @@ set supply_layer   TopMetal1
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-set place_density  0.62
+# Spread wider than 1.3's 0.62, for the store's wiring in the bands
+set place_density  0.56
 set place_seeded   1
 set clock_buffer_padding 2
 
