@@ -8,10 +8,12 @@ r24 Deep-history partition, outline and routing
 Release 1.4 builds the partition from the derivative's copy of the sources
 (``make LEVEL=rbf_partition GRADE=deep``). Each bank holds its 256 samples
 a channel in two 512x32 halves that face each other across the bank's
-band, the upper one in R0 and the lower one in MX. Synthesis gave 37,101
-cells against 36,656 at four lanes (the capture rows of both halves, the
-half select and the wider lag and address paths), and 640,507 um2 of cells
-after scan against 629,190 um2. Every run took the partition to global
+band, the upper one in R0 and the lower one in MX. The sign-off's size
+check counted 37,092 synthesized cells against 36,651 at four lanes (the
+capture rows of both halves, the half select and the wider lag and address
+paths), and 640,507 um2 of cells after scan against 629,190 um2. The
+synthesis log's own count, 37,101 and 36,656, also takes in the SRAMs, nine
+in the derivative's partition and five at four lanes. Every run took the partition to global
 route with ``make congestion`` in under a minute on eight threads, and the
 last two went on to GDS. Overflow is given as tracks short at the placed
 design and at the global route that the detailed router started from.
