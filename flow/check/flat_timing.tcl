@@ -281,6 +281,20 @@ if {$mode eq "func"} {
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
     }
   }
+
+  # Slew on the tree, for the record beside the sign-off's clock slew bar,
+  # which is read at the typical corner
+  set pin_slew 0.0
+  foreach pin $sinks {
+    set pin_slew [expr {max($pin_slew, [get_property $pin slew_max])}]
+  }
+  set tree_slew 0.0
+  set tree_pins [get_pins -hierarchical * -filter "is_clock == 1"]
+  foreach pin $tree_pins {
+    set tree_slew [expr {max($tree_slew, [get_property $pin slew_max])}]
+  }
+  note [format "    clock slew at %s: %.3f ns at register clock pins, %.3f ns over %d pins of the tree" \
+    $corner $pin_slew $tree_slew [llength $tree_pins]]
 }
 
 # -----------------------------------------------------------------------------

@@ -55,6 +55,9 @@ set place_density  0.62
 # global routing ran short
 set place_routability 1
 
+# Leaves of up to eight sinks within 100 um, against 60 um in 1.3
+set cts_cluster_diameter 100
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
