@@ -1997,3 +1997,468 @@ tracks short against 21 for bands of 21 rows (run r24). The strip has
 eight rows for routing in place of three: at 30 rows it is 113 um high
 against the four-lane top's 132 um while the divider's buses run 4.7 mm,
 and it lacked 1,969 tracks at the route stage (run r25).
+
+23 Release 1.5: low-power revision
+==================================
+
+Release 1.5 is a revision of the four-lane grade that draws at least 12%
+less power than release 1.3 on the released workload, at both levels. Its
+function is that of release 1.3 cycle for cycle at every port,
+``STATUS.FLOOR`` included. The ports, the outlines (1,007.04 x 1,927.80 um
+for the partition and 4,108.80 x 2,081.52 um for the top), the pin
+positions and the port timing are also those of release 1.3, so the
+revision replaces release 1.3 in the chip with no change to the
+integration (Integration, section 16). ``ID`` reads 0x47520134, as in
+release 1.3. The revision changes the RTL but keeps the minor release
+field of section 20.1 at 3, because that field marks a change of function
+and the host must see none.
+
+The power comes down in four ways. B and PHASE0 of the delay and phase
+generator stay in a store written only by a load, in place of moving
+through the ring (section 23.3). Registers that hold their value for many
+cycles take their clock behind enables (section 23.4). The clock tree's
+leaves take more sinks (section 23.5), and cells with setup slack to spare
+are sized down after routing (section 23.6).
+
+The revision has the two levels below, which the flow builds when make is
+given ``GRADE=low_power``. Each has its own design file, sign-off
+configuration and locked limits file, and the released levels' files are
+unchanged.
+
+==============================  =================  ======================  ====================================
+Level                           Module             Instances               Build folder
+==============================  =================  ======================  ====================================
+``rbf_partition_low_power``     ``rbf_partition``  ``u_part0`` to          ``build/rbf_partition_low_power``
+                                                   ``u_part3``
+``gomphrena_rbf_low_power``     ``gomphrena_rbf``  one                     ``build/gomphrena_rbf_low_power``
+==============================  =================  ======================  ====================================
+
+The sources are a copy of the 1.0 sources with the patches of release 1.1,
+of the four-lane grade, of release 1.3 and then of the revision
+(``grade/low_power``) applied in that order, built with ``RBF_LANES`` = 4
+(``make low-power-src``). The revision's RTL patch changes the generators,
+the sample banks, the writer, the parameter bank and the partition's own
+logic, and in the top only the line sequencer. The bench and its vectors
+are those of release 1.3, unchanged.
+
+The power goals are the ``power_mw`` limits of the two levels' sign-off, on
+release 1.3's workload run at the typical corner. They are listed below
+beside release 1.3's figures, which the sign-off's power check measured on
+the same run. The top counts each partition at its own run's figure. The
+goals lie 12.4% and 12.0% below release 1.3.
+
+=================  =====================  ==========  ====================
+Level              Release 1.3            Goal        Release 1.5
+=================  =====================  ==========  ====================
+Partition          68.49 mW (run r22)     60.0 mW     MEASURED
+Top, whole block   283.9 mW (run r23)     249.8 mW    MEASURED
+=================  =====================  ==========  ====================
+
+23.1 Power of release 1.3
+-------------------------
+
+Every saving of the revision is costed from a profile of release 1.3's
+sign-off runs of ``rbf_partition_lanes4`` (run r22) and
+``gomphrena_rbf_floor_status`` (run r23), written by ``make
+power-profile`` (``flow/report/power_profile.py``). The profile reads a
+run's instance power, activity file, final netlist and Liberty files,
+traces the clock tree from the clock ports, and fails when its total
+differs from the run's ``power_mw`` by more than 0.1%. Both totals agree
+within 0.0001%, and the traced trees draw the runs' ``clock_power_mw``
+(11.637 mW in the partition and 2.434 mW in the top). The run is
+``workload`` at 1.20 V and 25 C, 99.6 us with ``clk`` at 117.5 MHz. Glitch
+power is not counted, because the activity comes from a simulation without
+cell delays.
+
+The partition was signed off with the four-lane grade's bench, whose
+workload vectors differ from those of release 1.3's change in one expected
+``STATUS`` read. A power run of the partition on the change's sources and
+workload gave the same activity file, the same instance table and
+68.492 mW, so the partition's figure stands for release 1.3's change.
+
+The partition's power by class is listed below. A leaf clock buffer drives
+the clock pins of flops, gates or SRAMs, and an upper one drives only
+other buffers. Leakage (0.011 mW) is left out, and the cell count includes
+61,236 fill cells, which draw no power.
+
+=======================================  =======  ========  =========  ======  =====
+Class                                    Cells    Internal  Switching  Total   Share
+                                                  mW        mW         mW      %
+=======================================  =======  ========  =========  ======  =====
+Scan flops                               5,219    26.603    3.381      29.988  43.8
+of which generator rings                 2,944    14.409    1.554      15.965  23.3
+of which ``ring_b`` and ``ring_phase0``  928      4.751     0.431      5.182   7.6
+Clock gates                              15       0.046     0.037      0.083   0.1
+Leaf clock buffers                       1,381    4.798     2.773      7.572   11.1
+Upper clock buffers                      262      2.043     1.939      3.983   5.8
+SRAMs                                    5        14.268    0.050      14.319  20.9
+Other cells                              98,595   4.296     8.247      12.548  18.3
+Total                                    105,477  52.055    16.426     68.492  100.0
+=======================================  =======  ========  =========  ======  =====
+
+The partition's power by unit is listed below, with the clock tree's part
+in each. A clock buffer belongs to the unit whose clock pins lie below it,
+and the buffers that feed more than one unit form the shared tree. The
+sample banks include their four SRAMs (14.160 mW).
+
+=================  =======================  ======  =======  ======  ======
+Unit               Module                   Copies  Cells    Total   Clock
+                                                             mW      mW
+=================  =======================  ======  =======  ======  ======
+Generator          ``delay_phase_gen``      4       22,516   28.435  6.468
+Sample bank        ``sample_bank``          4       1,836    17.486  0.733
+Lane               ``rotator_lane``         4       14,904   13.750  2.082
+Accumulator        ``partial_accumulator``  1       1,654    3.023   0.692
+Writer             ``sample_writer``        1       452      2.010   0.253
+Parameter bank     ``param_bank``           1       589      1.115   0.286
+Partition logic    ``rbf_partition``        1       63,480   1.708   0.158
+Shared clock tree                                   46       0.965   0.965
+Total                                               105,477  68.492  11.637
+=================  =======================  ======  =======  ======  ======
+
+The top draws 283.898 mW, of which the four partitions take 273.968 mW and
+its own logic 9.93 mW. Most of the latter is in the Wiener gain
+(4.095 mW) and the line sequencer (1.890 mW), and the top's clock tree
+draws 2.434 mW.
+
+A register group is one register of a unit over all its copies, with bit
+and generate indices removed. Its clocked fraction is the share of cycles
+in which its clock pins see an edge, and its changed fraction the share in
+which any of its bits changes, counted in an RTL run of release 1.3's
+change on the same workload (``make power-trace``). Fitted over the run's
+flops, a flop's clock power is 4.95 uW at one edge a cycle, and a group
+wastes its flops x 4.95 uW x (clocked - changed) on edges that change
+nothing. The partition wastes 1.27 mW in all, and its 15 groups that waste
+most are listed below.
+
+===============  =================  =====  =======  =======  =====
+Unit             Group              Flops  Clocked  Changed  Waste
+                                                             mW
+===============  =================  =====  =======  =======  =====
+Parameter bank   ``words_low``      48     1.000    0.178    0.196
+Sample bank      ``read_data``      96     1.000    0.700    0.143
+Partition logic  ``phase_step_q``   16     1.000    0.000    0.079
+Sample bank      ``write_addr_q``   36     1.000    0.632    0.066
+Parameter bank   ``word``           16     1.000    0.175    0.065
+Sample bank      ``read_addr_q``    36     1.000    0.711    0.051
+Partition logic  ``pixel_count``    11     1.000    0.087    0.050
+Writer           ``clear_addr``     9      1.000    0.044    0.043
+Partition logic  ``tag_valid``      7      1.000    0.019    0.034
+Partition logic  ``frame_sample``   7      1.000    0.087    0.032
+Writer           ``sample_count``   7      1.000    0.118    0.031
+Parameter bank   ``read_count``     7      1.000    0.175    0.029
+Parameter bank   ``write_data_q``   16     1.000    0.696    0.024
+Sample bank      ``write_data_q``   96     1.000    0.955    0.022
+Generator        ``clamp``          4      1.000    0.000    0.020
+===============  =================  =====  =======  =======  =====
+
+The generators' rings are clocked in 0.711 of the cycles (an advance or a
+load) and change as a whole at each of those edges, so an enable saves
+nothing there. Each ring bit changes in about 0.40 of the cycles, and only
+a store that holds the fields in place removes that. The top's groups
+waste 0.91 mW, of which 0.79 mW is in the line sequencer, most of it in
+``deficit`` (0.075 mW), ``pair_count`` (0.074 mW), ``period_count``
+(0.066 mW), ``desc_count`` (0.062 mW), ``start_floor`` and ``pair_floor``
+(0.037 mW each).
+
+23.2 Power budget
+-----------------
+
+The partition must save 68.49 - 60.0 = 8.49 mW. The budget, costed from
+release 1.3's instance report, is listed below beside the profile's figure
+for each item. Savings are positive and costs negative, and the last two
+rows are totals.
+
+=====================================  ==========  =========================
+Item                                   Budget      Profile
+                                       mW          mW
+=====================================  ==========  =========================
+Ring flops of B and PHASE0 removed     5.18        5.182 (928 flops)
+Their share of the leaf buffers        about 1.4   1.14
+Staging flops (116)                    -0.66       -0.66
+Leaf share of the staging flops        none        -0.16
+Store entries clocked at loads         none        -0.07
+Read selects of the store              -0.3        not measurable in 1.3
+Store, net                             about 5.6   5.13
+Leaves of up to 8 sinks                about 3.5   2.1 to 4.1
+Store leaves counted in both items     none        -0.34
+Partition before enables               59.4        60.2 (59.6 to 61.6)
+Top before enables                     247         250.7 (248.3 to 256.3)
+=====================================  ==========  =========================
+
+A flop's share of a leaf buffer is the buffer's power divided by its
+sinks. The staging flops are costed at the ring's rates, clocked in 0.711
+of the cycles with a bit changing in 0.40 of them. A store clocked only at
+loads still sees 1.09% of the cycles, the loads. The store's net figure
+takes the read selects at the budget's 0.3 mW. Leaves of twice the size
+at the same drive save about 2.4 mW of the leaves' 4.80 mW internal power,
+longer leaf wires cost up to 0.3 mW of their 2.77 mW switching power, and
+the upper tree loses 0 to 2.0 mW of its 3.98 mW with the halved leaves.
+The store's leaves halve with the rest, so 0.34 mW of them is in both the
+store and the tree.
+
+With the budget's tree figure the partition comes to 68.49 - 5.13 - 3.5 +
+0.34 = 60.2 mW before enables, 0.2 mW above its goal, and the top to
+4 x 60.2 + 9.93 = 250.7 mW, 0.9 mW above its goal. With the partitions at
+60.0 mW the top's own logic must also come down from 9.93 to 9.8 mW. The
+register enables of section 23.4, the sizing of section 23.6 and the top's
+tree of section 23.5 are therefore part of the revision. The profile's
+enable candidates add up to 1.13 mW in the partition and 0.83 mW in the
+top, which would bring the partition to about 59.1 mW and the top to about
+245.4 mW. These are upper estimates, because they leave out the enable
+logic.
+
+The budget stages B and PHASE0 at the ring's rate, 29 flops a generator.
+The RTL of section 23.3 stages B alone at that rate (17 flops a generator,
+68 in all), reads PHASE0 in place, and holds a load's fields in 32 flops a
+generator that are clocked only at loads.
+
+23.3 Descriptor store
+---------------------
+
+In release 1.3 each generator holds its eight channel-lines in the ring of
+section 7, and every ring step (an advance or a load) moves R, the lag, E,
+B and PHASE0 one position on. B and PHASE0 change only at a load. The
+revision keeps them in a store of eight entries and moves only R, the lag
+and E through the ring.
+
+Each entry sits behind its own clock gate (``u_store_gate``) and is
+written only by a load. The counter ``ring_head`` counts ring steps, and
+entry ``ring_head`` - n (modulo 8) holds the fields of ring position n.
+Position 7, which holds the next channel-line to read, is therefore entry
+``ring_head`` + 1, and that is the entry that a load writes, since a load
+replaces the channel-line that leaves position 7.
+
+Each field is read at the index of the stage that uses it. The update
+stage forms its step from B of position 7, and ``update_b`` takes that B
+one step ahead, from entry ``ring_head`` + 2 at each ring step, so that no
+select lies in the update adder's path. PHASE0 of position 7 (entry
+``ring_head`` + 1) goes straight into ``phase0_1``, the first register of
+the phase pipeline, because the channel-line whose phase is formed is the
+one that enters the update stage at the same step. In release 1.3 both
+read position 7.
+
+A load's B, PHASE0 and entry index are held in ``load_b_q``,
+``load_phase0_q`` and ``load_entry`` behind their own gate
+(``u_load_gate``), and written into the store at the next edge. The
+parameter bank's bus then drives one register in each generator, as in
+release 1.3, and not the 32 entries of the four stores. An entry is read
+six ring steps after its write at the earliest.
+
+The core reset clears ``ring_head`` with the rest of the generator's state
+(section 3.2). The store has no reset, because the eight loads of a pair
+come before its first pixel frame, and every entry that a stage reads has
+therefore been written since the reset.
+
+The registers that the revision adds to each generator and those that it
+removes are listed below.
+
+=====================================  ======  ===========================================
+Register                               Flops   Clock
+=====================================  ======  ===========================================
+``store_b``, ``store_phase0``          232     8 x 29, each entry on its own gate, at
+                                               the edge after its load
+``load_b_q``, ``load_phase0_q``,       32      ``u_load_gate``, at a load
+``load_entry``
+``load_q``, ``ring_head``              4       ``clk``, core reset
+``update_b``                           17      the ring's gate, at a ring step
+``ring_b``, ``ring_phase0`` (removed)  -232    the ring's gate, at a ring step
+=====================================  ======  ===========================================
+
+23.4 Register enables
+---------------------
+
+Registers that hold their value for many cycles take their clock from a
+``clock_gate`` of their own (section 14). Each gate opens in every cycle
+in which the register of release 1.3 takes a value that a later stage
+uses, so every value that reaches a port is that of release 1.3. The gates
+are listed below. The sample banks, the writer and the parameter bank take
+``scan_en`` for them, and they pass the clock in shift (section 17).
+
+==================  ======================  ====================================  ==============================
+Unit                Gate                    Opens for                             Registers
+==================  ======================  ====================================  ==============================
+``sample_bank``     ``u_write_gate``        ``write_en``                          ``write_addr_q``,
+                                                                                  ``write_data_q``
+``sample_bank``     ``u_read_gate``         ``read_en``                           ``read_addr_q``
+``sample_bank``     ``u_capture_gate``      ``read_done``, the macro's read       ``read_data``
+                                            enable one cycle later
+``sample_writer``   ``u_data_gate``         ``smp_valid``                         ``data_q``
+``sample_writer``   ``u_clear_gate``        core reset or the bank clear          ``clear_addr``
+``param_bank``      ``u_write_gate``        ``prm_we``                            ``write_addr_q``,
+                                                                                  ``write_data_q``
+``param_bank``      ``u_word_gate``         ``read_valid`` or ``word_valid``      ``word``, ``words_low``
+``rbf_partition``   ``u_phase_step_gate``   a new ``seq_phase_step``              ``phase_step_q``
+``rbf_partition``   ``u_pixel_gate``        core reset, ``load_start`` or the     ``pixel_count``
+                                            end of a pixel frame
+``line_sequencer``  ``u_period_gate``       core reset or a change of either      ``period_count``,
+                                            register                              ``desc_count``
+``line_sequencer``  ``u_count_gate``        core reset or a change of either      ``deficit``, ``pair_count``
+                                            register
+``line_sequencer``  ``u_start_gate``        ``pair_run``                          ``start_shift``,
+                                                                                  ``start_floor``
+``line_sequencer``  ``u_pair_gate``         ``decision_first``                    ``pair_shift``,
+                                                                                  ``pair_floor``
+==================  ======================  ====================================  ==============================
+
+The capture row of a sample bank takes the macro's output only after a
+read, which is exact because the macro holds its output between reads.
+The parameter bank's words shift only while a read's words arrive, and a
+load takes its fields in a cycle of ``word_valid``.
+
+Groups whose enable would save about 0.05 mW or less by the profile keep
+the free clock, among them ``tag_valid``, ``frame_sample``,
+``sample_count`` and ``read_count`` in the partition and ``pixel_count``,
+``set_count``, ``status_sticky``, ``prm_data`` and ``reload_count`` in the
+line sequencer. Those figures are upper estimates that leave out the
+enable logic.
+
+The revision drops no sample-bank read. At four lanes every read feeds a
+lane. On the workload the banks read in 0.70 of the cycles, the same share
+in which the lanes' input valid is high.
+
+23.5 Clock tree
+---------------
+
+Release 1.3's partition tree has 1,635 buffers for 5,168 clock sinks. Its
+1,374 leaf buffers average 3.8 sinks, because the cluster diameter of
+40 um and the padding bind before the cluster size of 8, and they draw
+4.72 mW of internal power. These buffers are counted by name. The trace
+of section 23.1 also takes in the eight trunk and tap buffers placed by
+name, and counts as leaves three buffers that drive a clock gate, which
+gives its 1,381 leaves and 262 upper buffers.
+
+The sign-off's electrical check applies Liberty's fanout limit to clock
+nets too, and the kit's default of 8 allows no leaf of 12 to 16 sinks.
+The revision therefore keeps clusters of at most 8 sinks and widens their
+diameter to 100 um at both levels, from 40 um in the partition and 60 um
+in the top, so that the leaves fill toward 8 sinks. With the wider
+clusters and before the enables, the partition's tree had 1,272 buffers
+(run r26).
+
+The saving is estimated from the leaf buffers' own power (section 23.2).
+The tree keeps the budgets of section 14, an insertion delay of 5.1 ns and
+a skew of 0.7 ns across the flat block at each corner. The constraints set
+no clock slew limit, so the sign-off's bar of 150 ps on clock-pin slew at
+the typical corner applies. Longer leaf wires raise the slew, and the
+slow corner's clock slew is reported beside release 1.3's. The tree's
+figures are listed below, release 1.3's from section 23.1 and run r23.
+
+=========================================  ====================  ============
+Figure                                     Release 1.3           Release 1.5
+=========================================  ====================  ============
+Partition leaf buffers                     1,374                 MEASURED
+Sinks a leaf, partition                    3.8                   MEASURED
+Partition tree buffers                     1,635                 MEASURED
+Partition tree power                       11.637 mW             MEASURED
+Top tree power                             2.434 mW              MEASURED
+Clock slew at slow, worst, partition       MEASURED              MEASURED
+Clock slew at slow, worst, top             MEASURED              MEASURED
+Flat insertion delay, slow                 3.287 ns (run r23)    MEASURED
+Flat skew, slow                            0.523 ns (run r23)    MEASURED
+=========================================  ====================  ============
+
+23.6 Sizing
+-----------
+
+The revision's levels take one more stage after the repair on the routed
+database, ``7_size`` (``flow/common/size_down.tcl``), and the finish starts
+from it. Cells off the clock tree on paths with more than 0.3 ns of setup
+slack at both the slow and the fast corner are sized down. No buffer is
+removed and no cell is added, and the clock tree's cells are held in
+place. The nets that the sizing touches are routed again, and where hold
+then falls below the repair stage's margin it is repaired to that margin.
+The stage fails when it adds a cell or touches a clock net above the
+leaves. Its figures are listed below.
+
+====================================  ==============  ==============
+Figure                                Partition       Top
+====================================  ==============  ==============
+Cells sized down                      MEASURED        MEASURED
+Nets routed again                     MEASURED        MEASURED
+Power saved, workload (typical)       MEASURED        MEASURED
+Setup / hold after sizing, slow       MEASURED        MEASURED
+Setup / hold after sizing, fast       MEASURED        MEASURED
+====================================  ==============  ==============
+
+23.7 Floorplan and routing
+--------------------------
+
+Both levels are laid out on release 1.3's base floorplans (sections 20.2
+and 21.1), with the same outlines, pins, macro places and islands of spare
+cells. The revision's cell area differs from release 1.3's, so its
+settings fix the row counts of the 1.3 outline (508 core rows in the
+partition and a strip of 35 rows in the top) in place of deriving them
+from the area.
+
+In the partition the placement density is 0.56 (0.62 in release 1.3), and
+each generator's region reaches 300 um into the column (90 um in release
+1.3). Held to 90 um, the store's wiring crowded the bands' west ends, and
+the nets that every generator takes ran between the bands' west ends
+through the die margin beside the banks.
+
+The aim is no tracks short before the detailed route, reached by cause
+from the congestion map. Where it is missed, three well-founded attempts
+with their causes are recorded in the run record (run r26 for the
+partition), and the detailed route must be clean in any case. The figures
+are listed below.
+
+===========================================  =================  ============
+Figure                                       Release 1.3        Release 1.5
+                                             (run r22)
+===========================================  =================  ============
+Partition tracks short before detailed       111                MEASURED
+routing
+Top tracks short before detailed routing     10                 MEASURED
+Detailed route violations, both levels       0                  MEASURED
+===========================================  =================  ============
+
+23.8 Verification
+-----------------
+
+The revision runs release 1.3's bench at both levels (section 21.3), the
+grade's twelve counted runs and its extra bench, with the vectors that the
+revision's copy writes (``make low-power-vectors``). ``make
+low-power-vectors-check`` requires each of them to equal release 1.3's. On
+the revision's RTL the bench measures one output every 4 cycles inside a
+pair and a latency of 28 cycles, as in release 1.3. The scan shift
+simulation and the four-state reset check run on the revision as on
+release 1.3.
+
+The top's sign-off configuration plants the fourteen faults of release
+1.3 (section 21.3) in the revision's copy, and the revision's sign-off
+configurations plant the faults below (``tests/cases/low_power_faults.sh``).
+Each must fail the bench.
+
+========================  ============================================================
+Fault                     Change to the RTL
+========================  ============================================================
+``b_neighbour``           the update stage takes B from the neighbouring store entry
+``phase0_neighbour``      the phase pipeline takes PHASE0 from the neighbouring entry
+``load_keeps_pair``       a load leaves its store entry unwritten, so the entry keeps
+                          the previous pair's fields
+one for each new gate     the gate's enable closes one cycle early
+========================  ============================================================
+
+``make low-power-proofs`` compares each changed unit with its release 1.3
+unit in a miter whose inputs are free under the interface's assumptions.
+These are no advance together with a load, no advance or load in a reset,
+eight loads after a reset before the first advance, ``scan_en`` low, the
+``load_`` fields read only with a load, and write data read only with
+``write_en``. The generator's proof is by induction, with the invariant
+that each store entry equals the B and PHASE0 that its channel-line holds
+in release 1.3's ring. Where induction is undecided, a bounded proof
+states its depth, which must cover two complete loads of the ring and two
+pixels of every entry. A load of the ring takes 128 cycles at the block's
+cadence. An undecided proof fails the step.
+
+The results are listed below.
+
+===================================  ==============  ==============
+Figure                               Partition       Top
+===================================  ==============  ==============
+Faults that fail the bench           MEASURED        MEASURED
+Unit proofs passed, and how          MEASURED        MEASURED
+Coverage, lines / branches           MEASURED        MEASURED
+Mutants caught                       MEASURED        MEASURED
+===================================  ==============  ==============
