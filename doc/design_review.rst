@@ -18,7 +18,9 @@ Specification, section 20, made in the same way, and M-1 to M-5 from a
 review of the plan of release 1.3, the spare cells and the metal-only
 ``STATUS.FLOOR`` of Specification, section 21. D-1 to D-3 come from a
 review of the plan of release 1.4, the deep-history derivative of
-Specification, section 22, made in the same way. All cases held for the
+Specification, section 22, made in the same way. P-1 to P-8 come from a
+review of the plan of release 1.5, the low-power revision of
+Specification, section 23, made in the same way. All cases held for the
 plan as it then stood. The table below gives each failing case, its
 severity, the fix now in the specification or the reason for none, and the
 test or run that covers it. Bench runs are those of Specification, section
@@ -517,6 +519,88 @@ records.
        placed design (Specification, 22.6).
      - The floorplan check's utilization, and the die-area goals of both
        levels (2.617 and 11.377 mm2, runs r24 and r25).
+   * - P-1
+     - The savings did not reach the goal. The store was counted at about
+       5 mW and the tree at 3 to 4 mW against the 8.49 mW needed, without
+       the store's 116 staging flops (about 0.66 mW) and its read selects
+       (about 0.3 mW), which left the partition at 60.0 to 61.0 mW.
+     - serious
+     - The budget is costed from release 1.3's instance report, with the
+       store at about 5.6 mW net and the tree at about 3.5 mW, which gives
+       about 59.4 mW before enables and sizing. Register enables, sizing
+       after routing and the top's tree are part of the revision
+       (Specification, 23.2).
+     - The ``power_mw`` goals of both levels' sign-off (MEASURED), and the
+       budget check of Specification, 23.2.
+   * - P-2
+     - The tree's saving rested on the cluster setting and not on the
+       measured tree. Clusters of 8 were taken to give about 650 leaves,
+       while release 1.3 had 1,374 leaf buffers of 3.8 sinks on average,
+       as the cluster diameter and the padding bind first, drawing 4.72 mW
+       of internal power. No clock budget was named.
+     - serious
+     - The saving is estimated from the leaf buffers' own power. The
+       budgets are those of the clock tree section (insertion 5.1 ns, skew
+       0.7 ns across the flat block), and the slow corner's clock slew is
+       reported beside release 1.3's. The sign-off's 150 ps bar at the
+       typical corner stands, as the constraints set no clock slew limit
+       (Specification, 23.5).
+     - Flat timing's clock figures, and the sign-off's ``clocks`` and
+       ``electrical`` checks.
+   * - P-3
+     - One read index cannot serve PHASE0 when B and PHASE0 are used d
+       cycles apart. A staging register read at the update stage's index
+       holds entry k+d, which at d = 1 is the neighbouring entry.
+     - serious
+     - Each field is read at the index of the stage that uses it, B one
+       step ahead into its staging register and PHASE0 in place into the
+       phase pipeline (Specification, 23.3).
+     - Faults ``b_neighbour`` and ``phase0_neighbour``, and the
+       generator's unit proof.
+   * - P-4
+     - The bounded proof was too shallow. One load of the ring and two
+       pixels never reach a second load, where a store that keeps the
+       previous pair's fields first shows, and a load takes 128 cycles at
+       the block's cadence.
+     - serious
+     - The changed generator is compared with the 1.3 unit in a miter,
+       proved by induction with the invariant that each store entry
+       equals its channel-line's fields in the 1.3 ring. Where induction
+       is undecided, a bounded proof states a depth that covers two
+       complete loads and two pixels of every entry (Specification,
+       23.8).
+     - ``make low-power-proofs`` and fault ``load_keeps_pair``.
+   * - P-5
+     - The top's goal of 250.0 mW lies only 11.94% below 283.9 mW.
+     - minor
+     - 249.8 mW.
+     - The top's ``power_mw`` goal.
+   * - P-6
+     - The baseline was release 1.3's base top, while the revision carries
+       ``STATUS.FLOOR`` and the change's bench.
+     - minor
+     - The workload run is that of the 1.3 change. The baselines are
+       68.49 mW for the partition and 283.9 mW for the change's top
+       (283.898 mW), and the partition is measured again on that run in
+       case its figure differs.
+     - Specification, 23.1, where the partition on the change's workload
+       gave 68.492 mW, with the same activity file and instance table.
+   * - P-7
+     - Power goals written into the four-lane limits would fail the
+       released 1.3 levels.
+     - minor
+     - The revision has locked limits files of its own, and the released
+       ones are unchanged.
+     - ``signoff lock`` and the released levels' sign-off.
+   * - P-8
+     - No routing aim was stated for a floorplan that entered detailed
+       routing 111 tracks short.
+     - minor
+     - No tracks short before the detailed route is the aim, reached by
+       cause. Where it is missed, three well-founded attempts are
+       recorded, and the detailed route must be clean (Specification,
+       23.7).
+     - The partition's run record r26 (MEASURED).
 
 The same review found four minor points, each now settled in the
 specification. The plan's latency table was at four lanes, where 4 cycles
