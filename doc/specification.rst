@@ -12,14 +12,15 @@ rotation per channel and pixel, and scales each output sample by a Wiener
 gain computed from the aperture statistics. It is built in IHP SG13G2 for a
 core clock of 117.5 MHz.
 
-This document specifies releases 1.0 to 1.4. Release 1.1 adds a
+This document specifies releases 1.0 to 1.5. Release 1.1 adds a
 programmable floor under the gain (section 19), release 1.2 builds it with
 four lanes (section 20), release 1.3 adds spare cells to that grade and
-the ``FLOOR`` status bit in metal only (section 21), and release 1.4 is a
+the ``FLOOR`` status bit in metal only (section 21), release 1.4 is a
 derivative of release 1.3 with 256 samples of history a channel (section
-22). A rule without a release named applies to all, except that section 22
-replaces the history, lag range, descriptor and ``ID`` of release 1.3 for
-the derivative.
+22), and release 1.5 is a low-power revision of release 1.3 with the same
+function at every port (section 23). A rule without a release named
+applies to all, except that section 22 replaces the history, lag range,
+descriptor and ``ID`` of release 1.3 for the derivative.
 
 The design has two levels, listed below. Partition ``u_partN`` handles
 channels 16N to 16N+15. The four partitions share one abstract, one GDS and
