@@ -7,7 +7,10 @@
 # -----------------------------------------------------------------------------
 set sample_bank    RM_IHPSG13_2P_512x32_c2_bm_bist
 set param_bank     RM_IHPSG13_2P_256x16_c2_bm_bist
-set utilization    0.52
+# The revision's cells on the four-lane outline, after scan, against 52%
+# for the four-lane grade, for the floorplan check. With the rows fixed it
+# sizes nothing.
+set utilization    0.529
 
 # The revision keeps the four-lane outline of 1,007.04 x 1,927.80 um and
 # its strips, slots and bands, whatever its own cell area
@@ -71,8 +74,7 @@ set supply_layer   TopMetal1
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-# Spread wider than 1.3's 0.62, for the store's wiring in the bands
-set place_density  0.56
+set place_density  0.62
 set place_seeded   1
 set clock_buffer_padding 2
 
