@@ -7,10 +7,11 @@
 # -----------------------------------------------------------------------------
 set sample_bank    RM_IHPSG13_2P_512x32_c2_bm_bist
 set param_bank     RM_IHPSG13_2P_256x16_c2_bm_bist
-# The revision's cells on the four-lane outline, after scan, against 52%
-# for the four-lane grade, for the floorplan check. With the rows fixed it
-# sizes nothing.
-set utilization    0.529
+# The revision's cells after scan fill 53.8% of the four-lane outline's
+# free core (the floorplan report), against 52% for the four-lane grade.
+# The floorplan check judges the placed figure against this start. With
+# the rows fixed it sizes nothing.
+set utilization    0.538
 
 # The revision keeps the four-lane outline of 1,007.04 x 1,927.80 um and
 # its strips, slots and bands, whatever its own cell area
