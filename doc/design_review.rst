@@ -530,7 +530,7 @@ records.
        about 59.4 mW before enables and sizing. Register enables, sizing
        after routing and the top's tree are part of the revision
        (Specification, 23.2).
-     - The ``power_mw`` goals of both levels' sign-off (MEASURED), and the
+     - The ``power_mw`` goals of both levels' sign-off (58.32 and 242.62 mW, runs r26 and r27), and the
        budget check of Specification, 23.2.
    * - P-2
      - The tree's saving rested on the cluster setting and not on the
@@ -600,7 +600,7 @@ records.
        cause. Where it is missed, three well-founded attempts are
        recorded, and the detailed route must be clean (Specification,
        23.7).
-     - The partition's run record r26 (MEASURED).
+     - The partition's run record r26 (70 tracks short from 1,455, detailed route clean).
 
 The same review found four minor points, each now settled in the
 specification. The plan's latency table was at four lanes, where 4 cycles

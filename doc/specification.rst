@@ -2051,8 +2051,8 @@ goals lie 12.4% and 12.0% below release 1.3.
 =================  =====================  ==========  ====================
 Level              Release 1.3            Goal        Release 1.5
 =================  =====================  ==========  ====================
-Partition          68.49 mW (run r22)     60.0 mW     MEASURED
-Top, whole block   283.9 mW (run r23)     249.8 mW    MEASURED
+Partition          68.49 mW (run r22)     60.0 mW     58.32 mW (run r26)
+Top, whole block   283.9 mW (run r23)     249.8 mW    242.62 mW (run r27)
 =================  =====================  ==========  ====================
 
 23.1 Power of release 1.3
@@ -2345,19 +2345,23 @@ the typical corner applies. Longer leaf wires raise the slew, and the
 slow corner's clock slew is reported beside release 1.3's. The tree's
 figures are listed below, release 1.3's from section 23.1 and run r23.
 
-=========================================  ====================  ============
+=========================================  ====================  ====================
 Figure                                     Release 1.3           Release 1.5
-=========================================  ====================  ============
-Partition leaf buffers                     1,374                 MEASURED
-Sinks a leaf, partition                    3.8                   MEASURED
-Partition tree buffers                     1,635                 MEASURED
-Partition tree power                       11.637 mW             MEASURED
-Top tree power                             2.434 mW              MEASURED
-Clock slew at slow, worst, partition       MEASURED              MEASURED
-Clock slew at slow, worst, top             MEASURED              MEASURED
-Flat insertion delay, slow                 3.287 ns (run r23)    MEASURED
-Flat skew, slow                            0.523 ns (run r23)    MEASURED
-=========================================  ====================  ============
+=========================================  ====================  ====================
+Partition leaf buffers                     1,374                 1,055 (run r26)
+Sinks a leaf, partition                    3.8                   5.2
+Partition tree buffers                     1,635                 1,354
+Top tree buffers                           797                   649 (run r27)
+Partition tree power                       11.637 mW             8.100 mW
+Top tree power                             2.434 mW              2.343 mW
+Clock slew at slow, register clock pins    88 ps                 85 ps
+Clock slew at slow, all pins of the tree   169 ps                140 ps
+Flat insertion delay, slow                 3.287 ns (run r23)    3.507 ns (run r27)
+Flat skew, slow                            0.523 ns (run r23)    0.584 ns (run r27)
+=========================================  ====================  ====================
+
+The slews are the worst over the flat block, read by the flat timing check
+at the slow corner on both releases' sign-off parasitics.
 
 23.6 Sizing
 -----------
@@ -2372,15 +2376,18 @@ then falls below the repair stage's margin it is repaired to that margin.
 The stage fails when it adds a cell or touches a clock net above the
 leaves. Its figures are listed below.
 
-====================================  ==============  ==============
-Figure                                Partition       Top
-====================================  ==============  ==============
-Cells sized down                      MEASURED        MEASURED
-Nets routed again                     MEASURED        MEASURED
-Power saved, workload (typical)       MEASURED        MEASURED
-Setup / hold after sizing, slow       MEASURED        MEASURED
-Setup / hold after sizing, fast       MEASURED        MEASURED
-====================================  ==============  ==============
+====================================  ================  ================
+Figure                                Partition         Top
+====================================  ================  ================
+Cells sized down                      681               492
+Nets routed again                     1,038 + 464       1,095
+Power saved, workload (typical)       not measured      not measured
+Setup / hold after sizing, slow       +0.312 / +0.411   +0.295 / +0.402
+Setup / hold after sizing, fast       +1.599 / +0.142   +2.848 / +0.136
+====================================  ================  ================
+
+The sizing went in with other changes in one run (run r26), and no run
+was made without it, so its own saving was not measured.
 
 23.7 Floorplan and routing
 --------------------------
@@ -2392,9 +2399,8 @@ settings fix the row counts of the 1.3 outline (508 core rows in the
 partition and a strip of 35 rows in the top) in place of deriving them
 from the area.
 
-In the partition the placement density is 0.56 (0.62 in release 1.3), and
-each generator's region reaches 300 um into the column (90 um in release
-1.3). Held to 90 um, the store's wiring crowded the bands' west ends, and
+In the partition each generator's region reaches 300 um into the column
+(90 um in release 1.3), at release 1.3's placement density of 0.62. Held to 90 um, the store's wiring crowded the bands' west ends, and
 the nets that every generator takes ran between the bands' west ends
 through the die margin beside the banks.
 
@@ -2408,10 +2414,10 @@ are listed below.
 Figure                                       Release 1.3        Release 1.5
                                              (run r22)
 ===========================================  =================  ============
-Partition tracks short before detailed       111                MEASURED
+Partition tracks short before detailed       111                70 (run r26)
 routing
-Top tracks short before detailed routing     10                 MEASURED
-Detailed route violations, both levels       0                  MEASURED
+Top tracks short before detailed routing     10                 1 (run r27)
+Detailed route violations, both levels       0                  0
 ===========================================  =================  ============
 
 23.8 Verification

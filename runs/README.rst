@@ -24,7 +24,9 @@ fast (setup in brackets: the flow's last figure at slow). Overflow is the
 global route that the detailed router started from, DRC the count after
 the last detailed route, and area the standard-cell area of the final
 database. Runs ``r17`` and ``r18`` are at two lanes, ``r20`` to ``r23``
-(4L) at four lanes.
+(4L) at four lanes, ``r24`` and ``r25`` (DH) the deep-history derivative
+and ``r26`` and ``r27`` (LP) the low-power revision, whose placed overflow
+was not kept.
 
 The runs are listed below, with the record that each decision rests on.
 
@@ -60,6 +62,8 @@ Run                   Stage        Setup WNS (ns)    TNS (ns)   Hold     Overflo
 ``r23`` top change    GDS          +0.904 (+0.942)   0          +0.106   --            0      319,534
 ``r24`` partition DH  GDS          +0.538 (+0.291)   0          +0.106   1 / 1         0      731,513
 ``r25`` top DH        GDS          +0.764 (+0.799)   0          +0.139   0 / 2         0      317,161
+``r26`` partition LP  GDS          +0.387 (+0.409)   0          +0.136   -- / 70       0      734,899
+``r27`` top LP        GDS          +0.407 (+0.467)   0          +0.135   -- / 1        0      315,804
 ====================  ===========  ================  =========  =======  ============  =====  ==========
 
 The records are:
@@ -133,6 +137,13 @@ The records are:
   steps, the strip's routing rows and output pins, the clock access pass,
   the partition clock pins balanced after the tree, the sign-off and the
   own checks of the flat derivative.
+- ``r26_partition_low_power.rst``: release 1.5, the low-power partition:
+  the power profile of 1.3, the store, the leaves, the enables, the load
+  staging and the sizing with the power of each step, the generators'
+  reach into the column against the bands' west ends, and sign-off.
+- ``r27_top_low_power.rst``: release 1.5, the low-power top: its power
+  against 1.3's change, the tree, the sizing, sign-off, the own checks and
+  the hand-off.
 
 2 Pictures
 ==========
