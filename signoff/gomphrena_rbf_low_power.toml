@@ -122,6 +122,84 @@ build = "sh tests/cases/status_faults.sh id_unchanged build/low_power/src"
 fails = "bench"
 
 # -----------------------------------------------------------------------------
+# Faults of the revision
+# -----------------------------------------------------------------------------
+
+# Each of the revision's own faults is planted in its patched RTL copy and
+# must fail the bench. Three more of the script (phase_step_gate_early,
+# start_gate_early, pair_gate_early) are left out, as the bench cannot see
+# them. The unit proofs catch them instead (Test cases, section 10).
+[[fault]]
+name  = "b_neighbour"  # the update stage's B staged from the entry behind ring position 7's
+build = "sh tests/cases/low_power_faults.sh b_neighbour build/low_power/src"
+fails = "bench"
+
+[[fault]]
+name  = "phase0_neighbour"  # PHASE0 of the phase pipeline read from the entry ahead of ring position 7's
+build = "sh tests/cases/low_power_faults.sh phase0_neighbour build/low_power/src"
+fails = "bench"
+
+[[fault]]
+name  = "load_keeps_pair"  # the store shut once filled after a reset, so later pairs keep the first pair's B and PHASE0
+build = "sh tests/cases/low_power_faults.sh load_keeps_pair build/low_power/src"
+fails = "bench"
+
+[[fault]]
+name  = "store_gate_early"  # the store entry written at the load edge itself, from the previous load's held fields
+build = "sh tests/cases/low_power_faults.sh store_gate_early build/low_power/src"
+fails = "bench"
+
+[[fault]]
+name  = "write_gate_early"  # the bank's write registers shut for beat 3, so it is written at beat 2's address with its data
+build = "sh tests/cases/low_power_faults.sh write_gate_early build/low_power/src"
+fails = "bench"
+
+[[fault]]
+name  = "read_gate_early"  # the bank's read address register shut at slot 3, so that slot reads slot 2's address
+build = "sh tests/cases/low_power_faults.sh read_gate_early build/low_power/src"
+fails = "bench"
+
+[[fault]]
+name  = "capture_gate_early"  # the capture row loaded at the macro's read edge, one edge before the read word is out
+build = "sh tests/cases/low_power_faults.sh capture_gate_early build/low_power/src"
+fails = "bench"
+
+[[fault]]
+name  = "data_gate_early"  # the writer's data register shut for the fourth beat, so beat 3 writes beat 2's samples
+build = "sh tests/cases/low_power_faults.sh data_gate_early build/low_power/src"
+fails = "bench"
+
+[[fault]]
+name  = "clear_gate_early"  # the clear address held at 510, one count short, so the bank clear never ends
+build = "sh tests/cases/low_power_faults.sh clear_gate_early build/low_power/src"
+fails = "bench"
+
+[[fault]]
+name  = "param_write_gate_early"  # the parameter write registers shut for word 3, so it is written at word 2's address with its data
+build = "sh tests/cases/low_power_faults.sh param_write_gate_early build/low_power/src"
+fails = "bench"
+
+[[fault]]
+name  = "word_gate_early"  # the word shift clocked while the macro reads, one cycle early, so the last word of a pair is never taken
+build = "sh tests/cases/low_power_faults.sh word_gate_early build/low_power/src"
+fails = "bench"
+
+[[fault]]
+name  = "pixel_gate_early"  # the pixel index stepped at frame cycle 6, so the frame's last channel-line sees the next pixel
+build = "sh tests/cases/low_power_faults.sh pixel_gate_early build/low_power/src"
+fails = "bench"
+
+[[fault]]
+name  = "period_gate_early"  # the period gate without the descriptor term, so the descriptor count moves only with the period
+build = "sh tests/cases/low_power_faults.sh period_gate_early build/low_power/src"
+fails = "bench"
+
+[[fault]]
+name  = "count_gate_early"  # the count gate without the pair term, so the pair count moves only with the deficit
+build = "sh tests/cases/low_power_faults.sh count_gate_early build/low_power/src"
+fails = "bench"
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 
