@@ -6,13 +6,14 @@ PROOF_SECONDS := 3000
 
 # The proofs read the RTL of one source tree: the 1.0 sources (release), the
 # patched copy of release 1.1 (gain_floor), that of the four-lane grade
-# (lanes4) or that of release 1.3 (floor_status). sby takes the tree's folder
-# from PROOF_SRC.
+# (lanes4), that of release 1.3 (floor_status) or that of release 1.5
+# (low_power). sby takes the tree's folder from PROOF_SRC.
 PROOF_TREE    ?= release
 PROOF_SRC_release    := .
 PROOF_SRC_gain_floor := $(ECO_SRC)
 PROOF_SRC_lanes4     := $(GRADE_LANES4_SRC)
 PROOF_SRC_floor_status := $(FLOOR_STATUS_SRC)
+PROOF_SRC_low_power   := $(GRADE_LOW_POWER_SRC)
 PROOF_SRC     := $(PROOF_SRC_$(PROOF_TREE))
 PROOF_DIR     ?= $(BUILD)/proofs$(if $(filter-out release,$(PROOF_TREE)),/$(PROOF_TREE))
 export PROOF_SRC
@@ -26,6 +27,8 @@ PROOFS_lanes4         := gain_saturate:floor_bounded out_gate:lanes4_sampled
 PROOF_FAULTS_lanes4   := gain_saturate:floor_unbounded out_gate:lanes4_every_cycle
 PROOFS_floor_status   := gain_saturate:status_bounded out_gate:lanes4_sampled
 PROOF_FAULTS_floor_status := gain_saturate:status_unbounded out_gate:lanes4_every_cycle
+PROOFS_low_power      := gain_saturate:status_bounded out_gate:lanes4_sampled
+PROOF_FAULTS_low_power := gain_saturate:status_unbounded out_gate:lanes4_every_cycle
 PROOFS        := $(PROOFS_$(PROOF_TREE))
 PROOF_FAULTS  := $(PROOF_FAULTS_$(PROOF_TREE))
 
@@ -33,6 +36,7 @@ PROOF_SOURCES_release    :=
 PROOF_SOURCES_gain_floor := $(ECO_SRC)/applied
 PROOF_SOURCES_lanes4     := $(GRADE_LANES4_SRC)/applied
 PROOF_SOURCES_floor_status := $(FLOOR_STATUS_SRC)/applied
+PROOF_SOURCES_low_power  := $(GRADE_LOW_POWER_SRC)/applied
 
 .PHONY: proofs proofs-selftest proofs-patched proofs-patched-selftest
 
