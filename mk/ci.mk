@@ -28,7 +28,7 @@ ci-function:
 	$(MAKE) --no-print-directory deep-vectors-check deep-model-test
 	$(SIGNOFF) run signoff/rbf_partition_deep.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_rbf_partition_deep
 	$(SIGNOFF) run signoff/gomphrena_rbf_deep.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_gomphrena_rbf_deep
-	$(MAKE) --no-print-directory low-power-vectors-check
+	$(MAKE) --no-print-directory low-power-vectors-check low-power-proofs-selftest
 	$(SIGNOFF) run signoff/rbf_partition_low_power.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_rbf_partition_low_power
 	$(SIGNOFF) run signoff/gomphrena_rbf_low_power.toml --only $(CI_GROUPS) --out $(CI_BUILD)/function_gomphrena_rbf_low_power
 

@@ -130,7 +130,7 @@ the hold repair routed 464 more nets. Setup at slow went from +0.301 to
 7 Result
 ========
 
-The partition was signed off at commit ``COMMIT`` with its figures
+The partition was signed off on the databases of commit ``37fd7f0`` with its figures
 recorded (``signoff run signoff/rbf_partition_low_power.toml --record``);
 the release bars are applied by the release run. Its own checks (rule
 report, floorplan check, scan shift, utilization) passed on the same

@@ -65,7 +65,7 @@ margin, so no hold repair followed.
 5 Result
 ========
 
-The top was signed off at commit ``COMMIT`` with its figures recorded
+The top was signed off on the databases of commit ``37fd7f0`` with its figures recorded
 (``signoff run signoff/gomphrena_rbf_low_power.toml --record``), over the
 partition's run of r26. The own checks passed on the flat revision: flat
 timing in both modes at every corner (worst setup +0.387 ns at slow, worst
