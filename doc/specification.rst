@@ -2373,8 +2373,9 @@ slack at both the slow and the fast corner are sized down. No buffer is
 removed and no cell is added, and the clock tree's cells are held in
 place. The nets that the sizing touches are routed again, and where hold
 then falls below the repair stage's margin it is repaired to that margin.
-The stage fails when it adds a cell or touches a clock net above the
-leaves. Its figures are listed below.
+The sizing fails the stage when it adds a cell or touches a clock net
+above the leaves, and the hold repair after it adds buffers where needed
+(239 in the partition). Its figures are listed below.
 
 ====================================  ================  ================
 Figure                                Partition         Top

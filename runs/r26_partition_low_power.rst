@@ -124,7 +124,7 @@ latches that the scan stitch adds where a chain changes gate.
 The sizing stage (``7_size``) sized down 681 cells on paths with more than
 0.3 ns of setup slack at both corners and routed 1,038 nets again. Hold at
 the fast corner then read 0.108 ns, under the repair stage's 0.12 ns, and
-the hold repair routed 464 more nets. Setup at slow went from +0.301 to
+the hold repair added 239 hold buffers and routed 464 more nets. Setup at slow went from +0.301 to
 +0.312 ns.
 
 7 Result
