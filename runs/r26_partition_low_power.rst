@@ -132,7 +132,8 @@ the hold repair added 239 hold buffers and routed 464 more nets. Setup at slow w
 
 The partition was signed off on the databases of commit ``37fd7f0`` with its figures
 recorded (``signoff run signoff/rbf_partition_low_power.toml --record``);
-the release bars are applied by the release run. Its own checks (rule
+the release run of a clean checkout of ``fe6deef`` then gave SIGNOFF PASS
+with the release bars and the same final DEF. Its own checks (rule
 report, floorplan check, scan shift, utilization) passed on the same
 database. The floorplan check judges the placed utilization of 56.6%
 against the revision's start of 53.8% on the fixed outline.
@@ -173,3 +174,8 @@ write data, since no read was dropped. The survivor of the mutants
 survivor (``ring_head``'s reset) leave state that the next line pair's
 start sets before it is used. The power figures use release 1.3's
 workload run, so unlike the earlier releases' they compare the designs.
+
+The release run of a clean checkout of ``fe6deef`` (``make signoff
+SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release``) rebuilt the level to a final
+DEF equal to the working build's and gave SIGNOFF PASS with the release
+bars, with the revision's faults in its sign-off file.

@@ -90,3 +90,8 @@ The top's survivors of the mutants are the gain unit's ``saturate`` term
 and an inverted clock in the gate wrapper, the same classes as in releases
 1.2 to 1.4, and the lane gate's ``in_valid`` term, with which the gate
 opens in more cycles and no output changes.
+
+The release run of a clean checkout of ``fe6deef`` (``make signoff
+SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release``) rebuilt the level to a final
+DEF equal to the working build's and gave SIGNOFF PASS with the release
+bars, with the revision's faults in its sign-off file.
