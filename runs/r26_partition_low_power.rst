@@ -174,8 +174,3 @@ write data, since no read was dropped. The survivor of the mutants
 survivor (``ring_head``'s reset) leave state that the next line pair's
 start sets before it is used. The power figures use release 1.3's
 workload run, so unlike the earlier releases' they compare the designs.
-
-The release run of a clean checkout of ``fe6deef`` (``make signoff
-SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release``) rebuilt the level to a final
-DEF equal to the working build's and gave SIGNOFF PASS with the release
-bars, with the revision's faults in its sign-off file.
