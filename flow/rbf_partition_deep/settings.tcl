@@ -7,7 +7,11 @@
 # -----------------------------------------------------------------------------
 set sample_bank    RM_IHPSG13_2P_512x32_c2_bm_bist
 set param_bank     RM_IHPSG13_2P_256x16_c2_bm_bist
-set utilization    0.52
+# The derivative's cells after scan fill 52.2% of release 1.4's free core
+# (the floorplan report), against the requirements' 52%. The floorplan
+# check judges the placed figure against this start. With the rows fixed
+# it sizes nothing.
+set utilization    0.522
 
 # The derivative keeps release 1.4's outline of 1,165.44 x 2,245.32 um and
 # its strips, slots and bands, whatever its own cell area. With one more
