@@ -347,8 +347,8 @@ while {[llength $queue]} {
 # -----------------------------------------------------------------------------
 # Each new register takes the clock net that the patched synthesis gives
 # it, from a leaf of that subtree near its chain neighbour with fewer than
-# cts_cluster_size sinks, or else from a new leaf buffer beside the nearest
-# leaf's own buffer.
+# cts_cluster_size sinks, or else from a new leaf buffer beside the buffer
+# of the nearest leaf whose parent has a free fanout.
 proc clock_source {clock} {
     lassign $clock kind name pin
     if {$kind eq "port"} {
@@ -399,14 +399,10 @@ proc clock_leaf {clock target} {
     global cts_cluster_size leaf_reach
     set best ""
     set best_distance 0
-    set nearest ""
-    set nearest_distance 0
+    set leaves {}
     foreach leaf [clock_leaves [clock_source $clock]] {
         set reach [distance [location [leaf_driver $leaf]] $target]
-        if {$nearest eq "" || $reach < $nearest_distance} {
-            set nearest $leaf
-            set nearest_distance $reach
-        }
+        lappend leaves [list $leaf $reach]
         if {[sinks $leaf] < $cts_cluster_size && ($best eq "" || $reach < $best_distance)} {
             set best $leaf
             set best_distance $reach
@@ -415,20 +411,27 @@ proc clock_leaf {clock target} {
     if {$best ne "" && $best_distance <= $leaf_reach} {
         return $best
     }
-    if {$nearest eq ""} {
+    if {![llength $leaves]} {
         error "FLOW: no clock leaf below $clock"
     }
 
-    # A new leaf buffer on the parent of the nearest leaf
-    set buffer [leaf_driver $nearest]
-    set parent ""
-    foreach iterm [$buffer getITerms] {
-        if {[$iterm isInputSignal]} {
-            set parent [$iterm getNet]
+    # A new leaf buffer on the parent of the nearest leaf whose parent has a
+    # free fanout
+    set buffer ""
+    foreach entry [lsort -real -index 1 $leaves] {
+        set candidate [leaf_driver [lindex $entry 0]]
+        foreach iterm [$candidate getITerms] {
+            if {[$iterm isInputSignal]} {
+                set parent [$iterm getNet]
+            }
+        }
+        if {[sinks $parent] < $cts_cluster_size} {
+            set buffer $candidate
+            break
         }
     }
-    if {[sinks $parent] >= $cts_cluster_size} {
-        error "FLOW: the parent of clock leaf [$nearest getName] has no free fanout"
+    if {$buffer eq ""} {
+        error "FLOW: no clock leaf below $clock has a parent with a free fanout"
     }
     set leaf_buffer [odb::dbInst_create [block] [$buffer getMaster] [new_name clock]]
     set leaf [new_net]
