@@ -90,7 +90,7 @@ ifeq ($(FLOW_BUILD),$(ECO_BUILD))
 $(eval $(call stamp,eco_cones,$(FLOW_BUILD)/1_synth.v $(ECO_START_NETLIST) $(COMMON_TCL) flow/common/eco_cones.tcl \
     $(ECO_SETTINGS),$(STAGE_WORDS)))
 $(eval $(call stamp,eco_patch,$(ECO_START) $(FLOW_BUILD)/reports/eco_cones.tcl $(BACKEND_TCL) \
-    $(SDC_FILES) flow/common/eco_patch.tcl flow/common/repair_procs.tcl $(CLOCK_NET_TCL) $(ECO_SETTINGS) \
+    $(SDC_FILES) flow/common/eco_patch.tcl flow/common/repair_procs.tcl $(CLOCK_NET_TCL) $(CLOCK_ACCESS_TCL) $(ECO_SETTINGS) \
     $(RULE_TCL) $(ROUTE_HOOK) $(ECO_HOOK),$(BACKEND_WORDS)))
 
 $(FLOW_BUILD)/reports/eco_cones.tcl: $(FLOW_BUILD)/stamps/eco_cones.sha

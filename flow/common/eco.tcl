@@ -4,6 +4,8 @@
 
 source flow/common/setup.tcl
 source flow/common/clock_nets.tcl
+source flow/common/clock_access.tcl
+source $::env(ROUTE_HOOK)
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
@@ -103,8 +105,142 @@ proc extract_for_repair {} {
     file delete $nominal
 }
 
+# The router can end an incremental run with a violation that its last
+# iterations no longer see. The nets named in the report are routed again
+# from scratch, for up to two rounds. Non-leaf clock nets may be among them
+# only where named in free.
+proc route_offenders {report {free {}}} {
+    global figures
+    for {set round 1} {$round <= 2} {incr round} {
+        set file [open $report]
+        set offenders [dict create]
+        foreach line [split [read $file] \n] {
+            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+                set net [[block] findNet $name]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set offenders $name $net
+                }
+            }
+        }
+        close $file
+        puts $figures "detailed route violations to route again, round $round: [dict size $offenders] nets"
+        if {![dict size $offenders]} {
+            break
+        }
+        dict for {name net} $offenders {
+            if {[$net getSigType] eq "CLOCK" && ![leaf_clock_net $net] && $name ni $free} {
+                error "FLOW: a violation on clock net $name above the leaves"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_route -output_drc $report -verbose 1 -bridge_antennas
+    }
+}
+
 extract_for_repair
 note_timing routed
+
+# -----------------------------------------------------------------------------
+# Clock access
+# -----------------------------------------------------------------------------
+# A non-leaf clock net that the route stage's closures left with wire
+# beyond pin access has its crowded loads moved away from the driver, within
+# the row, and is routed again with them. Only those buffers are free to
+# move: the rest of the tree is held, and the cells that legalization
+# shifts take new routes.
+set clock_access_reach 3.0
+set clock_access_shift 6.0
+
+set trunks {}
+foreach net [[block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![leaf_clock_net $net]} {
+        lappend trunks [$net getName]
+    }
+}
+set jogged {}
+foreach name $trunks {
+    if {[clock_jogs [[block] findNet $name]] ne {}} {
+        lappend jogged $name
+    }
+}
+puts $figures "non-leaf clock nets with wire beyond pin access: [llength $jogged]"
+
+# A level whose settings set clock_access_moves to 0 keeps its routed
+# database as it stands, and the rule report counts what is left.
+set crowded {}
+if {![info exists clock_access_moves] || $clock_access_moves} {
+    foreach name $jogged {
+        lappend crowded {*}[crowded_clock_loads [[block] findNet $name] [dbu $clock_access_reach]]
+    }
+}
+puts $figures "crowded clock loads moved: [join [lmap load $crowded {[lindex $load 0] getName}] { }]"
+
+if {[llength $crowded]} {
+    set before [dict create]
+    foreach inst [[block] getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    }
+    global_route -start_incremental
+    set moved {}
+    foreach load $crowded {
+        lassign $load inst side
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $side * [dbu $clock_access_shift]}] $y
+        lappend moved $inst
+    }
+    set held {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
+                $inst setPlacementStatus FIRM
+                lappend held $inst
+            }
+        }
+    }
+    legalize
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+
+    set touched [dict create]
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set access_trunks [lmap name [dict keys $touched] {expr {$name in $trunks ? $name : [continue]}}]
+    route_nets_on_layers $access_trunks $clock_layers
+    puts $figures "clock access: nets routed again [dict size $touched], of them non-leaf clock nets [llength $access_trunks]"
+    connect_supplies
+    global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+    detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 -bridge_antennas
+    route_offenders $reports/7_eco_drc.rpt $access_trunks
+    close_clock_jogs $access_trunks $reports/7_eco_drc.rpt
+    check_antennas -report_file $reports/7_eco_antennas.rpt
+    connect_supplies
+
+    extract_for_repair
+    note_timing access
+}
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -211,35 +347,7 @@ if {$setup_short || $hold_short || $loads_over} {
 
     detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 -bridge_antennas
 
-    # The router can end an incremental run with a violation that its last
-    # iterations no longer see. The nets named in the report are routed
-    # again from scratch, for up to two rounds.
-    for {set round 1} {$round <= 2} {incr round} {
-        set file [open $reports/7_eco_drc.rpt]
-        set offenders [dict create]
-        foreach line [split [read $file] \n] {
-            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-                set net [[block] findNet $name]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set offenders $name $net
-                }
-            }
-        }
-        close $file
-        puts $figures "detailed route violations to route again, round $round: [dict size $offenders] nets"
-        if {![dict size $offenders]} {
-            break
-        }
-        dict for {name net} $offenders {
-            if {[$net getSigType] eq "CLOCK" && ![leaf_clock_net $net]} {
-                error "FLOW: a violation on clock net $name above the leaves"
-            }
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 -bridge_antennas
-    }
+    route_offenders $reports/7_eco_drc.rpt
     check_antennas -report_file $reports/7_eco_antennas.rpt
     connect_supplies
 
