@@ -63,6 +63,17 @@ set place_density  0.62
 set place_seeded   1
 
 # -----------------------------------------------------------------------------
+# Routed database
+# -----------------------------------------------------------------------------
+# The repair stage's clock access moves are left out here. In run r29 the
+# two crowded leaf buffers, moved 6 um, changed the partition's timing
+# views, the 1.0 top's synthesis drew its cells anew, and the 1.1 ECO's
+# copied compare cone then missed setup by 0.36 ns at slow, which its
+# repair rounds did not recover. The rule report counts the shapes that
+# stay.
+set clock_access_moves 0
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 set scan_chains {
