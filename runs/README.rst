@@ -160,6 +160,10 @@ The records are:
   runs that fail on the earlier RTL, the clock nets into the partition
   pins, what the new layouts of the ECOs and the fixed outlines needed,
   and the sign-off of all ten levels.
+- ``r29_clock_access.rst``: a trial without sign-off: the crowded clock
+  buffers moved on the routed database, the rule reports it cleared, the
+  1.1 ECO's setup miss on a 1.0 top drawn anew, why the two-lane partition
+  is left out, and the derivative partition's floorplan start.
 
 2 Pictures
 ==========
