@@ -6,7 +6,7 @@ import dataclasses
 
 import numpy as np
 
-from . import arith, runs, system
+from . import arith, generator, geometry, runs, system
 from . import registers as reg
 from .runs import (FRAME, LANES, STATUS_FLAGS, STREAM_START, Plan, power_up,
                    setup)
@@ -93,6 +93,69 @@ def negative_lag(lanes=LANES, depth=DEPTH):
 
 
 # -----------------------------------------------------------------------------
+# Deep negative lag
+# -----------------------------------------------------------------------------
+
+# B of channel-line i is DEEP_B - DEEP_B_STEP * i, from 1023.98 down to
+# 769.98 samples, over the longest line that PIXELS holds
+DEEP_B = 65535
+DEEP_B_STEP = 128
+DEEP_PIXELS = 2047
+
+
+def least_r0(b, lanes):
+    """Least R0 whose first pixel moves R by less than 127/64 sample, for B
+    above R0. Later pixels move R by less, so the path rule holds."""
+    h64 = arith.pixel_step64(lanes)
+    step = generator.PATH_STEP64
+    return (2 * h64 * b + h64 * h64 - step * step) // (2 * step) + 1
+
+
+def negative_deep_words(seed, lanes, extra):
+    rng = np.random.default_rng(seed)
+    words = []
+    for index in range(arith.SET_SIZE):
+        b = DEEP_B - DEEP_B_STEP * index
+        words.append(arith.pack_descriptor(least_r0(b, lanes), b, 0,
+                                           int(rng.integers(0, 4096)),
+                                           *extra))
+    return words
+
+
+def negative_deep(lanes=LANES, depth=DEPTH):
+    """T - R tends to LAG0 + R0 - B along the line. The path rule keeps B
+    under about 2 R0 at two lanes and 4 R0 at four, so with LAG0 = 0 the
+    deepest lag of a legal descriptor is that of B = 65,535 with the least
+    R0 at the last of 2047 pixels: -24,217/64 (-378.4 samples) at two lanes
+    and -32,698/64 (-510.9 samples) at four. The width bound of -65,407/64
+    (-1021.98 samples) assumes R0 = 128 with that B, which the path rule
+    forbids. Every channel-line falls below -16,384/64, out of the range of
+    a 15-bit lag, but a 16-bit lag holds them all."""
+    extra = depth_arguments(depth)
+    sc = Scenario("negative_deep", "B near 2 R0 or 4 R0, T - R down to the "
+                  "deepest legal lag over 2047 pixels", lanes, *extra)
+    pixels = DEEP_PIXELS
+
+    # the period leaves the last pixel's reads before the next start
+    period = (arith.RELOAD_FRAMES + arith.frames_per_pixel(lanes) * pixels
+              + 16)
+    power_up(sc)
+    setup(sc, 32, pixels, period, geometry.DEMOD_STEP)
+    sc.comment(200, "B from %d down by %d, the least legal R0, LAG0 = 0"
+               % (DEEP_B, DEEP_B_STEP))
+    sc.descriptors(200, negative_deep_words(187, lanes, extra))
+
+    plan = Plan(STREAM_START, period, pixels, lanes)
+    sc.stream_on(STREAM_START, "noise", 188)
+    last = plan.pixel(0, pixels - 1) + 64
+    sc.read(last, reg.STATUS, STATUS_FLAGS, note="CLAMP")
+    sc.read(last + 16, reg.PAIR_COUNT)
+    sc.stream_off(last + 32)
+    sc.facts.update(pixels=pixels)
+    return sc
+
+
+# -----------------------------------------------------------------------------
 # Restart in a reload
 # -----------------------------------------------------------------------------
 
@@ -167,5 +230,5 @@ def stop_phase(lanes=LANES, depth=DEPTH):
     return sc
 
 
-runs.RUNS.update(negative_lag=negative_lag, reload_restart=reload_restart,
-                 stop_phase=stop_phase)
+runs.RUNS.update(negative_lag=negative_lag, negative_deep=negative_deep,
+                 reload_restart=reload_restart, stop_phase=stop_phase)
