@@ -63,6 +63,54 @@ def lag_problems(scenario, result):
     return problems
 
 
+# T - R that a lag of 15 signed bits cannot hold
+DEEP_LAG64 = -(1 << 14)
+
+
+def legal_depth(lanes, pixels):
+    """The lowest T - R at the last pixel over every legal descriptor: LAG0 =
+    0 and, for each R0, the largest B whose first pixel moves R by less than
+    127/64 sample."""
+    h64 = arith.pixel_step64(lanes)
+    last = pixels - 1
+    r0 = np.arange(generator.PATH_MIN64, 1 << arith.R0_BITS, dtype=np.int64)
+    b = (254 * r0 + 127 * 127 - h64 * h64 - 1) // (2 * h64)
+    b = np.minimum(b, (1 << (arith.B_BITS - 1)) - 1)
+    square = r0 * r0 + 2 * h64 * b * last + h64 * h64 * last * last
+    root = np.sqrt(square.astype(np.float64)).astype(np.int64)
+    root = root - (root * root > square) + ((root + 1) * (root + 1) <= square)
+    return int((r0 + h64 * last - root).min())
+
+
+def depth_problems(words, lanes, pixels):
+    """Why a set does not reach the lowest legal T - R at its last pixel, or
+    leaves a channel-line at -16,384/64 or above there."""
+    fields = np.array([arith.unpack_descriptor(word, *EXTRA)
+                       for word in words])
+    tracker = generator.Tracker(fields[:, 0], fields[:, 1], fields[:, 2],
+                                lanes)
+    for _ in range(pixels - 1):
+        tracker.step()
+    problems = []
+    shallow = np.flatnonzero(tracker.lag64 >= DEEP_LAG64)
+    if len(shallow):
+        problems.append("channel-lines from %d on (%d in all) end at %d/64 "
+                        "or above" % (shallow[0], len(shallow), DEEP_LAG64))
+    depth = legal_depth(lanes, pixels)
+    if int(tracker.lag64.min()) != depth:
+        problems.append("lowest T - R %d/64 at pixel %d, legal limit %d/64"
+                        % (int(tracker.lag64.min()), pixels - 1, depth))
+    return problems
+
+
+def deep_problems(scenario, result):
+    """The problems of lag_problems and depth_problems for pair 0."""
+    pixels = result.nominal.epochs[0].pixels
+    return (lag_problems(scenario, result)
+            + depth_problems(first_pair(result).set_words, scenario.lanes,
+                             pixels))
+
+
 def restart_problems(result, stop):
     """Why the run does not stop at the frame of `stop` and enable at the
     next frame in every timing corner."""
@@ -142,6 +190,52 @@ class NegativeLag(unittest.TestCase):
         """the check fails on smoke, whose lags stay at LAG0"""
         scenario, result = outcome("smoke", 2)
         self.assertTrue(lag_problems(scenario, result))
+
+
+class NegativeDeep(unittest.TestCase):
+
+    def test_legal_limit(self):
+        """in negative_deep every channel-line ends below -16,384/64, the
+        lowest at the legal limit, with every read clamped to 2 samples, at
+        both lane counts"""
+        for lanes in (2, 4):
+            scenario, result = outcome("negative_deep", lanes)
+            self.assertEqual(deep_problems(scenario, result), [], lanes)
+            note("%d lanes: lowest T - R %d/64 (%.1f samples)" % (
+                lanes, legal_depth(lanes, scenario.facts["pixels"]),
+                legal_depth(lanes, scenario.facts["pixels"]) / 64))
+
+    def test_limit_is_the_path_rule(self):
+        """the deepest descriptor keeps the path rule and breaks it with R0
+        one lower"""
+        for lanes in (2, 4):
+            r0 = restart_runs.least_r0(restart_runs.DEEP_B, lanes)
+            b = restart_runs.DEEP_B
+            pixels = restart_runs.DEEP_PIXELS
+            self.assertIsNone(generator.path_breach([r0], [b], lanes, pixels))
+            self.assertTrue(generator.path_breach([r0 - 1], [b], lanes,
+                                                  pixels))
+
+    def test_shallow_line_fails(self):
+        """the depth check fails when one channel-line of the set takes
+        negative_lag's descriptor"""
+        pixels = restart_runs.DEEP_PIXELS
+        for lanes in (2, 4):
+            words = restart_runs.negative_deep_words(187, lanes, EXTRA)
+            self.assertEqual(depth_problems(words, lanes, pixels), [], lanes)
+            words[77] = arith.pack_descriptor(restart_runs.NEGATIVE_R0,
+                                              restart_runs.NEGATIVE_B, 0, 0,
+                                              *EXTRA)
+            problems = depth_problems(words, lanes, pixels)
+            self.assertTrue(problems, lanes)
+        note("one channel-line of negative_lag: %s" % problems)
+
+    def test_shallow_lag_fails(self):
+        """the check fails on negative_lag, which reaches about -2 samples"""
+        scenario, result = outcome("negative_lag", 2)
+        problems = deep_problems(scenario, result)
+        note("negative_lag: %s" % problems)
+        self.assertTrue(problems)
 
 
 class ReloadRestart(unittest.TestCase):
