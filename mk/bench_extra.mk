@@ -7,10 +7,11 @@
 # configurations, where they count for the mutants but not at a release.
 BENCH_EXTRA_RUNS := narrow_fall release_phase
 
-# A lag below zero, a restart in a pair's reload and a restart one frame
-# after a pixel. They run on rtl/ and on the copy of every later release at
-# the copy's lane count, whose player reads the copy's own vectors.
-BENCH_MEND_RUNS   := negative_lag reload_restart stop_phase
+# A lag below zero, the lowest legal lag, a restart in a pair's reload and
+# a restart one frame after a pixel. They run on rtl/ and on the copy of
+# every later release at the copy's lane count, whose player reads the
+# copy's own vectors.
+BENCH_MEND_RUNS   := negative_lag negative_deep reload_restart stop_phase
 BENCH_MEND_COPIES := gain_floor lanes4 floor_status deep low_power
 
 .PHONY: bench-extra bench-mend $(addprefix bench-mend-,rtl $(BENCH_MEND_COPIES))
