@@ -535,7 +535,7 @@ rounded, unclamped   184,110 at k = 0, 23,014 at k = 3         yes       19
 ``T64``              8,191 + 65,535 + 64 x 2047 = 204,734      no        18
 DELTA                -8,384,384 to 25,161,600                  yes       26
 E                    -8,384,384 to 25,161,600                  yes       26
-T64 - R64            -65,407 to LAG0 + 2 R0 = 139,261          yes       19
+T64 - R64            -32,698 to LAG0 + 2 R0 = 139,261          yes       19
 ``LAG64`` clamped    128 to 8,064                              no        13
 K x ``LAG64``        65,535 x 8,064 = 528,474,240              no        30
 PK, PHI              modulo 4096                               no        12
@@ -548,8 +548,11 @@ rotated sample is at most 2,893, which gives A <= 3.09e11 (39 bits), but the
 widths above hold for the component bound. A port or register may be wider
 than its width here. T64 - R64 is negative only for B > R0, where the path
 grows faster than hp and the lag tends to LAG0 + R0 - B far along the line.
-Its low end is that limit for LAG0 = 0, the least R0 of 128 and the largest
-B of 65,535, and its high end holds because R(p) >= hp - R0. The ranges of
+The path rule bounds B by about 2 R0 at two lanes and 4 R0 at four, so the
+low end, with LAG0 = 0 and B = 65,535 after 2047 pixels, is -24,217 at two
+lanes (R0 = 32,979) and -32,698 at four (R0 = 16,454). Without the rule the
+least R0 of 128 would give -65,407, which 19 bits also hold. The high end
+holds because R(p) >= hp - R0. The ranges of
 DELTA and E are those of ``LANES`` = 2, which are the wider.
 
 At G' = 255 the output is clamped for S_I above 32,895, 65,791 and 131,583
@@ -1313,8 +1316,9 @@ The ECO follows the rules below.
   edge with those address bits at 9, with or without a write. The leaf
   buffers of the 1.0 top are at their fanout limit of 8, so a new flop is
   served from a leaf of its own subtree with free fanout within 50 um, or
-  else from a new leaf buffer beside the nearest leaf's buffer. Insertion
-  and skew are measured again (section 14).
+  else from a new leaf buffer beside the buffer of the nearest leaf whose
+  parent has a free fanout. Insertion and skew are measured again (section
+  14).
 - Each group of new flops enters its chain after a flop of the same clock
   subtree (``GAIN_FLOOR`` after ``OUT_SHIFT`` bit 1, the start and pair
   floor after the start and pair shift bit 1), so that no chain changes
@@ -1906,7 +1910,7 @@ Quantity             Worst case                                Signed    Bits
 ===================  ========================================  ========  ==========
 ``LAG0``             16,383                                    no        14
 ``T64``              16,383 + 65,535 + 64 x 2047 = 212,926     no        18
-T64 - R64            -65,407 to LAG0 + 2 R0 = 147,453          yes       19
+T64 - R64            -32,698 to LAG0 + 2 R0 = 147,453          yes       19
 ``LAG64`` clamped    128 to 16,256                             no        14
 NLAG                 2 to 254                                  no        8
 K x ``LAG64``        65,535 x 16,256 = 1,065,336,960           no        30
