@@ -83,13 +83,22 @@ then showed two faults:
   compare had been rebuilt by the placement and tree stages' repairs and
   is about 40 gates.
 
-So the 1.1 ECO's setup rests on the draw of the 1.0 top's synthesis, and a
-change to the two-lane partition's layout, however small, redraws it. The
-partition is therefore left out of the moves (``clock_access_moves 0`` in
-its settings), its five shapes stay in its rule report, and the 1.0 top,
-the 1.1 ECO and their sign-off runs are those of ``r28``. A clean build of
-``a479399`` gave the partition's and the 1.0 top's databases, stage by
-stage, the same as a clean build of ``6b80644``, which has no moves.
+So the 1.1 ECO's setup rested on the draw of the 1.0 top's synthesis, and
+a change to the two-lane partition's layout, however small, redraws it.
+``r31`` makes the ECO keep the start's compare, and the 1.1 ECO on this
+redrawn top then held +0.503 ns at slow by the flow's figure. The redrawn
+1.0 top itself failed the sign-off's IR drop check in a run without DRC,
+LVS and the bench groups: 1.002% on VDD (limit 1%), 12 mV at ``hold4913``
+(3902.85, 1950.65 um), at the east end of the north margin's rows, where
+the hold repair had set a row of buffers (``hold4377`` to ``hold4913``)
+that the 1.0 top of ``r28`` does not have there (0.372% in all). Its setup
+read +0.791 ns and hold +0.125 ns.
+
+The partition is therefore left out of the moves (``clock_access_moves 0``
+in its settings), its five shapes stay in its rule report, and the 1.0 top
+is that of ``r28``. A clean build of ``a479399`` gave the partition's and
+the 1.0 top's databases, stage by stage, the same as a clean build of
+``6b80644``, which has no moves.
 
 5 The derivative partition's start
 ==================================
@@ -105,7 +114,6 @@ databases were the same before and after.
 ======
 
 - The two-lane partition's 5 shapes, and with them the 1.0 partition's
-  rule report and the 1.1 hand-off's, until the 1.1 ECO holds its setup
-  whatever the 1.0 top's draw: for instance by keeping the start's compare
-  of the last quotient bit and copying only the new select.
+  rule report and the 1.1 hand-off's, until a 1.0 top drawn anew meets the
+  IR drop limit in the north margin's east rows.
 - The derivative partition keeps 0.05 points of its band.

@@ -67,10 +67,9 @@ set place_seeded   1
 # -----------------------------------------------------------------------------
 # The repair stage's clock access moves are left out here. In run r29 the
 # two crowded leaf buffers, moved 6 um, changed the partition's timing
-# views, the 1.0 top's synthesis drew its cells anew, and the 1.1 ECO's
-# copied compare cone then missed setup by 0.36 ns at slow, which its
-# repair rounds did not recover. The rule report counts the shapes that
-# stay.
+# views and the 1.0 top's synthesis drew its cells anew. That top failed
+# the IR drop limit (1.002% on VDD) at a row of hold buffers in the east
+# end of its north margin. The rule report counts the shapes that stay.
 set clock_access_moves 0
 
 # -----------------------------------------------------------------------------
