@@ -28,7 +28,8 @@ database. Runs ``r17`` and ``r18`` are at two lanes, ``r20`` to ``r23``
 and ``r26`` and ``r27`` (LP) the low-power revision, whose placed overflow
 was not kept. The ``r28`` rows are the mended build of every level, whose
 placed overflow was not kept either; the 1.1 ECO routes only its touched
-nets, so it has no overflow figure.
+nets, so it has no overflow figure. The ``r30`` rows are the release run of
+``a479399`` from a clean checkout.
 
 The runs are listed below, with the record that each decision rests on.
 
@@ -76,6 +77,16 @@ Run                   Stage        Setup WNS (ns)    TNS (ns)   Hold     Overflo
 ``r28`` top DH        GDS          +0.481 (+0.688)   0          +0.125   -- / 1        0      321,138
 ``r28`` partition LP  GDS          +0.333 (+0.382)   0          +0.130   -- / 1066     0      737,563
 ``r28`` top LP        GDS          +0.246 (+0.482)   0          +0.137   -- / 5        0      316,531
+``r30`` partition     GDS          +0.549 (+0.475)   0          +0.126   -- / 10       0      592,739
+``r30`` top           GDS          +0.931 (+0.951)   0          +0.134   -- / 55       0      311,970
+``r30`` top ECO       GDS          +0.055 (+0.197)   0          +0.139   -- / --       0      317,105
+``r30`` partition 4L  GDS          +0.558 (+0.546)   0          +0.137   -- / 12       0      718,860
+``r30`` top 4L        GDS          +0.529 (+0.573)   0          +0.136   -- / 484      0      322,165
+``r30`` top change    GDS          +0.150 (+0.365)   0          +0.132   -- / --       0      322,165
+``r30`` partition DH  GDS          +0.537 (+0.431)   0          +0.128   -- / 2        0      733,816
+``r30`` top DH        GDS          +0.481 (+0.688)   0          +0.125   -- / 1        0      321,138
+``r30`` partition LP  GDS          +0.333 (+0.382)   0          +0.130   -- / 1066     0      737,563
+``r30`` top LP        GDS          +0.246 (+0.482)   0          +0.137   -- / 5        0      316,531
 ====================  ===========  ================  =========  =======  ============  =====  ==========
 
 The records are:
@@ -164,6 +175,12 @@ The records are:
   buffers moved on the routed database, the rule reports it cleared, the
   1.1 ECO's setup miss on a 1.0 top drawn anew, why the two-lane partition
   is left out, and the derivative partition's floorplan start.
+- ``r30_release_a479399.rst``: the release run of the mended build from a
+  clean checkout, its sign-off verdicts, mutant margins, own checks and
+  hand-offs.
+- ``r31_eco_cone_taps.rst``: the 1.1 ECO's cones ended at start nets of
+  the same function, the false tap that the equivalence check caught, and
+  the trials on two 1.0 tops.
 
 2 Pictures
 ==========

@@ -1,0 +1,74 @@
+=======================================
+r31 The 1.1 ECO keeps the 1.0 compare
+=======================================
+
+1 Runs
+======
+
+The 1.1 ECO copies the fan-in cone of each register whose next state
+changes from the patched synthesis into the routed 1.0 top. In ``r29`` a
+1.0 top drawn anew left the gain register ``u_gain/out_gain[0]`` 0.36 ns
+short at slow after four repair rounds, because the copied cone held a new
+draw of the 47-bit compare of the last quotient bit, which the change
+leaves alone. This record covers the change that keeps the start's compare
+and its trials in the working build.
+
+2 Cause
+=======
+
+The worst path of the trial ran from ``u_gain/g_step[6].divisor[0]``
+through about 55 gates of the copied cone (``gf_cell_798`` to
+``gf_cell_69``), 8.24 ns of logic at slow. The 1.0 top's own copy of the
+same compare had been rebuilt by the placement and tree stages' repairs,
+and its path to the same register reads about 40 gates. The ECO's repair
+rounds only size and buffer the new cells (no row of the repair table
+rebuilds logic, with ``-remap`` either), so the copied ripple stayed.
+
+3 Fix
+=====
+
+``flow/eco/cone_taps.py`` reads the start's final netlist and a flat copy
+of the patched synthesis, gives each register output, clock gate output,
+partition output and port the same random values on both sides (8,192
+patterns, keyed by instance and pin), and lists each new net that reads
+exactly the same sources as a start net and carries its value on every
+pattern. ``flow/common/eco_cones.tcl`` ends a cone at such a net and takes
+the start's net, as it already did at nets that carry a name from the RTL.
+Equal values are no proof, so the sign-off's ``equiv`` and ``rtl`` groups
+are what decide.
+
+A first version compared values alone, on 4,096 patterns. On the redrawn
+top it tapped a net that differed from its match only in a condition that
+the random patterns never met, and both groups failed:
+
+.. code-block:: text
+
+   fail registers: 8 of 2729 registers' next states differ from the RTL:
+     u_sequencer.start_floor[0], u_sequencer.start_floor[1], ...
+
+With the test of equal sources and 8,192 patterns, the patched netlists of
+both trial tops passed ``equiv`` and ``rtl``.
+
+4 Trials
+========
+
+Each trial ran the ECO's stages at four threads and a sign-off run of the
+ECO level with ``--only``, without DRC, LVS, the bench, coverage and the
+mutants, and with its frozen exceptions written again by ``make
+eco-except``.
+
+==============================  ==================  ====================  =====================
+Start                           Patched cone        Setup at slow         ECO cells
+                                (cells, taps)       (ns)                  (added / removed)
+==============================  ==================  ====================  =====================
+r28 1.0 top, whole cones        --                  +0.055 (sign-off)     621 / 192
+r28 1.0 top, with taps          204 cells, 30       +0.367 (sign-off)     344 / 50
+r29 redrawn top, whole cones    --                  -0.116 (flow, final)  578 / 223
+r29 redrawn top, with taps      210 cells, 31       +0.503 (flow, final)  392 / 76
+==============================  ==================  ====================  =====================
+
+On the r28 top the fanout repair after the patch resized and moved one
+start cell, ``u_regfile/_284_`` (``sg13g2_nor2_2`` to ``sg13g2_nor2_1``),
+which the frozen exceptions list. The trial on the r28 top passed every
+group that it ran (``equiv``, ``rtl``, ``frozen``, ``slack``, ``ir`` and
+the rest), with hold +0.139 ns.
