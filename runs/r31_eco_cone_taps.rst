@@ -72,3 +72,33 @@ start cell, ``u_regfile/_284_`` (``sg13g2_nor2_2`` to ``sg13g2_nor2_1``),
 which the frozen exceptions list. The trial on the r28 top passed every
 group that it ran (``equiv``, ``rtl``, ``frozen``, ``slack``, ``ir`` and
 the rest), with hold +0.139 ns.
+
+5 Release run and where the change stands
+=========================================
+
+A clean clone of ``abdf452``, which carried the taps, ran ``make signoff
+SIGNOFF_THREADS=10 SIGNOFF_ARGS=--release``. The two-lane partition and
+the 1.0 top gave SIGNOFF PASS and the same final DEFs as ``r30``. The 1.1
+top passed 32 of its 33 groups (``equiv``, ``rtl``, ``frozen``, ``drc``,
+``lvs`` and ``mutants`` among them) and failed the record group, because
+``runs/signoff.csv`` still held the figures of the ECO without taps:
+
+.. code-block:: text
+
+   fail excepted_endpoints: 8, recorded as 10 (within 0.02)
+   fail setup_slack_ns: 0.36668, recorded as 0.055071 (within 0.17)
+
+The run was stopped there. The level needs a sign-off run with
+``--record`` and then a release run of all ten levels, which did not fit
+in this work, so ``ced3da2`` takes the taps out of the build again, and the
+change waits on the branch ``eco-cone-taps``.
+
+6 Open
+======
+
+- The taps rest on random patterns; only the sign-off's equivalence check
+  proves a tapped netlist. A net that reads the same sources and differs
+  only where a wide condition holds would still be tapped and then caught
+  there, not in the flow.
+- The fanout repair after the patch may resize and move a start cell
+  (one on the r28 top), which the frozen exceptions then list.
