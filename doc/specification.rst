@@ -1301,7 +1301,13 @@ of the sources, and the patched top is synthesized from that copy. The
 fan-in cones of the registers whose next state changes (``GAIN_FLOOR``, the
 start and pair floor, the gain register and bits 7:0 of the read data) are
 taken from that synthesis into the database, and cells of the old cones
-left without a load are swept.
+left without a load are swept. A cone ends where a net of the synthesis
+reads the same registers and ports as a net of the 1.0 database and
+carries the same value on 8,192 random patterns of them, and takes that
+net, so that logic which the change leaves alone (the last quotient bit's
+compare under the gain select) keeps its placed and repaired 1.0 cells.
+Equal values on random patterns are no proof: the sign-off's equivalence
+check proves the patched netlist against the patched RTL.
 
 The ECO follows the rules below.
 

@@ -88,6 +88,7 @@ eco-views: eco-patch
 
 ifeq ($(FLOW_BUILD),$(ECO_BUILD))
 $(eval $(call stamp,eco_cones,$(FLOW_BUILD)/1_synth.v $(ECO_START_NETLIST) $(COMMON_TCL) flow/common/eco_cones.tcl \
+    flow/eco/cone_taps.py flow/eco/netsim.py \
     $(ECO_SETTINGS),$(STAGE_WORDS)))
 $(eval $(call stamp,eco_patch,$(ECO_START) $(FLOW_BUILD)/reports/eco_cones.tcl $(BACKEND_TCL) \
     $(SDC_FILES) flow/common/eco_patch.tcl flow/common/repair_procs.tcl $(CLOCK_NET_TCL) $(CLOCK_ACCESS_TCL) $(ECO_SETTINGS) \

@@ -189,57 +189,23 @@ keep   = ["pins", "outline", "placement"]
 reason = "release 1.1 is an ECO on the routed 1.0 top"
 # Exceptions written by flow/eco/frozen_except.py from the patch stage's report
 except = [
-    # 169 cells: the 1.0 gain select and its repair buffers in the fan-in of out_gain[7:0], replaced by the patched synthesis's select with the floor
-    "rebuffer812", "rebuffer813", "u_gain/_06518_", "u_gain/_06519_",
-    "u_gain/_06520_", "u_gain/_06521_", "u_gain/_06522_", "u_gain/_06523_",
-    "u_gain/_06524_", "u_gain/_06525_", "u_gain/_06526_", "u_gain/_06527_",
-    "u_gain/_06528_", "u_gain/_06529_", "u_gain/_06530_", "u_gain/_06531_",
-    "u_gain/_06532_", "u_gain/_06533_", "u_gain/_06534_", "u_gain/_06535_",
-    "u_gain/_06537_", "u_gain/_06538_", "u_gain/_06540_", "u_gain/_06541_",
-    "u_gain/_06542_", "u_gain/_06543_", "u_gain/_06544_", "u_gain/_06545_",
-    "u_gain/_06546_", "u_gain/_06547_", "u_gain/_06548_", "u_gain/_06549_",
-    "u_gain/_06550_", "u_gain/_06551_", "u_gain/_06552_", "u_gain/_06553_",
-    "u_gain/_06554_", "u_gain/_06555_", "u_gain/_06556_", "u_gain/_06557_",
-    "u_gain/_06558_", "u_gain/_06559_", "u_gain/_06560_", "u_gain/_06561_",
-    "u_gain/_06562_", "u_gain/_06563_", "u_gain/_06564_", "u_gain/_06565_",
-    "u_gain/_06566_", "u_gain/_06567_", "u_gain/_06568_", "u_gain/_06569_",
-    "u_gain/_06570_", "u_gain/_06571_", "u_gain/_06572_", "u_gain/_06573_",
-    "u_gain/_06574_", "u_gain/_06575_", "u_gain/_06576_", "u_gain/_06577_",
-    "u_gain/_06578_", "u_gain/_06579_", "u_gain/_06580_", "u_gain/_06581_",
-    "u_gain/_06582_", "u_gain/_06583_", "u_gain/_06584_", "u_gain/_06585_",
-    "u_gain/_06586_", "u_gain/_06587_", "u_gain/_06588_", "u_gain/_06589_",
-    "u_gain/_06590_", "u_gain/_06591_", "u_gain/_06592_", "u_gain/_06593_",
-    "u_gain/_06594_", "u_gain/_06597_", "u_gain/_06598_", "u_gain/_06600_",
-    "u_gain/_06601_", "u_gain/_06602_", "u_gain/_06603_", "u_gain/_06604_",
-    "u_gain/_06606_", "u_gain/_06607_", "u_gain/_06608_", "u_gain/_06610_",
-    "u_gain/_06611_", "u_gain/_06613_", "u_gain/_06614_", "u_gain/_06615_",
-    "u_gain/_06616_", "u_gain/_06619_", "u_gain/_06620_", "u_gain/_06622_",
-    "u_gain/_06623_", "u_gain/_06624_", "u_gain/_06625_", "u_gain/_06626_",
-    "u_gain/_06627_", "u_gain/_06628_", "u_gain/_06629_", "u_gain/_06630_",
-    "u_gain/_06631_", "u_gain/_06632_", "u_gain/_06633_", "u_gain/_06634_",
-    "u_gain/_06636_", "u_gain/_06637_", "u_gain/_06638_", "u_gain/_06639_",
-    "u_gain/_06640_", "u_gain/_06641_", "u_gain/_06642_", "u_gain/_06643_",
-    "u_gain/_06644_", "u_gain/_06647_", "u_gain/_06648_", "u_gain/_06649_",
-    "u_gain/_06652_", "u_gain/_06653_", "u_gain/_06655_", "u_gain/_06656_",
-    "u_gain/_06657_", "u_gain/_06658_", "u_gain/_06659_", "u_gain/_06662_",
+    # 29 cells: the 1.0 gain select and its repair buffers in the fan-in of out_gain[7:0], replaced by the patched synthesis's select with the floor
+    "rebuffer812", "rebuffer813", "u_gain/_06520_", "u_gain/_06652_",
+    "u_gain/_06653_", "u_gain/_06655_", "u_gain/_06656_", "u_gain/_06659_",
     "u_gain/_06663_", "u_gain/_06665_", "u_gain/_06666_", "u_gain/_06667_",
     "u_gain/_06668_", "u_gain/_06669_", "u_gain/_06670_", "u_gain/_06671_",
     "u_gain/_06672_", "u_gain/_06673_", "u_gain/_06674_", "u_gain/_06675_",
-    "u_gain/_06676_", "u_gain/_06677_", "u_gain/_06678_", "u_gain/remap2983",
-    "u_gain/remap3014", "u_gain/remap3046", "u_gain/remap3047", "u_gain/remap3048",
-    "u_gain/remap3058", "u_gain/remap3060", "u_gain/remap3081", "u_gain/remap3548",
-    "u_gain/remap3549", "u_gain/remap3553", "u_gain/remap3562", "u_gain/remap3563",
-    "u_gain/remap3564", "u_gain/remap3565", "u_gain/remap3566", "u_gain/remap3567",
-    "u_gain/remap3714", "u_gain/remap3721", "u_gain/remap3855", "u_gain/remap4027",
-    "u_gain/remap4028", "u_gain/remap4032", "u_gain/remap4033", "u_gain/remap4034",
-    "u_gain/remap4035",
-    # 23 cells: the 1.0 read multiplexer and its repair buffers in the fan-in of axi_rdata[7:0], replaced by the patched one with GAIN_FLOOR and the 1.1 ID
-    "hold4089", "u_regfile/_436_", "u_regfile/_438_", "u_regfile/_440_",
-    "u_regfile/_441_", "u_regfile/_442_", "u_regfile/_443_", "u_regfile/_444_",
-    "u_regfile/_446_", "u_regfile/_447_", "u_regfile/_448_", "u_regfile/_449_",
-    "u_regfile/_450_", "u_regfile/_451_", "u_regfile/_452_", "u_regfile/_453_",
-    "u_regfile/_454_", "u_regfile/_455_", "u_regfile/_456_", "u_regfile/_461_",
-    "u_regfile/_465_", "u_regfile/_469_", "u_regfile/_470_",
-    # 0 cells: start cells resized by the ECO's timing repair and moved by its legalization
+    "u_gain/_06676_", "u_gain/_06677_", "u_gain/_06678_", "u_gain/remap3058",
+    "u_gain/remap3060", "u_gain/remap3565", "u_gain/remap3566", "u_gain/remap3567",
+    "u_gain/remap3721",
+    # 21 cells: the 1.0 read multiplexer and its repair buffers in the fan-in of axi_rdata[7:0], replaced by the patched one with GAIN_FLOOR and the 1.1 ID
+    "hold4089", "u_regfile/_436_", "u_regfile/_440_", "u_regfile/_441_",
+    "u_regfile/_442_", "u_regfile/_443_", "u_regfile/_444_", "u_regfile/_446_",
+    "u_regfile/_447_", "u_regfile/_448_", "u_regfile/_449_", "u_regfile/_450_",
+    "u_regfile/_452_", "u_regfile/_453_", "u_regfile/_454_", "u_regfile/_455_",
+    "u_regfile/_456_", "u_regfile/_461_", "u_regfile/_465_", "u_regfile/_469_",
+    "u_regfile/_470_",
+    # 1 cells: start cells resized by the ECO's timing repair and moved by its legalization
+    "u_regfile/_284_",
 ]
 # End of the written exceptions

@@ -19,6 +19,28 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
+# Nets of the new synthesis that read the same registers and ports as a
+# start net and carry its value on random values of them. A cone ends at
+# such a net too and takes the start's net, so that logic which the change
+# leaves alone, such as the last quotient bit's compare under the gain
+# select, keeps the start's placed and repaired cells instead of a new draw
+# of the synthesis. Equal values are no proof: the sign-off's equivalence
+# check proves the result.
+set flat $build/reports/eco_new_flat.v
+write_verilog $flat
+set taps_file $build/reports/eco_taps.txt
+exec python3 flow/eco/cone_taps.py --start $::env(ECO_START_NETLIST) --new $flat --top $level \
+    --liberty [lindex $::env(LIB_FILES) 0] --out $taps_file >@ stdout
+set taps [dict create]
+set file [open $taps_file]
+foreach line [split [read $file] \n] {
+    if {[llength $line] == 2} {
+        dict set taps {*}$line
+    }
+}
+close $file
+file delete $flat
+
 # A register, latch, clock gate or hardened block ends a cone
 proc sequential {inst} {
     set master [$inst getMaster]
@@ -116,6 +138,10 @@ while {[llength $queue]} {
         dict set leaves $name [list net $name]
         continue
     }
+    if {[dict exists $taps $name]} {
+        dict set leaves $name [list net [dict get $taps $name]]
+        continue
+    }
     if {[sequential $driver]} {
         dict set leaves [$net getName] [list pin [$driver getName] $pin]
         continue
@@ -155,4 +181,5 @@ dict for {name line} $leaves {
 }
 puts $file "}"
 close $file
-puts "FLOW: [llength $roots] registers, [dict size $cells] cells, [dict size $leaves] leaf nets"
+set tapped [llength [lmap {name leaf} $leaves {expr {[lindex $leaf 0] eq "net" && [dict exists $taps $name] ? $name : [continue]}}]]
+puts "FLOW: [llength $roots] registers, [dict size $cells] cells, [dict size $leaves] leaf nets, $tapped of them start nets by value"
