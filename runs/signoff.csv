@@ -50,19 +50,19 @@ gomphrena_rbf_floor_status,wire_length_um,1.56661e+06
 gomphrena_rbf_gain_floor,bench_latency_cycles,32
 gomphrena_rbf_gain_floor,bench_output_interval_cycles,8
 gomphrena_rbf_gain_floor,bench_transmit_interval_cycles,9.417
-gomphrena_rbf_gain_floor,cell_area_um2,317105
+gomphrena_rbf_gain_floor,cell_area_um2,315809
 gomphrena_rbf_gain_floor,core_area_um2,7.64319e+06
 gomphrena_rbf_gain_floor,die_area_um2,7.67536e+06
-gomphrena_rbf_gain_floor,excepted_endpoints,10
+gomphrena_rbf_gain_floor,excepted_endpoints,8
 gomphrena_rbf_gain_floor,exceptions,9
 gomphrena_rbf_gain_floor,hold_slack_ns,0.138871
 gomphrena_rbf_gain_floor,max_delays_ns,65.5318
 gomphrena_rbf_gain_floor,period_ns,8.5106
-gomphrena_rbf_gain_floor,power_mw,179.628
-gomphrena_rbf_gain_floor,setup_slack_ns,0.055071
+gomphrena_rbf_gain_floor,power_mw,179.605
+gomphrena_rbf_gain_floor,setup_slack_ns,0.366685
 gomphrena_rbf_gain_floor,synth_cells,12924
-gomphrena_rbf_gain_floor,timed_endpoints,12320
-gomphrena_rbf_gain_floor,wire_length_um,1.45509e+06
+gomphrena_rbf_gain_floor,timed_endpoints,12319
+gomphrena_rbf_gain_floor,wire_length_um,1.44895e+06
 gomphrena_rbf_lanes4,bench_latency_cycles,28
 gomphrena_rbf_lanes4,bench_output_interval_cycles,4
 gomphrena_rbf_lanes4,bench_transmit_interval_cycles,5.062
