@@ -29,7 +29,8 @@ and ``r26`` and ``r27`` (LP) the low-power revision, whose placed overflow
 was not kept. The ``r28`` rows are the mended build of every level, whose
 placed overflow was not kept either; the 1.1 ECO routes only its touched
 nets, so it has no overflow figure. The ``r30`` rows are the release run of
-``a479399`` from a clean checkout.
+``a479399`` from a clean checkout, and the ``r31`` row that of the 1.1 ECO
+with cone taps (``f2a182c``).
 
 The runs are listed below, with the record that each decision rests on.
 
@@ -87,6 +88,7 @@ Run                   Stage        Setup WNS (ns)    TNS (ns)   Hold     Overflo
 ``r30`` top DH        GDS          +0.481 (+0.688)   0          +0.125   -- / 1        0      321,138
 ``r30`` partition LP  GDS          +0.333 (+0.382)   0          +0.130   -- / 1066     0      737,563
 ``r30`` top LP        GDS          +0.246 (+0.482)   0          +0.137   -- / 5        0      316,531
+``r31`` top ECO       GDS          +0.367 (+0.490)   0          +0.139   -- / --       0      315,809
 ====================  ===========  ================  =========  =======  ============  =====  ==========
 
 The records are:
@@ -179,8 +181,8 @@ The records are:
   clean checkout, its sign-off verdicts, mutant margins, own checks and
   hand-offs.
 - ``r31_eco_cone_taps.rst``: the 1.1 ECO's cones ended at start nets of
-  the same function, the false tap that the equivalence check caught, and
-  the trials on two 1.0 tops.
+  the same function, the false tap that the equivalence check caught, the
+  trials on two 1.0 tops, and the release runs of the 1.1 top with them.
 
 2 Pictures
 ==========
