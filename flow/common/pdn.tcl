@@ -258,6 +258,28 @@ proc landings {rail_y} {
   return [lmap candidate [lsort -integer -index 0 $candidates] {lindex $candidate 1}]
 }
 
+# Where a strap ends within the jog limit of a rail, as the north margin's
+# stubs do above the partitions, both window edges can leave the TopVia1 pad
+# outside the strap. The landing then takes the point nearest the rail that
+# lies inside a free window, within the jog limit and inside the strap.
+proc inner_landing {rail_y low_limit high_limit} {
+  global track_pitch landing_low landing_high jog_limit
+  set base [expr {$rail_y - $rail_y % $track_pitch}]
+  set best ""
+  foreach window {-1 0 1} {
+    set low [expr {max($base + $window * $track_pitch + $landing_low, $rail_y - $jog_limit, $low_limit)}]
+    set high [expr {min($base + $window * $track_pitch + $landing_high, $rail_y + $jog_limit, $high_limit)}]
+    if {$low > $high} {
+      continue
+    }
+    set y [expr {min(max($rail_y, $low), $high)}]
+    if {$best eq "" || abs($y - $rail_y) < abs($best - $rail_y)} {
+      set best $y
+    }
+  }
+  return $best
+}
+
 proc replace_stacks {net} {
   global layers vias stack_half pad_half top_pad_half cut_pitch top_cut_pitch
   global landing_half jog_limit dbu stack_stride stride_limit
@@ -335,6 +357,9 @@ proc replace_stacks {net} {
           }
         }
         if {$land_y eq ""} {
+          set land_y [inner_landing $rail_y [expr {$sy1 + $top_pad_half}] [expr {$sy2 - $top_pad_half}]]
+        }
+        if {$land_y eq ""} {
           if {$rail_y >= $sy1 && $rail_y <= $sy2} {
             incr missed
           }
@@ -385,7 +410,7 @@ proc replace_stacks {net} {
   puts [format "pdn: %s longest rail stretch without a stack %.2f um" \
     [$net getName] [expr {double($widest) / $dbu}]]
   if {$missed} {
-    puts "pdn: [$net getName] $missed rail crossings leave no landing within the jog limit inside the strap"
+    error "FLOW: [$net getName] $missed rail crossings leave no landing within the jog limit inside the strap"
   }
 }
 
