@@ -63,16 +63,6 @@ set place_density  0.62
 set place_seeded   1
 
 # -----------------------------------------------------------------------------
-# Routed database
-# -----------------------------------------------------------------------------
-# The repair stage's clock access moves are left out here. In run r29 the
-# two crowded leaf buffers, moved 6 um, changed the partition's timing
-# views and the 1.0 top's synthesis drew its cells anew. That top failed
-# the IR drop limit (1.002% on VDD) at a row of hold buffers in the east
-# end of its north margin. The rule report counts the shapes that stay.
-set clock_access_moves 0
-
-# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 set scan_chains {
