@@ -893,8 +893,12 @@ window of 1.68 - 2 x 0.34 = 1.00 um for wide shapes, centred at 1.68 k +
 
 A TopVia1 landing on Metal5 is 0.62 um square, and its centre must lie
 between 1.68 k + 0.65 and 1.68 k + 1.03 um. Only the rails at offset 0.84 um
-take a straight stack. Each stack therefore lands in the centre of the
-nearest window and jogs on Metal4 to its rail, by at most 0.84 um.
+take a straight stack. Each stack therefore lands in the nearest window
+and jogs on Metal4 to its rail, by at most 0.84 um. Where a strap ends
+within that reach of a rail, as the top's north-margin stubs do, the
+landing moves into the window only as far as the TopVia1 pad needs to lie
+inside the strap. Every rail that a strap crosses must get its stack, and
+the grid stage stops on a crossing without one.
 
 14 Clock tree
 =============
