@@ -48,6 +48,8 @@ def main():
     lines = [BEGIN, "except = ["]
     for key, _, _, reason in GROUPS:
         names = sorted(set(groups[key]))
+        if not names:
+            continue
         lines.append("    # %d cells: %s" % (len(names), reason))
         for index in range(0, len(names), 4):
             lines.append("    " + " ".join('"%s",' % name for name in names[index:index + 4]))
