@@ -50,6 +50,9 @@ class Scenario:
     def test_mode(self, cycle, value):
         self.add(cycle, "test_mode", value=int(bool(value)))
 
+    def scan_en(self, cycle, value):
+        self.add(cycle, "scan_en", value=int(bool(value)))
+
     def stream_on(self, cycle, pattern, seed, streams=range(4), offsets=None):
         offsets = offsets or {}
         for stream in streams:
@@ -110,6 +113,8 @@ def vector_lines(result):
             row(cycle, "%d reset cfg %d" % (cycle, data["length"]))
         elif kind == "test_mode":
             row(cycle, "%d test_mode %d" % (cycle, data["value"]))
+        elif kind == "scan_en":
+            row(cycle, "%d scan_en %d" % (cycle, data["value"]))
         elif kind == "on":
             row(cycle, "%d stream %d on %s %d" % (cycle, data["stream"],
                                                   data["pattern"], data["seed"]))
@@ -245,6 +250,7 @@ _SHAPES = {
     "reset": lambda words: (len(words) == 2 and words[0] in ("core", "cfg")
                             and _is_int(words[1])),
     "test_mode": lambda words: words in (["0"], ["1"]),
+    "scan_en": lambda words: words in (["0"], ["1"]),
     "stream": _stream,
     "axi": _axi,
     "desc": lambda words: len(words) == 1 and _is_hex(words[0], 16),

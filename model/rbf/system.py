@@ -216,30 +216,35 @@ class CornerModel:
         """
         mode = 0
         changes = []
-        for cycle, kind, data in events:
+        pins = {"core": [], "cfg": []}
+        for order, (cycle, kind, data) in enumerate(events):
             if kind == "test_mode":
                 mode = data["value"]
-                changes.append(cycle)
+                changes.append((cycle, order))
             elif kind == "reset_core":
                 low, high = cycle, cycle + data["length"]
+                pins["core"].append((low, high, order))
                 self.core_resets.append((low - 2 * mode, high - 2 * mode))
                 self.partition_resets.append((low - 3 * mode,
                                               high - 3 * mode))
             elif kind == "reset_cfg":
                 low, high = cycle, cycle + data["length"]
+                pins["cfg"].append((low, high, order))
                 self.cfg_resets.append((low, high))
                 self.cfg_effects.append((low - 4 * mode, high - 4 * mode))
-        # a mode change must find both synchronizer chains settled
-        for cycle in changes:
-            for kind, resets, settle in (
-                    ("core", [(k, k + data["length"]) for k, name, data
-                              in events if name == "reset_core"], 4),
-                    ("cfg", self.cfg_resets, 6)):
-                for low, high in resets:
+        # A mode change must find both synchronizer chains settled. A change
+        # listed ahead of a reset in the reset's first cycle is taken before
+        # the pin falls, so that reset acts wholly in the new mode.
+        for cycle, order in changes:
+            for kind, settle in (("core", 4), ("cfg", 6)):
+                for low, high, reset_order in pins[kind]:
+                    if cycle == low and order < reset_order:
+                        continue
                     if low <= cycle <= high + settle:
                         raise ScenarioError(
                             "test_mode changes at %d during the %s reset "
                             "from %d to %d" % (cycle, kind, low, high))
+        self.shifts = shift_windows(events)
 
     def top_in_reset(self):
         flags = bytearray(self.horizon + 8)
@@ -859,4 +864,105 @@ def run(scenario, corners=None):
                + [model.last_done for model in models]
                + [k for k, _, _ in scenario.events])
     end = even_at_or_after(last + 32)
+    check_shifts(scenario, expects, reads, models, results)
     return Result(scenario, expects, reads, results, end)
+
+
+# -----------------------------------------------------------------------------
+# Scan shift
+# -----------------------------------------------------------------------------
+
+
+def shift_windows(events):
+    """(first, last) cycles of each shift and the resets that end it.
+
+    A shift clobbers every register behind a clock gate and the RAMs, so a
+    run must keep to the tester's order: test_mode high, every port idle,
+    scan_en high and then low with both reset pins high, and then a core and
+    a cfg reset before any other stimulus. The window ends in the first
+    cycle of the later reset.
+    """
+    windows = []
+    mode = 0
+    streams = set()
+    first = None
+    shifting = False
+    pending = set()
+    for cycle, kind, data in events:
+        if kind == "comment":
+            continue
+        if first is None:
+            if kind == "test_mode":
+                mode = data["value"]
+            elif kind == "on":
+                streams.add(data["stream"])
+            elif kind == "off":
+                streams.discard(data["stream"])
+            elif kind == "scan_en":
+                if not data["value"]:
+                    raise ScenarioError("scan_en falls at %d without a shift"
+                                        % cycle)
+                if not mode:
+                    raise ScenarioError("scan_en rises at %d with test_mode "
+                                        "low" % cycle)
+                if streams:
+                    raise ScenarioError("scan_en rises at %d with streams %s "
+                                        "on" % (cycle, sorted(streams)))
+                first = cycle
+                shifting = True
+                pending = {"reset_core", "reset_cfg"}
+            continue
+        if kind == "scan_en" and shifting and not data["value"]:
+            shifting = False
+        elif kind in pending and not shifting:
+            pending.discard(kind)
+            if not pending:
+                windows.append((first, cycle))
+                first = None
+        else:
+            raise ScenarioError(
+                "%s at %d comes in the shift from %d or before both resets "
+                "that end it" % (kind, cycle, first))
+    if first is not None:
+        raise ScenarioError("the shift from %d is not ended by scan_en low "
+                            "and both resets" % first)
+    return windows
+
+
+def check_shifts(scenario, expects, reads, models, results):
+    """Refuses a run whose checked traffic reaches into a shift window."""
+    for first, last in models[0].shifts:
+        stops = [k for k, kind, _ in scenario.events
+                 if kind == "off" and k <= first]
+        if stops and max(stops) + 4 > first:
+            raise ScenarioError("a burst started before the stop at %d is "
+                                "still sent at the shift from %d"
+                                % (max(stops), first))
+        for expect in expects:
+            if first <= expect.cycle <= last:
+                raise ScenarioError(
+                    "output of frame %d line %d at %d falls in the shift "
+                    "window from %d to %d" % (expect.frame_cycle, expect.line,
+                                              expect.cycle, first, last))
+        offered = sum(1 for k, kind, _ in scenario.events
+                      if kind == "desc" and k < first)
+        for model, result in zip(models, results):
+            if any(start < first <= edge + 4
+                   for edge, _, _, start in model.writes):
+                raise ScenarioError("an AXI write is open at the shift from "
+                                    "%d" % first)
+            for check in reads:
+                start = even_at_or_after(check.cycle)
+                edge = model.handshake(start, model.read_blocked)
+                if (check.cycle < first <= edge + 4
+                        or first <= check.cycle <= last):
+                    raise ScenarioError("the read of %s at %d meets the shift "
+                                        "window from %d to %d"
+                                        % (registers.name(check.address),
+                                           check.cycle, first, last))
+            taken = sum(1 for edge, _ in result.handshakes if edge < first)
+            if taken != offered:
+                raise ScenarioError(
+                    "%d of %d descriptors offered before the shift from %d "
+                    "are taken before it (%s)" % (taken, offered, first,
+                                                  model.corner.name))
