@@ -170,6 +170,90 @@ def step_problems(result, stop):
     return problems
 
 
+def pair_outputs(result, low, high):
+    """Expected outputs of the frames from `low` to `high`, none optional."""
+    return [expect for expect in result.expects
+            if low <= expect.frame_cycle < high and not expect.optional]
+
+
+def two_pair_problems(scenario, result, low, high, steps):
+    """Why the run does not give every output of one pair before `low` and
+    one after `high`, with K `steps` in every timing corner."""
+    problems = []
+    pixels = scenario.facts["pixels"]
+    for corner in result.corners:
+        found = [(epoch.step, sum(item.ran for item in epoch.transmits))
+                 for epoch in corner.epochs]
+        if found != [(step, 1) for step in steps]:
+            problems.append("%s: K and pairs %s" % (corner.corner.name,
+                                                    found))
+    before = pair_outputs(result, 0, low)
+    after = pair_outputs(result, high, result.end)
+    if (len(before), len(after)) != (2 * pixels, 2 * pixels):
+        problems.append("%d outputs before and %d after" % (len(before),
+                                                            len(after)))
+    if 0 in steps:
+        problems.append("K = 0")
+    return problems
+
+
+def test_reset_problems(scenario, result):
+    """Why test_mode is not high from ahead of the power-up resets, or the
+    pair with K before the 2-cycle core reset and the pair after it do not
+    give all their outputs."""
+    problems = []
+    events = scenario.events
+    kinds = [kind for _, kind, _ in events if kind != "comment"]
+    modes = [(cycle, data["value"]) for cycle, kind, data in events
+             if kind == "test_mode"]
+    if modes != [(0, 1)] or kinds[0] != "test_mode":
+        problems.append("test_mode %s" % modes)
+    low = scenario.facts["reset"]
+    resets = [(cycle, data["length"]) for cycle, kind, data in events
+              if kind == "reset_core"]
+    if resets[1:] != [(low, 2)]:
+        problems.append("core resets %s after power-up" % resets[1:])
+    step = result.nominal.epochs[0].step
+    return problems + two_pair_problems(scenario, result, low, low,
+                                        [step, step])
+
+
+def scan_problems(scenario, result):
+    """Why the run does not shift in test mode between a pair with K =
+    0xF632 and, after both resets at their least lengths, a pair with a new
+    K, all of whose outputs are expected."""
+    windows = system.shift_windows(scenario.events)
+    if len(windows) != 1:
+        return ["%d shifts" % len(windows)]
+    first, last = windows[0]
+    problems = []
+    events = scenario.events
+    shift = [(cycle, data["value"]) for cycle, kind, data in events
+             if kind == "scan_en"]
+    if shift != [(first, 1), (first + restart_runs.SHIFT_CYCLES, 0)]:
+        problems.append("scan_en %s" % shift)
+    resets = sorted((kind, cycle, data["length"]) for cycle, kind, data
+                    in events if kind in ("reset_core", "reset_cfg")
+                    and cycle > first)
+    if resets != [("reset_cfg", last, 4), ("reset_core", last, 2)]:
+        problems.append("resets after the shift %s" % resets)
+    step = [check.expected for check in result.reads
+            if check.address == reg.PHASE_STEP and check.cycle > last]
+    if step != [restart_runs.RESET_STEP]:
+        problems.append("PHASE_STEP reads %s after the resets" % step)
+    return problems + two_pair_problems(
+        scenario, result, first, last,
+        [restart_runs.TEST_STEP, restart_runs.RESET_STEP])
+
+
+def without(scenario, kind):
+    """The scenario less its last event of `kind`."""
+    index = max(index for index, item in enumerate(scenario._events)
+                if item[2] == kind)
+    del scenario._events[index]
+    return scenario
+
+
 # -----------------------------------------------------------------------------
 # Tests
 # -----------------------------------------------------------------------------
@@ -273,6 +357,78 @@ class StopPhase(unittest.TestCase):
         """the check fails on reload_restart, which stops before pixel 0"""
         scenario, result = outcome("reload_restart", 2)
         self.assertTrue(step_problems(result, scenario.facts["stop"]))
+
+
+class TestReset(unittest.TestCase):
+
+    def test_least_reset_after_a_pair(self):
+        """test_reset holds test_mode high from power-up and gives every
+        output of a pair with K = 0xF632 before a 2-cycle core reset and of
+        the pair after it, at both lane counts"""
+        for lanes in (2, 4):
+            scenario, result = outcome("test_reset", lanes)
+            self.assertEqual(test_reset_problems(scenario, result), [], lanes)
+        note("K = 0x%04X, core reset at cycle %d for 2 cycles"
+             % (restart_runs.TEST_STEP, scenario.facts["reset"]))
+
+    def test_longer_reset_fails(self):
+        """the check fails with a 3-cycle reset and with K = 0"""
+        for scenario in (restart_runs.test_reset(lanes=2, length=3),
+                         restart_runs.test_reset(lanes=2, step=0)):
+            problems = test_reset_problems(scenario, system.run(scenario))
+            note("%s: %s" % (scenario.title, problems))
+            self.assertTrue(problems)
+
+    def test_mode_behind_the_reset_refused(self):
+        """a test_mode change in a reset's first cycle is taken only ahead
+        of the reset"""
+        scenario = restart_runs.test_reset(lanes=2)
+        index = next(index for index, item in enumerate(scenario._events)
+                     if item[2] == "test_mode")
+        cycle, _, kind, data = scenario._events.pop(index)
+        scenario.add(cycle, kind, **data)
+        with self.assertRaises(system.ScenarioError):
+            system.run(scenario)
+
+
+class ScanReset(unittest.TestCase):
+
+    def test_shift_between_pairs(self):
+        """scan_reset shifts in test mode between a pair with K = 0xF632 and
+        a pair with a new K after both resets, every output expected, at
+        both lane counts"""
+        for lanes in (2, 4):
+            scenario, result = outcome("scan_reset", lanes)
+            self.assertEqual(scan_problems(scenario, result), [], lanes)
+        note("shift from cycle %d for %d cycles" % (
+            scenario.facts["shift"], restart_runs.SHIFT_CYCLES))
+
+    def test_no_shift_fails(self):
+        """the check fails on test_reset, which has no shift"""
+        scenario, result = outcome("test_reset", 2)
+        self.assertTrue(scan_problems(scenario, result))
+
+    def test_order_refused(self):
+        """the model refuses a write or a stream in the shift, a shift in
+        func mode and a shift not followed by a cfg reset"""
+        def write(scenario):
+            scenario.write(scenario.facts["shift"] + 20, reg.PIXELS, 8)
+
+        def stream(scenario):
+            scenario.stream_on(scenario.facts["shift"] + 20, "noise", 1)
+
+        def func_mode(scenario):
+            without(scenario, "test_mode")
+            without(scenario, "test_mode")
+
+        def no_cfg_reset(scenario):
+            without(scenario, "reset_cfg")
+
+        for change in (write, stream, func_mode, no_cfg_reset):
+            scenario = restart_runs.scan_reset(lanes=2)
+            change(scenario)
+            with self.assertRaises(system.ScenarioError, msg=change.__name__):
+                system.run(scenario)
 
 
 if __name__ == "__main__":

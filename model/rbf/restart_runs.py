@@ -230,5 +230,113 @@ def stop_phase(lanes=LANES, depth=DEPTH):
     return sc
 
 
+# -----------------------------------------------------------------------------
+# Core reset in test mode
+# -----------------------------------------------------------------------------
+
+TEST_STEP = 0xF632
+RESET_STEP = 0x0A51
+
+# cycles from a reset to the restart of the streams, after the writer's clear
+# of the banks
+CLEAR_CYCLES = 600
+
+
+def second_pair(sc, start, pixels, seed, extra):
+    """Set 0 after a reset at `start`, enabled while the streams are off."""
+    sc.comment(start + 40, "new set 0 after the reset")
+    sc.descriptors(start + 40, on_axis_words(seed, extra))
+    sc.write(start + 64, reg.CTRL, 1)
+    restart = runs.even(start + CLEAR_CYCLES)
+    sc.stream_on(restart, "noise", seed + 1)
+    plan = Plan(restart, 0, pixels, sc.lanes)
+    last = plan.pixel(0, pixels - 1) + 64
+    sc.read(last, reg.STATUS, STATUS_FLAGS)
+    sc.read(last + 16, reg.PAIR_COUNT)
+    sc.read(last + 32, reg.PHASE_STEP)
+    sc.stream_off(last + 48)
+    return restart
+
+
+def test_reset(lanes=LANES, depth=DEPTH, length=2, step=TEST_STEP):
+    extra = depth_arguments(depth)
+    sc = Scenario("test_reset", "test mode from power-up, a pair with K = "
+                  "0x%04X, a %d-cycle core reset, the pair again"
+                  % (step, length), lanes, *extra)
+    pixels = 4
+    sc.comment(0, "test_mode high ahead of the power-up resets")
+    sc.test_mode(0, 1)
+    power_up(sc)
+    setup(sc, 32, pixels, 0, step)
+    sc.descriptors(200, on_axis_words(190, extra))
+
+    plan = Plan(STREAM_START, 0, pixels, lanes)
+    sc.stream_on(STREAM_START, "noise", 191)
+    last = plan.pixel(0, pixels - 1) + 64
+    sc.read(last, reg.STATUS, STATUS_FLAGS)
+    sc.read(last + 16, reg.PAIR_COUNT)
+    sc.stream_off(last + 32)
+
+    # the sequencer clears its step one edge before the partitions do, and
+    # the partitions leave the reset in the cycle after they take it
+    low = runs.even(last + 100)
+    sc.comment(low, "core reset of the least length, straight from the pin")
+    sc.reset_core(low, length)
+    sc.read(low + 16, reg.PAIR_COUNT, note="cleared by the core reset")
+    sc.read(low + 32, reg.PHASE_STEP, note="kept through the core reset")
+    restart = second_pair(sc, low, pixels, 192, extra)
+    sc.facts.update(pixels=pixels, reset=low, restart=restart)
+    return sc
+
+
+# -----------------------------------------------------------------------------
+# Scan shift and resets
+# -----------------------------------------------------------------------------
+
+SHIFT_FROM = 2000
+SHIFT_CYCLES = 358
+
+
+def scan_reset(lanes=LANES, depth=DEPTH):
+    extra = depth_arguments(depth)
+    sc = Scenario("scan_reset", "a pair with K = 0x%04X, a scan shift in test "
+                  "mode, both resets, a pair with K = 0x%04X"
+                  % (TEST_STEP, RESET_STEP), lanes, *extra)
+    pixels = 4
+    power_up(sc)
+    setup(sc, 32, pixels, 0, TEST_STEP)
+    sc.descriptors(200, on_axis_words(194, extra))
+
+    plan = Plan(STREAM_START, 0, pixels, lanes)
+    sc.stream_on(STREAM_START, "noise", 195)
+    last = plan.pixel(0, pixels - 1) + 64
+    sc.read(last, reg.STATUS, STATUS_FLAGS)
+    sc.read(last + 16, reg.PAIR_COUNT)
+    sc.stream_off(last + 32)
+
+    # every clock gate is open in the shift, so the registers behind them
+    # take the idle buses, and only the resets after it restore them
+    mode = SHIFT_FROM - 16
+    if mode < last + 100:
+        raise ValueError("the first pair ends at %d, too late for the shift"
+                         % last)
+    sc.comment(mode, "test mode, scan shift with both reset pins high")
+    sc.test_mode(mode, 1)
+    shift = mode + 16
+    sc.scan_en(shift, 1)
+    sc.scan_en(shift + SHIFT_CYCLES, 0)
+    low = runs.even(shift + SHIFT_CYCLES + 4)
+    sc.comment(low, "both resets at their least lengths, straight from the "
+               "pins")
+    sc.reset_core(low, 2)
+    sc.reset_cfg(low, 4)
+    sc.test_mode(low + 16, 0)
+    cycle = sc.configure(low + 24, pixels, 0, RESET_STEP)
+    restart = second_pair(sc, cycle, pixels, 196, extra)
+    sc.facts.update(pixels=pixels, shift=shift, reset=low, restart=restart)
+    return sc
+
+
 runs.RUNS.update(negative_lag=negative_lag, negative_deep=negative_deep,
-                 reload_restart=reload_restart, stop_phase=stop_phase)
+                 reload_restart=reload_restart, stop_phase=stop_phase,
+                 test_reset=test_reset, scan_reset=scan_reset)
