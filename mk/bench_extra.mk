@@ -7,11 +7,13 @@
 # configurations, where they count for the mutants but not at a release.
 BENCH_EXTRA_RUNS := narrow_fall release_phase
 
-# A lag below zero, the lowest legal lag, a restart in a pair's reload and
-# a restart one frame after a pixel. They run on rtl/ and on the copy of
-# every later release at the copy's lane count, whose player reads the
-# copy's own vectors.
-BENCH_MEND_RUNS   := negative_lag negative_deep reload_restart stop_phase
+# A lag below zero, the lowest legal lag, a restart in a pair's reload, a
+# restart one frame after a pixel, a core reset in test mode and a scan
+# shift followed by both resets. They run on rtl/ and on the copy of every
+# later release at the copy's lane count, whose player reads the copy's own
+# vectors.
+BENCH_MEND_RUNS   := negative_lag negative_deep reload_restart stop_phase \
+                     test_reset scan_reset
 BENCH_MEND_COPIES := gain_floor lanes4 floor_status deep low_power
 
 .PHONY: bench-extra bench-mend $(addprefix bench-mend-,rtl $(BENCH_MEND_COPIES))
