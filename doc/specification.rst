@@ -592,7 +592,11 @@ It sets its descriptor count, set index, transmit index and ``PAIR_COUNT``
 to 0 and starts loading set 0. Settings written while it runs are used from
 the next enabling. The latched K reaches the partitions with the first pair
 start after the enabling, and every read of a pair's pixels uses the K that
-came with its start (Interface, section 8).
+came with its start (Interface, section 8). An assertion in
+``rbf_partition`` checks in simulation that the partition's copy of K
+changes only with a pair start. A reset and a scan shift also load it, so a
+change in the cycle after a reset cycle or two cycles after a shift cycle
+is exempt.
 
 At the first decision that sees ``ENABLE`` at 0 the sequencer stops. It
 issues no further pixel frames, every pixel whose pixel frame precedes the
