@@ -167,13 +167,9 @@ foreach name $trunks {
 }
 puts $figures "non-leaf clock nets with wire beyond pin access: [llength $jogged]"
 
-# A level whose settings set clock_access_moves to 0 keeps its routed
-# database as it stands, and the rule report counts what is left.
 set crowded {}
-if {![info exists clock_access_moves] || $clock_access_moves} {
-    foreach name $jogged {
-        lappend crowded {*}[crowded_clock_loads [[block] findNet $name] [dbu $clock_access_reach]]
-    }
+foreach name $jogged {
+    lappend crowded {*}[crowded_clock_loads [[block] findNet $name] [dbu $clock_access_reach]]
 }
 puts $figures "crowded clock loads moved: [join [lmap load $crowded {[lindex $load 0] getName}] { }]"
 
