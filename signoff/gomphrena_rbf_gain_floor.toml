@@ -189,23 +189,27 @@ keep   = ["pins", "outline", "placement"]
 reason = "release 1.1 is an ECO on the routed 1.0 top"
 # Exceptions written by flow/eco/frozen_except.py from the patch stage's report
 except = [
-    # 29 cells: the 1.0 gain select and its repair buffers in the fan-in of out_gain[7:0], replaced by the patched synthesis's select with the floor
-    "rebuffer812", "rebuffer813", "u_gain/_06520_", "u_gain/_06652_",
-    "u_gain/_06653_", "u_gain/_06655_", "u_gain/_06656_", "u_gain/_06659_",
-    "u_gain/_06663_", "u_gain/_06665_", "u_gain/_06666_", "u_gain/_06667_",
-    "u_gain/_06668_", "u_gain/_06669_", "u_gain/_06670_", "u_gain/_06671_",
-    "u_gain/_06672_", "u_gain/_06673_", "u_gain/_06674_", "u_gain/_06675_",
-    "u_gain/_06676_", "u_gain/_06677_", "u_gain/_06678_", "u_gain/remap3058",
-    "u_gain/remap3060", "u_gain/remap3565", "u_gain/remap3566", "u_gain/remap3567",
-    "u_gain/remap3721",
-    # 21 cells: the 1.0 read multiplexer and its repair buffers in the fan-in of axi_rdata[7:0], replaced by the patched one with GAIN_FLOOR and the 1.1 ID
-    "hold4089", "u_regfile/_436_", "u_regfile/_440_", "u_regfile/_441_",
-    "u_regfile/_442_", "u_regfile/_443_", "u_regfile/_444_", "u_regfile/_446_",
-    "u_regfile/_447_", "u_regfile/_448_", "u_regfile/_449_", "u_regfile/_450_",
-    "u_regfile/_452_", "u_regfile/_453_", "u_regfile/_454_", "u_regfile/_455_",
-    "u_regfile/_456_", "u_regfile/_461_", "u_regfile/_465_", "u_regfile/_469_",
-    "u_regfile/_470_",
-    # 1 cells: start cells resized by the ECO's timing repair and moved by its legalization
-    "u_regfile/_284_",
+    # 37 cells: the 1.0 gain select and its repair buffers in the fan-in of out_gain[7:0], replaced by the patched synthesis's select with the floor
+    "hold4800", "hold4807", "rebuffer813", "rebuffer814",
+    "u_gain/_06520_", "u_gain/_06521_", "u_gain/_06522_", "u_gain/_06647_",
+    "u_gain/_06648_", "u_gain/_06649_", "u_gain/_06651_", "u_gain/_06652_",
+    "u_gain/_06655_", "u_gain/_06656_", "u_gain/_06659_", "u_gain/_06663_",
+    "u_gain/_06665_", "u_gain/_06666_", "u_gain/_06667_", "u_gain/_06668_",
+    "u_gain/_06669_", "u_gain/_06670_", "u_gain/_06671_", "u_gain/_06672_",
+    "u_gain/_06673_", "u_gain/_06674_", "u_gain/_06675_", "u_gain/_06676_",
+    "u_gain/_06677_", "u_gain/_06678_", "u_gain/remap3373", "u_gain/remap3449",
+    "u_gain/remap3450", "u_gain/remap3453", "u_gain/remap3926", "u_gain/remap3927",
+    "u_gain/remap3928",
+    # 39 cells: the 1.0 read multiplexer and its repair buffers in the fan-in of axi_rdata[7:0], replaced by the patched one with GAIN_FLOOR and the 1.1 ID
+    "hold4173", "hold4174", "hold4253", "hold4263",
+    "hold4264", "hold4419", "hold4604", "u_regfile/_436_",
+    "u_regfile/_440_", "u_regfile/_441_", "u_regfile/_442_", "u_regfile/_443_",
+    "u_regfile/_444_", "u_regfile/_446_", "u_regfile/_447_", "u_regfile/_448_",
+    "u_regfile/_449_", "u_regfile/_450_", "u_regfile/_452_", "u_regfile/_453_",
+    "u_regfile/_454_", "u_regfile/_455_", "u_regfile/_456_", "u_regfile/_471_",
+    "u_regfile/_472_", "u_regfile/_473_", "u_regfile/_474_", "u_regfile/_475_",
+    "u_regfile/_476_", "u_regfile/_477_", "u_regfile/_478_", "u_regfile/_484_",
+    "u_regfile/_485_", "u_regfile/_486_", "u_regfile/_487_", "u_regfile/_488_",
+    "u_regfile/_489_", "u_regfile/_490_", "u_regfile/_491_",
 ]
 # End of the written exceptions
