@@ -98,18 +98,18 @@ gomphrena_rbf_low_power,wire_length_um,1.44935e+06
 rbf_partition,bench_latency_cycles,32
 rbf_partition,bench_output_interval_cycles,8
 rbf_partition,bench_transmit_interval_cycles,9.417
-rbf_partition,cell_area_um2,592739
+rbf_partition,cell_area_um2,592748
 rbf_partition,core_area_um2,1.72503e+06
 rbf_partition,die_area_um2,1.73921e+06
 rbf_partition,excepted_endpoints,0
 rbf_partition,exceptions,4
-rbf_partition,hold_slack_ns,0.076458
+rbf_partition,hold_slack_ns,0.076503
 rbf_partition,period_ns,8.5106
-rbf_partition,power_mw,43.1347
-rbf_partition,setup_slack_ns,0.549093
+rbf_partition,power_mw,43.1352
+rbf_partition,setup_slack_ns,0.45858
 rbf_partition,synth_cells,29253
 rbf_partition,timed_endpoints,19120
-rbf_partition,wire_length_um,1.72994e+06
+rbf_partition,wire_length_um,1.72989e+06
 rbf_partition_deep,bench_latency_cycles,28
 rbf_partition_deep,bench_output_interval_cycles,4
 rbf_partition_deep,bench_transmit_interval_cycles,5.062
