@@ -239,6 +239,20 @@ if {[llength $crowded]} {
 }
 
 # -----------------------------------------------------------------------------
+# Output hold
+# -----------------------------------------------------------------------------
+# The output budgets count from the mean clock arrival of the block's
+# registers. The views hide the partitions' leaves, which flat timing counts,
+# and at the 1.0 top they move that reference about 0.23 ns later at the fast
+# corner. Where the settings name such ports, their hold is repaired with
+# that much more in hand, against the same reference pin.
+if {[info exists output_hold_extra]} {
+    set_output_delay {*}[at_mean_arrival clk] -min [expr {-$output_hold_extra}] -add_delay \
+        [get_ports $output_hold_ports]
+    note_timing outputs
+}
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 # The fill that the finish stage adds costs about 0.1 ns of setup at the slow

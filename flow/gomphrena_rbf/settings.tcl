@@ -63,6 +63,17 @@ set clock_layers   Metal4-Metal5
 set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 
 # -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+# Flat, the block's mean clock arrival lies 0.228 ns later at the fast corner
+# than the top's own, and out_i[3] read -0.003 ns of hold where the sign-off
+# read +0.226 ns (run r32). The repair on the routed database holds these
+# ports 0.16 ns beyond its own margin of 0.12 ns, so that about 0.05 ns is
+# left flat.
+set output_hold_ports {out_valid out_i* out_q* out_gain* out_line desc_ready}
+set output_hold_extra 0.16
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 set scan_chains {
