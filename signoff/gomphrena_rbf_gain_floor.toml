@@ -190,7 +190,7 @@ reason = "release 1.1 is an ECO on the routed 1.0 top"
 # Exceptions written by flow/eco/frozen_except.py from the patch stage's report
 except = [
     # 37 cells: the 1.0 gain select and its repair buffers in the fan-in of out_gain[7:0], replaced by the patched synthesis's select with the floor
-    "hold4800", "hold4807", "rebuffer813", "rebuffer814",
+    "hold4745", "hold4749", "rebuffer813", "rebuffer814",
     "u_gain/_06520_", "u_gain/_06521_", "u_gain/_06522_", "u_gain/_06647_",
     "u_gain/_06648_", "u_gain/_06649_", "u_gain/_06651_", "u_gain/_06652_",
     "u_gain/_06655_", "u_gain/_06656_", "u_gain/_06659_", "u_gain/_06663_",
@@ -202,7 +202,7 @@ except = [
     "u_gain/remap3928",
     # 39 cells: the 1.0 read multiplexer and its repair buffers in the fan-in of axi_rdata[7:0], replaced by the patched one with GAIN_FLOOR and the 1.1 ID
     "hold4173", "hold4174", "hold4253", "hold4263",
-    "hold4264", "hold4419", "hold4604", "u_regfile/_436_",
+    "hold4264", "hold4406", "hold4569", "u_regfile/_436_",
     "u_regfile/_440_", "u_regfile/_441_", "u_regfile/_442_", "u_regfile/_443_",
     "u_regfile/_444_", "u_regfile/_446_", "u_regfile/_447_", "u_regfile/_448_",
     "u_regfile/_449_", "u_regfile/_450_", "u_regfile/_452_", "u_regfile/_453_",
