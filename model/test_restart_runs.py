@@ -11,6 +11,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from rbf import arith, generator, restart_runs, runs, system  # noqa: E402
+from rbf import scenario as scenario_module  # noqa: E402
 from rbf import registers as reg  # noqa: E402
 
 FRAME = arith.FRAME_CYCLES
@@ -407,6 +408,37 @@ class ScanReset(unittest.TestCase):
         """the check fails on test_reset, which has no shift"""
         scenario, result = outcome("test_reset", 2)
         self.assertTrue(scan_problems(scenario, result))
+
+    def test_shift_line(self):
+        """the vector file gives the shift as a comment line to the player,
+        from its first cycle for 358 cycles, with the checks held off until
+        two cycles after both resets fall, and has no scan_en line"""
+        for lanes in (2, 4):
+            scenario, result = outcome("scan_reset", lanes)
+            lines = scenario_module.vector_lines(result)
+            low = scenario.facts["reset"]
+            shift = ["# shift %d %d %d" % (scenario.facts["shift"],
+                                           restart_runs.SHIFT_CYCLES, low + 2)]
+            self.assertEqual([line for line in lines
+                              if line.startswith("# shift ")], shift, lanes)
+            self.assertFalse([line for line in lines if "scan_en" in line],
+                             lanes)
+            scenario_module.parse_vectors("\n".join(lines))
+        note(shift[0])
+
+    def test_bad_shift_lines_refused(self):
+        """the vector reader refuses a scan_en line, which the player cannot
+        read, and a shift line without three numbers or whose checks resume
+        before the shift ends"""
+        scenario, result = outcome("scan_reset", 2)
+        lines = scenario_module.vector_lines(result)
+        index = next(index for index, line in enumerate(lines)
+                     if line.startswith("# shift "))
+        for line in ("2000 scan_en 1", "# shift 2000 358",
+                     "# shift 2000 358 2358", "# shift 2000 0 2364"):
+            broken = lines[:index] + [line] + lines[index + 1:]
+            with self.assertRaises(scenario_module.FormatError, msg=line):
+                scenario_module.parse_vectors("\n".join(broken))
 
     def test_order_refused(self):
         """the model refuses a write or a stream in the shift, a shift in

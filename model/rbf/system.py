@@ -929,6 +929,21 @@ def shift_windows(events):
     return windows
 
 
+# With test_mode high both resets take effect within two cycles of their
+# pins' fall, and the testbench checks the design again from then on.
+SHIFT_SETTLE_CYCLES = 2
+
+
+def shift_lines(events):
+    """(first, cycles, release) of each shift: scan_en is high from cycle
+    first for `cycles` cycles, and the testbench checks no output, desc_ready
+    or AXI response from first to release - 1."""
+    falls = [cycle for cycle, kind, data in events
+             if kind == "scan_en" and not data["value"]]
+    return [(first, fall - first, last + SHIFT_SETTLE_CYCLES)
+            for (first, last), fall in zip(shift_windows(events), falls)]
+
+
 def check_shifts(scenario, expects, reads, models, results):
     """Refuses a run whose checked traffic reaches into a shift window."""
     for first, last in models[0].shifts:
