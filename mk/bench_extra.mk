@@ -8,18 +8,28 @@
 BENCH_EXTRA_RUNS := narrow_fall release_phase
 
 # A lag below zero, the lowest legal lag, a restart in a pair's reload, a
-# restart one frame after a pixel, a core reset in test mode and a scan
-# shift followed by both resets. They run on rtl/ and on the copy of every
-# later release at the copy's lane count, whose player reads the copy's own
-# vectors.
+# restart one frame after a pixel and a core reset in test mode, and then a
+# scan shift followed by both resets on the shift testbench. They run on
+# rtl/ and on the copy of every later release at the copy's lane count,
+# whose player reads the copy's own vectors.
 BENCH_MEND_RUNS   := negative_lag negative_deep reload_restart stop_phase \
-                     test_reset scan_reset
+                     test_reset
+BENCH_SHIFT_RUNS  := scan_reset
 BENCH_MEND_COPIES := gain_floor lanes4 floor_status deep low_power
 
-.PHONY: bench-extra bench-mend $(addprefix bench-mend-,rtl $(BENCH_MEND_COPIES))
+.PHONY: bench-extra bench-mend bench-shift-build $(addprefix bench-mend-,rtl $(BENCH_MEND_COPIES))
 
-bench-extra: bench-build
+# The player takes no scan_en, so the shift runs have a top of their own
+# that drives the scan pins around it.
+bench-shift-build: $(BENCH_GATE_MODEL)
+	verilator $(BENCH_FLAGS) --top-module gomphrena_rbf_shift_tb \
+	  -Mdir $(BENCH_DIR)/obj_shift -o Vgomphrena_rbf_shift_tb \
+	  $(BENCH_SRAM) $(BENCH_GATE_MODEL) $(BENCH_RTL) $(BENCH_PLAYER) tb/gomphrena_rbf_shift_tb.sv \
+	  > $(BENCH_DIR)/build_shift.log 2>&1 || { tail -20 $(BENCH_DIR)/build_shift.log; exit 1; }
+
+bench-extra: bench-build bench-shift-build
 	$(call bench_run_all,$(BENCH_DIR)/obj/Vgomphrena_rbf_tb,$(BENCH_EXTRA_RUNS) $(BENCH_MEND_RUNS))
+	$(call bench_run_all,$(BENCH_DIR)/obj_shift/Vgomphrena_rbf_shift_tb,$(BENCH_SHIFT_RUNS))
 
 # ----------------------------------------------------------------------------
 # Runs on rtl/ and on the copies
@@ -31,15 +41,21 @@ define bench_copy
 	  -Mdir $(BENCH_DIR)/$(1)/obj -o Vgomphrena_rbf_tb \
 	  $(BENCH_SRAM) $(BENCH_GATE_MODEL) $(3) $(2)/tb/rbf_vector_player.sv $(2)/tb/gomphrena_rbf_tb.sv \
 	  > $(BENCH_DIR)/$(1)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/$(1)/build.log; exit 1; }
+	verilator $(BENCH_FLAGS) $(4) --top-module gomphrena_rbf_shift_tb \
+	  -Mdir $(BENCH_DIR)/$(1)/obj_shift -o Vgomphrena_rbf_shift_tb \
+	  $(BENCH_SRAM) $(BENCH_GATE_MODEL) $(3) $(2)/tb/rbf_vector_player.sv $(2)/tb/gomphrena_rbf_shift_tb.sv \
+	  > $(BENCH_DIR)/$(1)/build_shift.log 2>&1 || { tail -20 $(BENCH_DIR)/$(1)/build_shift.log; exit 1; }
 	@echo "$(1) copy"
 	$(call bench_run_all,$(BENCH_DIR)/$(1)/obj/Vgomphrena_rbf_tb,$(BENCH_MEND_RUNS),$(BENCH_DIR)/$(1))
+	$(call bench_run_all,$(BENCH_DIR)/$(1)/obj_shift/Vgomphrena_rbf_shift_tb,$(BENCH_SHIFT_RUNS),$(BENCH_DIR)/$(1))
 endef
 
 bench-mend: $(addprefix bench-mend-,rtl $(BENCH_MEND_COPIES))
 
-bench-mend-rtl: bench-build
+bench-mend-rtl: bench-build bench-shift-build
 	@echo "rtl/"
 	$(call bench_run_all,$(BENCH_DIR)/obj/Vgomphrena_rbf_tb,$(BENCH_MEND_RUNS))
+	$(call bench_run_all,$(BENCH_DIR)/obj_shift/Vgomphrena_rbf_shift_tb,$(BENCH_SHIFT_RUNS))
 
 bench-mend-gain_floor: $(BENCH_GATE_MODEL) eco-src
 	$(call bench_copy,gain_floor,$(ECO_SRC),$(ECO_RTL),)
