@@ -2,19 +2,19 @@ name,figure,value
 gomphrena_rbf,bench_latency_cycles,32
 gomphrena_rbf,bench_output_interval_cycles,8
 gomphrena_rbf,bench_transmit_interval_cycles,9.417
-gomphrena_rbf,cell_area_um2,311970
+gomphrena_rbf,cell_area_um2,309861
 gomphrena_rbf,core_area_um2,7.64319e+06
 gomphrena_rbf,die_area_um2,7.67536e+06
 gomphrena_rbf,excepted_endpoints,8
 gomphrena_rbf,exceptions,9
-gomphrena_rbf,hold_slack_ns,0.134143
+gomphrena_rbf,hold_slack_ns,0.125911
 gomphrena_rbf,max_delays_ns,65.5318
 gomphrena_rbf,period_ns,8.5106
-gomphrena_rbf,power_mw,179.471
-gomphrena_rbf,setup_slack_ns,0.931339
+gomphrena_rbf,power_mw,179.441
+gomphrena_rbf,setup_slack_ns,0.791045
 gomphrena_rbf,synth_cells,12799
 gomphrena_rbf,timed_endpoints,12223
-gomphrena_rbf,wire_length_um,1.42281e+06
+gomphrena_rbf,wire_length_um,1.4615e+06
 gomphrena_rbf_deep,bench_latency_cycles,28
 gomphrena_rbf_deep,bench_output_interval_cycles,4
 gomphrena_rbf_deep,bench_transmit_interval_cycles,5.062
@@ -50,19 +50,19 @@ gomphrena_rbf_floor_status,wire_length_um,1.56661e+06
 gomphrena_rbf_gain_floor,bench_latency_cycles,32
 gomphrena_rbf_gain_floor,bench_output_interval_cycles,8
 gomphrena_rbf_gain_floor,bench_transmit_interval_cycles,9.417
-gomphrena_rbf_gain_floor,cell_area_um2,315809
+gomphrena_rbf_gain_floor,cell_area_um2,313993
 gomphrena_rbf_gain_floor,core_area_um2,7.64319e+06
 gomphrena_rbf_gain_floor,die_area_um2,7.67536e+06
 gomphrena_rbf_gain_floor,excepted_endpoints,8
 gomphrena_rbf_gain_floor,exceptions,9
-gomphrena_rbf_gain_floor,hold_slack_ns,0.138871
+gomphrena_rbf_gain_floor,hold_slack_ns,0.152506
 gomphrena_rbf_gain_floor,max_delays_ns,65.5318
 gomphrena_rbf_gain_floor,period_ns,8.5106
-gomphrena_rbf_gain_floor,power_mw,179.605
-gomphrena_rbf_gain_floor,setup_slack_ns,0.366685
+gomphrena_rbf_gain_floor,power_mw,179.614
+gomphrena_rbf_gain_floor,setup_slack_ns,0.367558
 gomphrena_rbf_gain_floor,synth_cells,12924
 gomphrena_rbf_gain_floor,timed_endpoints,12319
-gomphrena_rbf_gain_floor,wire_length_um,1.44895e+06
+gomphrena_rbf_gain_floor,wire_length_um,1.49143e+06
 gomphrena_rbf_lanes4,bench_latency_cycles,28
 gomphrena_rbf_lanes4,bench_output_interval_cycles,4
 gomphrena_rbf_lanes4,bench_transmit_interval_cycles,5.062
