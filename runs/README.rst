@@ -30,7 +30,9 @@ was not kept. The ``r28`` rows are the mended build of every level, whose
 placed overflow was not kept either; the 1.1 ECO routes only its touched
 nets, so it has no overflow figure. The ``r30`` rows are the release run of
 ``a479399`` from a clean checkout, and the ``r31`` row that of the 1.1 ECO
-with cone taps (``f2a182c``).
+with cone taps (``f2a182c``). The ``r32`` rows are the two-lane partition
+with its clock moves, the 1.0 top drawn anew with its grid and output hold
+mends, and the 1.1 ECO on it, from the working build's sign-off runs.
 
 The runs are listed below, with the record that each decision rests on.
 
@@ -89,6 +91,9 @@ Run                   Stage        Setup WNS (ns)    TNS (ns)   Hold     Overflo
 ``r30`` partition LP  GDS          +0.333 (+0.382)   0          +0.130   -- / 1066     0      737,563
 ``r30`` top LP        GDS          +0.246 (+0.482)   0          +0.137   -- / 5        0      316,531
 ``r31`` top ECO       GDS          +0.367 (+0.490)   0          +0.139   -- / --       0      315,809
+``r32`` partition     GDS          +0.459 (+0.475)   0          +0.127   -- / 10       0      592,748
+``r32`` top           GDS          +0.791 (+0.933)   0          +0.126   -- / 511      0      309,861
+``r32`` top ECO       GDS          +0.368 (+0.493)   0          +0.153   -- / --       0      313,993
 ====================  ===========  ================  =========  =======  ============  =====  ==========
 
 The records are:
@@ -183,11 +188,15 @@ The records are:
 - ``r31_eco_cone_taps.rst``: the 1.1 ECO's cones ended at start nets of
   the same function, the false tap that the equivalence check caught, the
   trials on two 1.0 tops, and the release runs of the 1.1 top with them.
+- ``r32_partition_clock_moves.rst``: the 1.0 top's unfed north-margin
+  rail and the grid's landing, the two-lane partition's clock moves, the
+  1.0 top drawn anew, its output hold against the flat reference, and the
+  1.1 ECO on it.
 
 2 Pictures
 ==========
 
-The pictures below are drawn from the final DEF files of run ``r28`` and
+The pictures below are drawn from the final DEF files of run ``r32`` and
 kept in ``doc/images``. The first shows the routed partition at 1.25 um to
 the pixel, with its SRAMs in yellow, the bands between them, the east
 column and the clock trunk in green. It is drawn by ``make picture
