@@ -31,6 +31,10 @@ corners, so none is.
 
 Port delays count from the mean clock arrival at the registers of the level
 being timed. Before the clock tree is built they count from the ideal clock.
+Timed flat, the partitions' registers join that mean, which at the 1.0 top
+lies 0.23 ns later at the fast corner than the top's own. The repair on
+that top's routed database therefore holds its core outputs 0.16 ns beyond
+its usual hold margin.
 No slew limit is set beyond those of the libraries, and no clock latency is
 assumed.
 
