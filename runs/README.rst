@@ -192,6 +192,8 @@ The records are:
   rail and the grid's landing, the two-lane partition's clock moves, the
   1.0 top drawn anew, its output hold against the flat reference, and the
   1.1 ECO on it.
+- ``r33_release_fc7cef8.rst``: the release run of ``fc7cef8`` from a clean
+  checkout, with every level signed off and every summary step passing.
 
 2 Pictures
 ==========
