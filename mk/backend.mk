@@ -15,6 +15,7 @@ BACKEND_TCL   := $(COMMON_TCL) $(call level_file,backend.tcl)
 RULE_TCL      := $(wildcard flow/common/rules_padding.tcl flow/common/rules_clock_layers.tcl)
 CLOCK_NET_TCL := flow/common/clock_nets.tcl
 CLOCK_ACCESS_TCL := flow/common/clock_access.tcl
+DIODE_TCL     := flow/common/block_diodes.tcl
 
 KLAYOUT_TECH  := $(PLATFORM_DIR)/sg13g2.lyt
 CELL_GDS      := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
@@ -35,16 +36,16 @@ $(eval $(call stamp,cts,$(FLOW_BUILD)/5_place.odb $(BACKEND_TCL) $(SDC_FILES) \
     flow/common/cts.tcl $(RULE_TCL) $(call CTS_VIEWS_$(LEVEL),slow) \
     $(call CTS_VIEWS_$(LEVEL),fast),$(BACKEND_WORDS)))
 $(eval $(call stamp,route,$(FLOW_BUILD)/6_cts.odb $(BACKEND_TCL) $(SDC_FILES) \
-    flow/common/route.tcl $(CLOCK_NET_TCL) $(RULE_TCL) $(ROUTE_HOOK),$(BACKEND_WORDS)))
+    flow/common/route.tcl $(CLOCK_NET_TCL) $(DIODE_TCL) $(RULE_TCL) $(ROUTE_HOOK),$(BACKEND_WORDS)))
 $(eval $(call stamp,eco,$(FLOW_BUILD)/7_route.odb $(BACKEND_TCL) $(SDC_FILES) \
-    flow/common/eco.tcl $(CLOCK_NET_TCL) $(CLOCK_ACCESS_TCL) $(RULE_TCL) $(ROUTE_HOOK),$(BACKEND_WORDS)))
+    flow/common/eco.tcl $(CLOCK_NET_TCL) $(CLOCK_ACCESS_TCL) $(DIODE_TCL) $(RULE_TCL) $(ROUTE_HOOK),$(BACKEND_WORDS)))
 # Grades whose levels size cells down on the routed database before the
 # finish, and the stage that the finish starts from
 SIZED_GRADES  := low_power
 FINISH_STAGE  := $(if $(filter $(GRADE),$(SIZED_GRADES)),7_size,7_eco)
 
 $(eval $(call stamp,size,$(FLOW_BUILD)/7_eco.odb $(BACKEND_TCL) $(SDC_FILES) \
-    flow/common/size_down.tcl flow/common/repair_procs.tcl $(CLOCK_NET_TCL) $(CLOCK_ACCESS_TCL) $(RULE_TCL),$(BACKEND_WORDS)))
+    flow/common/size_down.tcl flow/common/repair_procs.tcl $(CLOCK_NET_TCL) $(DIODE_TCL) $(CLOCK_ACCESS_TCL) $(RULE_TCL),$(BACKEND_WORDS)))
 $(eval $(call stamp,finish,$(FLOW_BUILD)/$(FINISH_STAGE).odb $(BACKEND_TCL) $(SDC_FILES) \
     flow/common/finish.tcl,$(BACKEND_WORDS)))
 $(eval $(call stamp,gds,$(FLOW_BUILD)/final.def flow/common/gds.py $(KLAYOUT_TECH) \

@@ -5,6 +5,7 @@
 source flow/common/setup.tcl
 source flow/common/clock_nets.tcl
 source flow/common/clock_access.tcl
+source flow/common/block_diodes.tcl
 source $::env(ROUTE_HOOK)
 
 define_corners slow fast
@@ -322,6 +323,11 @@ if {$setup_short || $hold_short || $loads_over} {
     if {$hold_short} {
         repair_timing -hold -hold_margin $eco_hold_margin
     }
+    # A buffer that the repair puts in front of a block's pin takes the pin
+    # away from its diode
+    if {[info exists block_diode_reach]} {
+        puts $figures "diodes added at block pins: [place_block_diodes $antenna_diode $block_diode_reach]"
+    }
     legalize
     foreach inst $held {
         $inst setPlacementStatus PLACED
@@ -363,6 +369,14 @@ if {$setup_short || $hold_short || $loads_over} {
 
     extract_for_repair
     note_timing repaired
+}
+
+if {[info exists block_diode_reach]} {
+    set misses [block_diode_misses $block_diode_reach]
+    puts $figures "block pins without a diode within $block_diode_reach um: [llength $misses]"
+    if {[llength $misses]} {
+        error "FLOW: block pins without a diode within $block_diode_reach um: [lrange $misses 0 19]"
+    }
 }
 
 close $figures

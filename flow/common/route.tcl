@@ -4,6 +4,7 @@
 
 source flow/common/setup.tcl
 source flow/common/clock_nets.tcl
+source flow/common/block_diodes.tcl
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
@@ -88,9 +89,24 @@ note_timing repaired
 # -----------------------------------------------------------------------------
 # Antennas
 # -----------------------------------------------------------------------------
+# Where the settings ask for them, diodes at the hardened blocks' pins
+# (block_diodes.tcl) come first, and the repair then counts them.
+if {[info exists block_diode_reach]} {
+    puts $figures "diodes added at block pins: [place_block_diodes $antenna_diode $block_diode_reach]"
+    legalize
+    connect_supplies
+    global_route -congestion_report_file $reports/7_congestion.rpt -verbose
+}
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 legalize
 connect_supplies
+if {[info exists block_diode_reach]} {
+    set misses [block_diode_misses $block_diode_reach]
+    puts $figures "block pins without a diode within $block_diode_reach um: [llength $misses]"
+    if {[llength $misses]} {
+        error "FLOW: block pins without a diode within $block_diode_reach um: [lrange $misses 0 19]"
+    }
+}
 
 # The repair can split a leaf clock net behind a new buffer, and the net
 # that feeds the buffer then has no register among its loads. It joins the

@@ -4,6 +4,7 @@
 
 source flow/common/setup.tcl
 source flow/common/repair_procs.tcl
+source flow/common/block_diodes.tcl
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
@@ -104,6 +105,9 @@ if {$hold_short} {
     }
     global_route -start_incremental
     repair_timing -hold -hold_margin $eco_hold_margin
+    if {[info exists block_diode_reach]} {
+        puts $figures "diodes added at block pins: [place_block_diodes $antenna_diode $block_diode_reach]"
+    }
     source_rules flow/common/rules_padding.tcl
     detailed_placement
     foreach inst $held {
@@ -126,6 +130,14 @@ if {$hold_short} {
     connect_supplies
     extract_for_repair
     note_timing held
+}
+
+if {[info exists block_diode_reach]} {
+    set misses [block_diode_misses $block_diode_reach]
+    puts $figures "block pins without a diode within $block_diode_reach um: [llength $misses]"
+    if {[llength $misses]} {
+        error "FLOW: block pins without a diode within $block_diode_reach um: [lrange $misses 0 19]"
+    }
 }
 
 close $figures

@@ -70,6 +70,11 @@ set clock_layers   Metal4-Metal5
 # adjustment as the layers above it.
 set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 
+# Every input of a partition gets an antenna diode beside its pin, and
+# every gate that a partition drives one beside the gate, within this reach
+# in microns (block_diodes.tcl)
+set block_diode_reach 20.0
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------

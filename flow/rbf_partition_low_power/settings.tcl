@@ -111,3 +111,10 @@ set spare_keepouts {{540 0 760 1927.80}}
 # After the repair on the routed database, cells on paths with more than
 # this setup slack at both corners are sized down
 set size_setup_slack 0.3
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+# Every input of an SRAM that logic drives gets an antenna diode beside its
+# pin, within this reach in microns (block_diodes.tcl)
+set block_diode_reach 20.0
