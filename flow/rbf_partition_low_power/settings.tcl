@@ -113,6 +113,14 @@ set spare_keepouts {{540 0 760 1927.80}}
 set size_setup_slack 0.3
 
 # -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+# The repair on the routed database reads the parasitics as sign-off
+# extracts them (eco.tcl), so that it finds each SRAM output whose route
+# takes it over the macro's 64 fF load limit.
+set eco_signoff_parasitics 1
+
+# -----------------------------------------------------------------------------
 # Antennas
 # -----------------------------------------------------------------------------
 # Every input of an SRAM that logic drives gets an antenna diode beside its
