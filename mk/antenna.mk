@@ -12,7 +12,8 @@
 # build.
 ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_DECK     := $(BUILD)/antenna/strict.drc
-ANTENNA_THREADS  ?= 4
+ANTENNA_THREADS  ?= 2
+ANTENNA_JOBS     ?= 6
 ANTENNA_LEVELS   := gomphrena_rbf gomphrena_rbf_gain_floor gomphrena_rbf_lanes4 \
                     gomphrena_rbf_floor_status gomphrena_rbf_deep gomphrena_rbf_low_power
 ANTENNA_SUMMARY  := $(BUILD)/antenna/summary.txt
@@ -30,11 +31,11 @@ ANTENNA_LEFS      = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 
 .PHONY: antenna-strict antenna-strict-all
 
-# Each level's report, then the summary. A report keeps the faults that
+# Each level's report, the six side by side, then the summary. A report keeps the faults that
 # it found; a check that could not run leaves none. The target fails
 # unless every level passes.
 antenna-strict-all:
-	@$(MAKE) --no-print-directory -k $(foreach level,$(ANTENNA_LEVELS),$(BUILD)/antenna/$(level)/antenna.txt); \
+	@$(MAKE) --no-print-directory -k -j $(ANTENNA_JOBS) $(foreach level,$(ANTENNA_LEVELS),$(BUILD)/antenna/$(level)/antenna.txt); \
 	status=$$?; mkdir -p $(dir $(ANTENNA_SUMMARY)); : > $(ANTENNA_SUMMARY); \
 	for level in $(ANTENNA_LEVELS); do \
 	  report=$(BUILD)/antenna/$$level/antenna.txt; \

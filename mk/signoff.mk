@@ -27,8 +27,9 @@ kit_libs    = $(PLATFORM_DIR)/lib/$(STDCELL_$(1)).lib \
 # release 1.3 top by its metal change on the four-lane top, then the two
 # levels of the deep-history derivative and the two of the low-power
 # revision. The ten sign-off runs and every own check then run one after
-# the other, each to its end, and the summary lists them all with the main
-# figures of the own checks.
+# the other, each to its end, the strict antenna checks of the six tops
+# last, and the summary lists them all with the main figures of the own
+# checks.
 SIGNOFF_SUMMARY := $(OWN_DIR)/summary.txt
 
 signoff:
@@ -128,7 +129,8 @@ signoff:
 	  SCAN_NETLISTS="$(BUILD)/$(TOP)_low_power/final.v $(BUILD)/$(BLOCK)_low_power/final.v"; \
 	step "four-state reset check, low_power" xcheck XCHECK_DIR=$(BUILD)/xcheck/low_power \
 	  XCHECK_RTL="$(GRADE_LOW_POWER_RTL)" XCHECK_DEFINES=RBF_LANES=4; \
-	step "proofs, low_power"          low-power-proofs
+	step "proofs, low_power"          low-power-proofs; \
+	step "strict antenna check, every top" antenna-strict-all
 	@$(MAKE) --no-print-directory own-figures > /dev/null
 	@$(MAKE) --no-print-directory own-figures $(ECO_OWN) > /dev/null
 	@$(MAKE) --no-print-directory own-figures $(LANES4_OWN) > /dev/null
@@ -137,7 +139,7 @@ signoff:
 	@$(MAKE) --no-print-directory own-figures $(LOW_POWER_OWN) > /dev/null
 	@echo "Sign-off summary"
 	@cat $(SIGNOFF_SUMMARY) $(OWN_FIGURES) $(ECO_OWN_FIGURES) $(LANES4_OWN_FIGURES) $(SPARE_ECO_OWN_FIGURES) \
-	  $(DEEP_OWN_FIGURES) $(LOW_POWER_OWN_FIGURES)
+	  $(DEEP_OWN_FIGURES) $(LOW_POWER_OWN_FIGURES) $(ANTENNA_SUMMARY)
 	@! grep -q 'FAIL$$' $(SIGNOFF_SUMMARY)
 
 signoff-build:
