@@ -1003,6 +1003,50 @@ every routed database counts each violation and must show zero for each.
 |                                          | pin, fill or abstract obstruction) on them   |
 +------------------------------------------+----------------------------------------------+
 
+16.1 Antennas across block edges
+--------------------------------
+
+The kit's antenna rule limits a gate's cumulative metal area, over its
+gate area, to 200 where no diode protects it. The router's check reads the
+areas from the LEF views, which do not describe the blocks in full: the
+partition's abstract carries no antenna values, and an SRAM's LEF gives
+only part of the wire and gate behind each pin. A gate counts a driver's
+diffusion or a diode only from the metal that joins it, and a route across
+a block's edge may join them only on Metal5. A net across an edge can so
+break the rule in the GDS while the router's check passes.
+
+The strict antenna check (``make antenna-strict-all``, the last step of
+``make signoff``) reads each top's whole GDS, partitions and SRAMs
+included, with a run-time copy of the kit's antenna deck that counts a
+diffusion at a layer only where metal up to that layer joins it to the
+gate. It fails on any gate over a limit and names the cell that holds the
+gate, from the top's and the partition's DEF.
+
+Release 1.5's levels put a diode (``sg13g2_antennanp``) beside each signal
+input of a partition or an SRAM that logic drives, and beside each gate of
+the top that a partition's output drives (``flow/common/block_diodes.tcl``,
+enabled by ``block_diode_reach`` in both levels' settings). They are placed
+before the route stage's antenna repair, and again after any later repair
+that adds cells, and a stage stops where such a pin has no diode within
+20 um. Inputs held by a tie cell, whose tie stands beside the pin, and
+clock inputs get none. The other releases have no such diodes. The strict
+check's results are listed below (run r34).
+
+==============================  ===========================  ===========================
+Top                             Diodes at block pins         Nets over a limit
+==============================  ===========================  ===========================
+1.0, 1.1, 1.2, 1.3, 1.4         none                         0 at each
+1.5 as released                 none                         4, on Metal4: 289.4, 248.4,
+                                                             234.2 and 230.5
+1.5                             212 a partition, 866 top     0
+==============================  ===========================  ===========================
+
+The four nets of release 1.5 as released run from a top cell into a
+partition's input (``u_part0/scan_in[0]``), from a partition's output into
+a top buffer (``u_part0/psum_q[1]``), and from a top buffer into both a top
+buffer and a partition's input (``u_part2/seq_phase_step[3]`` and
+``[8]``).
+
 17 Scan and test
 ================
 
@@ -2465,6 +2509,11 @@ routing
 Top tracks short before detailed routing     10                 1 (run r27)
 Detailed route violations, both levels       0                  0
 ===========================================  =================  ============
+
+With the mended RTL (run r30) the partition enters detailed routing 1,066
+tracks short and the top 5. With the diodes at the block pins (section
+16.1, run r34) the partition is 950 tracks short and the top 1, and both
+detailed routes are clean.
 
 23.8 Verification
 -----------------

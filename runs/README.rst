@@ -32,7 +32,9 @@ nets, so it has no overflow figure. The ``r30`` rows are the release run of
 ``a479399`` from a clean checkout, and the ``r31`` row that of the 1.1 ECO
 with cone taps (``f2a182c``). The ``r32`` rows are the two-lane partition
 with its clock moves, the 1.0 top drawn anew with its grid and output hold
-mends, and the 1.1 ECO on it, from the working build's sign-off runs.
+mends, and the 1.1 ECO on it, from the working build's sign-off runs. The
+``r34`` rows are both low-power levels with the diodes at their block pins,
+from the working build's sign-off runs.
 
 The runs are listed below, with the record that each decision rests on.
 
@@ -94,6 +96,8 @@ Run                   Stage        Setup WNS (ns)    TNS (ns)   Hold     Overflo
 ``r32`` partition     GDS          +0.459 (+0.475)   0          +0.127   -- / 10       0      592,748
 ``r32`` top           GDS          +0.791 (+0.933)   0          +0.126   -- / 511      0      309,861
 ``r32`` top ECO       GDS          +0.368 (+0.493)   0          +0.153   -- / --       0      313,993
+``r34`` partition LP  GDS          +0.370 (+0.421)   0          +0.138   -- / 950      0      739,402
+``r34`` top LP        GDS          +0.375 (+0.404)   0          +0.139   -- / 1        0      320,632
 ====================  ===========  ================  =========  =======  ============  =====  ==========
 
 The records are:
@@ -194,6 +198,9 @@ The records are:
   1.1 ECO on it.
 - ``r33_release_fc7cef8.rst``: the release run of ``fc7cef8`` from a clean
   checkout, with every level signed off and every summary step passing.
+- ``r34_block_diodes.rst``: the strict antenna check of every top, the four
+  nets over the limit in the 1.5 top, the diodes at the block pins of both
+  1.5 levels, and their sign-off runs with ``--record``.
 
 2 Pictures
 ==========

@@ -82,19 +82,19 @@ gomphrena_rbf_lanes4,wire_length_um,1.55579e+06
 gomphrena_rbf_low_power,bench_latency_cycles,28
 gomphrena_rbf_low_power,bench_output_interval_cycles,4
 gomphrena_rbf_low_power,bench_transmit_interval_cycles,5.062
-gomphrena_rbf_low_power,cell_area_um2,316531
+gomphrena_rbf_low_power,cell_area_um2,320632
 gomphrena_rbf_low_power,core_area_um2,8.5187e+06
 gomphrena_rbf_low_power,die_area_um2,8.55255e+06
 gomphrena_rbf_low_power,excepted_endpoints,8
 gomphrena_rbf_low_power,exceptions,9
-gomphrena_rbf_low_power,hold_slack_ns,0.136824
+gomphrena_rbf_low_power,hold_slack_ns,0.139283
 gomphrena_rbf_low_power,max_delays_ns,65.5318
 gomphrena_rbf_low_power,period_ns,8.5106
-gomphrena_rbf_low_power,power_mw,244.98
-gomphrena_rbf_low_power,setup_slack_ns,0.246398
-gomphrena_rbf_low_power,synth_cells,12996
+gomphrena_rbf_low_power,power_mw,244.844
+gomphrena_rbf_low_power,setup_slack_ns,0.375152
+gomphrena_rbf_low_power,synth_cells,12999
 gomphrena_rbf_low_power,timed_endpoints,12343
-gomphrena_rbf_low_power,wire_length_um,1.44935e+06
+gomphrena_rbf_low_power,wire_length_um,1.44953e+06
 rbf_partition,bench_latency_cycles,32
 rbf_partition,bench_output_interval_cycles,8
 rbf_partition,bench_transmit_interval_cycles,9.417
@@ -143,15 +143,15 @@ rbf_partition_lanes4,wire_length_um,2.25784e+06
 rbf_partition_low_power,bench_latency_cycles,28
 rbf_partition_low_power,bench_output_interval_cycles,4
 rbf_partition_low_power,bench_transmit_interval_cycles,5.062
-rbf_partition_low_power,cell_area_um2,737563
+rbf_partition_low_power,cell_area_um2,739402
 rbf_partition_low_power,core_area_um2,1.92638e+06
 rbf_partition_low_power,die_area_um2,1.94137e+06
 rbf_partition_low_power,excepted_endpoints,0
 rbf_partition_low_power,exceptions,4
-rbf_partition_low_power,hold_slack_ns,0.098343
+rbf_partition_low_power,hold_slack_ns,0.08838
 rbf_partition_low_power,period_ns,8.5106
-rbf_partition_low_power,power_mw,58.8554
-rbf_partition_low_power,setup_slack_ns,0.333054
+rbf_partition_low_power,power_mw,58.8862
+rbf_partition_low_power,setup_slack_ns,0.370097
 rbf_partition_low_power,synth_cells,37527
 rbf_partition_low_power,timed_endpoints,22414
-rbf_partition_low_power,wire_length_um,2.23627e+06
+rbf_partition_low_power,wire_length_um,2.23617e+06
