@@ -201,6 +201,9 @@ The records are:
 - ``r34_block_diodes.rst``: the strict antenna check of every top, the four
   nets over the limit in the 1.5 top, the diodes at the block pins of both
   1.5 levels, and their sign-off runs with ``--record``.
+- ``r35_release_8a078df.rst``: the release run of ``8a078df`` from a clean
+  checkout, with every level signed off, every summary step passing and no
+  net over the antenna limit at any top.
 
 2 Pictures
 ==========

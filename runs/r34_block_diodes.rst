@@ -139,7 +139,7 @@ Level                        Verdict  Setup slow / fast   Hold slow / fast    Po
 1.5 partition, ``f467180``   PASS     +0.333 / +1.663     +0.339 / +0.130     58.86    0.102    1.941
 1.5 partition, diodes        PASS     +0.370 / +1.674     +0.385 / +0.138     58.89    0.102    1.941
 1.5 top, ``f467180``         PASS     +0.246 / +2.701     +0.421 / +0.137     244.98   0.087    8.553
-1.5 top, diodes              PASS     +0.375 / +3.048     +0.396 / +0.139     244.80   0.078    8.553
+1.5 top, diodes              PASS     +0.375 / +3.048     +0.396 / +0.139     244.84   0.078    8.553
 ===========================  =======  ==================  ==================  =======  =======  ========
 
 The ``f467180`` rows are run ``r33``'s. Setup and hold are those of the
